@@ -210,16 +210,48 @@ class Case:
 
 # CASES
 
+def edge_hits(case, slot, axis, count, tag, seed):
+    """Rays whose hit rounds onto the far edge (x or y = 32) before saturation."""
+    rng = random.Random(seed)
+    found = 0
+    while found < count:
+        along = rng.uniform(2, 30)
+        height = rng.uniform(0.85, 0.9)
+        speed = rng.uniform(1.2, 1.8)
+        origin = [rng.uniform(18, 24), along, height]
+        direction = [speed, rng.uniform(-0.05, 0.05), rng.uniform(-0.002, 0.0)]
+        if axis == 1:
+            origin[0], origin[1] = origin[1], origin[0]
+            direction[0], direction[1] = direction[1], direction[0]
+        packet = ray(slot, tag + 1, origin, direction)
+        fields = hm.decode_ray(packet)
+        probe = hm.march(case.model.memory, fields, case.model.slot_valid, case.model.scale, 1023)
+        if probe.status != hm.STATUS_HIT:
+            continue
+        unsaturated = hm.position(fields["org"][axis], fields["dir"][axis], probe.t)
+        if unsaturated < 32768:
+            continue
+        tag += 1
+        case.send(packet)
+        found += 1
+    return tag
+
+
 def case_directed():
     case = Case("directed")
     flat = terrain_flat(0.0)
     case.fill_slot(flat, 0)
-    ramp = [[unorm(min(0.999, 0.02 * x)) for x in range(33)] for _ in range(33)]
-    case.fill_slot(ramp, 1)
+    wall = terrain_flat(0.0)
+    for index in range(33):
+        wall[index][32] = unorm(0.9)
+        wall[32][index] = unorm(0.9)
+    case.fill_slot(wall, 1)
     bump = terrain_bumps(11, count=3)
     case.fill_slot(bump, 2)
     lsb = terrain_flat(0.0)
+    lsb[0][0] = lsb[0][1] = lsb[1][0] = 0
     lsb[1][1] = 0xFFFF
+    lsb[21][21] = 64
     case.fill_slot(lsb, 3)
     case.configure(0x1000, 0xF, 1023)
     tag = 0
@@ -231,13 +263,16 @@ def case_directed():
 
     # one LSB above a corner whose twist term is one: the cancellation-prone root
     send(3, (0.0, 0.0, 1 / 1024), (1.0, 1.0, 0.5))
-    # hits at the far x and y edges, saturated to the Q6.10 range
-    send(1, (16.0, 5.5, 1.0), (1.5, 0.0, -0.02))
-    send(1, (5.5, 16.0, 0.9), (0.0, 1.5, -0.01))
-    send(0, (20.0, 7.0, 0.2), (1.5, 0.25, -0.0078125))
+    # a quadratic term of one LSB: the twist of a single corner raised by one height LSB
+    send(3, (20.0, 20.0, 2 / 1024), (1.0, 1.0, -1 / 1024))
+    send(3, (20.25, 20.5, 1 / 1024), (1.0, 1.0, 0.0))
+    # hits that round onto the far x and y edges, saturated to the Q6.10 range
+    tag = edge_hits(case, 1, 0, 2, tag, 3)
+    tag = edge_hits(case, 1, 1, 2, tag, 4)
     # axis-parallel rays over the bumps, each sign
-    for direction in ((1, 0, -0.05), (-1, 0, -0.05), (0, 1, -0.05), (0, -1, -0.05)):
-        send(2, (16.0, 16.0, 0.7), direction)
+    for origin, direction in (((2.0, 16.0, 1.05), (1, 0, -0.05)), ((30.0, 16.0, 1.05), (-1, 0, -0.05)),
+                              ((16.0, 2.0, 1.05), (0, 1, -0.05)), ((16.0, 30.0, 1.05), (0, -1, -0.05))):
+        send(2, origin, direction)
     # shallow components 1/2, 1/64 and 0
     for component in (0.5, 1 / 64, 0.0):
         send(2, (1.0, 3.0, 0.6), (1.0, component, -0.03))
@@ -247,12 +282,12 @@ def case_directed():
     send(2, (12.3, 19.7, 0.9), (0.3, 0.2, 0.5))
     # flat cells, entry from outside the tile, a ray that starts below the surface
     send(0, (-2.0, 10.0, 0.5), (1.0, 0.1, -0.05))
-    send(1, (10.0, 10.0, 0.01), (0.5, 0.5, 0.1))
+    send(2, (10.0, 10.0, 0.01), (0.5, 0.5, 0.1))
     # t limit cut short, and a zero t limit
     send(2, (1.0, 1.0, 0.9), (1.0, 1.0, -0.05), tlim=2.0)
     send(2, (1.0, 1.0, 0.9), (1.0, 1.0, -0.05), tlim=0.0)
-    # a ray through the corner of a cell (x and y boundaries at the same time)
-    send(1, (0.5, 0.5, 0.8), (1.0, 1.0, -0.03))
+    # a ray through cell corners (x and y boundaries at the same time)
+    send(0, (0.5, 0.5, 0.8), (1.0, 1.0, -0.03))
     return case
 
 

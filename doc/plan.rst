@@ -1,0 +1,522 @@
+Murex-HFM specification
+=======================
+
+Murex-HFM is the height-field relief marcher of the RT core. The traversal unit hands it patch-local rays of displaced quads. The
+block clips each ray to the quad's bounding shell, walks it cell by cell over a 32 x 32-cell height tile, skips coarse blocks whose
+stored maximum lies below the ray, and solves the ray against the bilinear patch of every cell it visits. The first root inside a
+cell is the hit. One block sits in each SM, 128 in all.
+
+We build it as twelve identical marcher tiles (``hfm_tile``, hardened once and placed twelve times) under a top level (``hfm_top``)
+that holds the packet intake, the fill writer, 20 SRAM banks with their request and return crossbar, and the hit collector. It closes
+on ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
+
+The reference model (``model/hfm_model.py``) follows this document bit for bit. Where the two disagree, the model is fixed.
+
+Function
+--------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The host first writes the height data of a slot through the fill port, then sends a configuration packet that marks the slot valid.
+Rays of valid slots can then be sent on the ray port, one per cycle. Each ray returns exactly one hit packet on the hit port, carrying
+its tag. Hits leave in completion order, not in ray order.
+
+Four height tiles (slots) are resident. A slot holds the corner quads of its 32 x 32 cells and a max mipmap of 85 words.
+
+Per ray the block does the following.
+
+#. The tile takes the ray into a free entry of its ray-state file and copies the current shell scale and step limit into it.
+   A ray of an invalid slot returns status *slot invalid* at once.
+#. The slab pass computes the ray's z origin and direction in height units and its entry and exit times in x and y. A ray
+   that never lies inside the tile before its t limit returns *miss*.
+#. The march descends from the whole tile (level 5) through the coarse blocks to single cells (level 0). At levels 4 to 1 one
+   *mip test* compares the ray's lowest z over the block with the block's maximum. A block wholly under the ray is skipped.
+   Otherwise the march descends into it.
+#. At level 0 the cell is solved. A root inside the cell ends the march with *hit*. Otherwise the ray advances to the next cell,
+   and climbs one level whenever it enters a new parent block.
+#. Every mip test and every cell solve uses one step. A ray that runs out of steps returns *step limit*. A ray that leaves the
+   tile or passes its t limit returns *miss*.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - coordinates, direction, t, t limit, hit point
+     - signed Q6.10 (16 bits, LSB 2\ :sup:`-10`)
+   * - heights and block maxima
+     - UNORM16, read as unsigned 0.16 (code 65535 is 1 - 2\ :sup:`-16`)
+   * - shell scale
+     - unsigned Q4.12, height units per patch z unit; 0x1000 is 1.0
+   * - reciprocal direction x, y
+     - 16-bit floating point, defined below
+   * - boundary times
+     - signed 28 bits, LSB 2\ :sup:`-10` (the wide time)
+
+Cells are one unit wide, so a tile spans 0 to 32 in x and y. A cell's corner quad holds h00 at (x, y), h10 at (x + 1, y),
+h01 at (x, y + 1) and h11 at (x + 1, y + 1).
+
+Rounding and narrowing follow two rules. RHE(v, n) divides the signed integer v by 2\ :sup:`n` and rounds to nearest, ties to even.
+With q = floor(v / 2\ :sup:`n`) and r = v - q 2\ :sup:`n`, q is raised by one when r > 2\ :sup:`n-1`, or when r = 2\ :sup:`n-1` and q is
+odd. sat16 clamps a value to -32768 .. 32767. Products are formed at full width and narrowed once, where this document says.
+The square root is floor(sqrt(D)) and the root quotient is truncated toward zero.
+
+Reciprocal format
+~~~~~~~~~~~~~~~~~
+
+The reciprocal direction has its own 16-bit format {sign, exponent e (5 bits), mantissa (10 bits)}. The traversal unit supplies it.
+
+* e = 31 codes a zero component. The ray never crosses that axis.
+* Otherwise e' = min(e, 24) and m = 1024 + mantissa. The value is (-1)\ :sup:`sign` m 2\ :sup:`e' - 25`, so that the magnitude stays
+  below 1024, the reciprocal of one direction LSB.
+* A slab product of a distance D (in 2\ :sup:`-10` units) is RHE(D m, 25 - e'), negated for a negative sign.
+* The time to cross one cell is step0 = RHE(1024 m, 25 - e'). The step at level L is step0 shifted left by L, so steps at
+  neighbouring levels differ by exactly a factor of two.
+
+The reciprocal of z is carried in the packet for the traversal unit's format but is not read. The z extent of the shell is
+applied by the level 4 test.
+
+With the reciprocal below 1024, a boundary time at level 4 is at most t_cur + 16 x 1024 < 2\ :sup:`15`, and the whole tile's exit
+time is at most 64 x 1024 = 2\ :sup:`16`. The wide time holds both with margin, so no boundary time wraps or saturates. It is
+clipped against the t limit only where the march compares it with t_end.
+
+Packets
+-------
+
+Ray packets and configuration packets share the ray port. Bit 175 tells them apart.
+
+.. list-table:: Ray packet (``ray_data[175]`` = 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 175
+     - kind, 0
+   * - 174:173
+     - slot
+   * - 172:160
+     - tag
+   * - 159:144
+     - t limit
+   * - 143:128, 127:112, 111:96
+     - reciprocal direction x, y, z
+   * - 95:80, 79:64, 63:48
+     - direction x, y, z
+   * - 47:32, 31:16, 15:0
+     - origin x, y, z
+
+.. list-table:: Configuration packet (``ray_data[175]`` = 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 174:159
+     - shell scale
+   * - 158:155
+     - slot valid bits, bit 155 + s for slot s
+   * - 154:145
+     - step limit
+   * - 144:0
+     - zero
+
+A configuration packet replaces all three settings at once and takes effect for every ray accepted after it. Rays already accepted
+keep the scale and step limit that they entered with. Reset sets all slots invalid, the scale to 1.0 and the step limit to 1023.
+
+.. list-table:: Hit packet
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 79:67
+     - tag
+   * - 66:64
+     - status: 0 hit, 1 miss, 2 step limit, 3 slot invalid
+   * - 63:48
+     - t of the hit
+   * - 47:32, 31:16
+     - hit point x, y (patch units)
+   * - 15:0
+     - hit point z (height units)
+
+For every status but *hit*, t and the point are zero. The point's z is in height units because the march works in them. The
+traversal unit divides by the scale it set.
+
+.. list-table:: Fill address
+   :header-rows: 1
+
+   * - ``fill_addr[12]``
+     - word
+     - address bits
+   * - 0
+     - corner quad
+     - {slot 2, cell y 5, cell x 5}
+   * - 1
+     - mip word
+     - {slot 2, index 7} in bits 8:0; bits 11:9 are ignored
+
+A corner word is {h11, h01, h10, h00} with h00 in bits 15:0. A mip word holds the maxima of a 2 x 2 group of blocks at one level.
+Lane k (bits 16k + 15 : 16k) belongs to the block with k = 2 (by mod 2) + (bx mod 2), where (bx, by) is the block index at that level
+and a block at level L is 2\ :sup:`L` cells wide. The mip index within a slot is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - level
+     - group
+   * - 0 .. 63
+     - 1 (2 x 2-cell blocks)
+     - gx = index[2:0], gy = index[5:3]
+   * - 64 .. 79
+     - 2
+     - gx = (index - 64)[1:0], gy = (index - 64)[3:2]
+   * - 80 .. 83
+     - 3
+     - gx = (index - 80)[0], gy = (index - 80)[1]
+   * - 84
+     - 4 (16 x 16-cell blocks)
+     - the tile's four quadrants
+   * - 85 .. 127
+     - none
+     - the word is dropped
+
+A block's maximum must be at least every corner height of every cell in it. The block finds no hit under a block whose stored
+maximum is too low.
+
+Slab pass
+---------
+
+The slab pass runs once per ray on the solver's multipliers, in a free solve slot, before the ray's first test. Its six products
+are the x and y slab times at both tile faces and the scaled z origin and direction.
+
+* oz_h = sat16(RHE(oz k, 12)) and dz_h = sat16(RHE(dz k, 12)), with k the ray's shell scale. They replace oz and dz in the ray's
+  entry, so that no later step reads the scale.
+* For x and y with a zero reciprocal: when 0 <= o < 32 the slab is open (lo = -INF, hi = +INF), otherwise empty (lo = +INF,
+  hi = -INF). INF is 2\ :sup:`27` - 1.
+* Otherwise p0 = P(0 - o), p1 = P(32 - o), lo = min(p0, p1), hi = max(p0, p1).
+* t_in = max(lo_x, lo_y, 0) and t_end = min(hi_x, hi_y, t limit). The ray misses when t_in >= t_end, and uses no step.
+* The march starts at level 5 with t_cur = t_in and the boundary times tx = hi_x and ty = hi_y. A zero axis takes its cell
+  coordinate from the origin, floor(o), and keeps it.
+
+March
+-----
+
+The march state of a ray is its level L, cell coordinates (cx, cy), the current time t_cur (when the ray entered the current block),
+the boundary times tx and ty (when it leaves the current block's x and y range), t_end and its step counter. At level L only bits
+4 .. L of a cell coordinate are meaningful. s_x is +1 for a positive reciprocal and -1 for a negative one. The *near half* of a block
+along an axis is the half that the ray reaches first.
+
+Descent from level L to L - 1
+   For each axis with a non-zero reciprocal, cand = t - (step0 << (L - 1)). When cand > t_cur the ray is in the near half, t
+   becomes cand and bit L - 1 of the cell coordinate is set to the near half. Otherwise the bit is set to the far half and t is
+   kept. A zero axis keeps its bit. The descent from level 5 to 4 runs without a test and uses no step.
+
+Test at levels 4 to 1
+   The ray's step counter is checked first: at zero the ray returns *step limit*. Otherwise it is decremented. With
+   t_exit = min(tx, ty, t_end) and t_sel = t_cur for dz_h >= 0, t_exit otherwise, the lowest z of the ray over the block is
+   zfull = oz_h 2\ :sup:`10` + dz_h t_sel, exact in 2\ :sup:`-20` units. With M the block's maximum, zfull > 16 M skips the block
+   (advance at L). Otherwise the ray descends.
+
+Solve at level 0
+   The step counter is checked and decremented in the same way. The cell is solved from t0 = t_cur to t1 = t_exit. A root ends
+   the march with *hit* at t0 + s. Otherwise the ray advances at level 0.
+
+Advance at level L
+   tmin = min(tx, ty). When tmin >= t_end the ray returns *miss*. The ray steps in x when tx = tmin and in y when ty = tmin, in
+   both on a tie, and t_cur becomes tmin. A stepped axis moves to block b = (c >> L) + s. When b leaves 0 .. 2\ :sup:`5 - L` - 1
+   the ray returns *miss*. Otherwise c becomes b << L and t grows by step0 << L.
+
+Ascent after an advance
+   When L < 4 and a stepped axis has entered the near half of a new parent block, the ray climbs to L + 1. Each non-zero axis whose
+   current block is the near half of its parent adds step0 << L to its boundary time. The ray climbs at most one level per
+   advance, so the next operation is the test of the new parent.
+
+The step counter bounds every march, so a ray with degenerate reciprocals (step0 = 0) still ends.
+
+Mip words come from two places. Levels 4 and 3 are read from the tile's coarse table. Levels 2 and 1 come from the ray's own word
+buffers, one word and its index per level, empty at entry. A test whose word is not in the buffer first reads it from the mip banks
+and keeps it.
+
+Cell solve
+----------
+
+All values are integers in 2\ :sup:`-10` units unless said otherwise.
+
+#. Cell entry point: px = ox + RHE(dx t0, 10), likewise py and pz (with oz_h, dz_h). u0 = sat16(px - 1024 cx),
+   v0 = sat16(py - 1024 cy), z0 = sat16(pz). The cell's span is s1 = t1 - t0.
+#. Heights: H = RHE(h, 6) for each corner. A = H10 - H00, B = H01 - H00, C = H00 - H10 - H01 + H11.
+#. Coefficients of f(s) = a s\ :sup:`2` + b s + c, the ray's height above the patch, summed exactly in 2\ :sup:`-30` units and
+   narrowed once:
+
+   * a = RHE(-C (dx dy), 20)
+   * b = RHE(dz_h 2\ :sup:`20` - (A dx + B dy) 2\ :sup:`10` - C (u0 dy + v0 dx), 20)
+   * c = RHE((z0 - H00) 2\ :sup:`20` - (A u0 + B v0) 2\ :sup:`10` - C u0 v0, 20)
+
+   each saturated to signed 24 bits.
+#. c <= 0 means that the ray is on or under the surface where it enters the cell. The root is s = 0.
+#. D = b\ :sup:`2` - 4ac, exact in 2\ :sup:`-20` units. D < 0 means no root.
+#. r = floor(sqrt(D)). Q2 = -(b + r) for b >= 0 and -(b - r) for b < 0, so that b and r never cancel.
+#. The roots are 2c / Q2 (when Q2 is not zero) and Q2 / 2a (when a is not zero). A quotient n / d is truncated toward zero to
+   2\ :sup:`-10` units. When its magnitude would reach 32 it is dropped, since no cell's span is that long.
+#. A root is valid when 0 <= s <= s1. The hit is the smallest valid root.
+
+The two roots are c/q and q/a with q = Q2 / 2, the form in which only one sign of the square root is used, so neither root loses
+its precision to cancellation. A flat cell or an axis-parallel ray has a = 0. Its one root is then -c/b, and 0/0 never arises.
+
+The hit point is computed by a *point pass* through the solver's first stage with t0 set to the hit time:
+x = sat16(ox + RHE(dx t, 10)), likewise y, and z = sat16(oz_h + RHE(dz_h t, 10)). Saturation keeps a hit near the far edge (x or
+y rounding to 32) at 31.999 rather than wrapping to -32.
+
+Memories
+--------
+
+All height data stands at the top, in 20 single-port SRAM banks behind the wrappers ``hfm_sram_256x64`` and ``hfm_sram_128x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - macro
+     - content
+     - bank of a word
+     - row
+   * - 0 .. 15
+     - ``fakeram_256x64``
+     - corner quads, 4 slots x 1024 cells
+     - {y[1:0], x[1:0]}
+     - {slot, y[4:2], x[4:2]}
+   * - 16 .. 19 (mip 0 .. 3)
+     - ``fakeram7_128x64``
+     - level 1 words
+     - {gy[0], gx[0]}
+     - {slot, gy[2:1], gx[2:1]}, rows 0 .. 63
+   * -
+     -
+     - level 2 words, copy A
+     - {gy[0], gx[0]}
+     - 64 + {slot, gy[1], gx[1]}
+   * -
+     -
+     - level 2 words, copy B
+     - {~gy[0], ~gx[0]}
+     - 80 + {slot, gy[1], gx[1]}
+   * -
+     -
+     - level 3 and 4 words, k = index - 80
+     - k mod 4
+     - 96 + {slot, k = 4}
+
+Neighbouring cells differ in x[1:0] or y[1:0], so a ray's next cell is always in another corner bank. Each mip bank uses 104 of its
+128 rows. A level 2 fill writes both copies in the same cycle.
+
+Coarse table
+   Each tile keeps the five level 3 and 4 words of every slot in registers (20 words, 1,280 bits). Every configuration packet that has
+   a slot's valid bit set makes every tile read that slot's five words again, whether the bit was set before or not. A tile starts no
+   ray of that slot until its words are in.
+
+Word buffers
+   Each ray entry keeps its current level 1 and level 2 words, so that the tests within a group and a return to level 2 need no read.
+
+Refilling a slot
+   The host clears the slot's valid bit, waits for the hits of all rays of that slot accepted before, fills the slot, and sets the
+   bit again. A ray whose slot changes while it is in flight returns a hit or miss computed from some mix of old and new words.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``hfm_ray_state`` (``u_ray_state``)
+     - the ray-state file, ``RAY_ENTRIES`` entries of flip-flops, three read ports (stepper, solver, hit) and two write ports on every
+       bit, read with bypass from both write ports in one cycle, a clock gate per entry
+   * - ``hfm_tile_sched``
+     - picks one ray per cycle for a stepper operation, one for a solver issue and one for entry or retirement
+   * - ``hfm_grid_stepper``
+     - descents, mip tests, advances and ascents, one operation per cycle, and the coarse table
+   * - ``hfm_quad_solver``
+     - slab pass, cell solve and point pass, one issue per two cycles
+   * - ``hfm_tile_fetch``
+     - one memory request per cycle with separate corner and mip credits, and return data to the ray's entry
+   * - ``hfm_tile_hit``
+     - forms the hit packet and holds the entry until the top has taken it
+
+The entry fields (origin, direction, reciprocal, shell scale, t limit, slot) are written by the dispatch port, and oz and dz once more
+by the slab result. The march state is written by the stepper and the solver. No bit has more than two writers, so no cycle needs
+write arbitration. The tag stands in a single-ported side table, written at entry and read at retirement. A ray belongs to one unit at
+a time.
+
+All functional tile ports are registered inside the tile. The tile has no index of its own.
+
+Top
+---
+
+Intake
+   At the west edge. A ray goes to the tile with the most free entries, ties broken by a rotating pointer. The choice is made a cycle
+   ahead, so that ``ray_ready`` comes from a register. A configuration packet goes on the dispatch bus to all tiles. The intake accepts one
+   packet per cycle while any tile has a free entry.
+
+Dispatch bus
+   176 bits with a valid per tile along the spine, registered about every 250 um. Each tile sees the packets in acceptance order.
+
+Crossbar
+   In the centre. Each tile has a corner queue and a mip queue at the centre edge. Each bank has a round-robin arbiter over the queue
+   heads that ask for it, behind the fill writer. Every other head that asks for the winner's row is granted with it (a combined read).
+   A tile gets at most one grant per cycle, corner first. Tiles of the south row read level 2 words from copy B, those of the north row
+   from copy A. Each tile's return select is split into a west-bank half and an east-bank half, ORed at the centre edge.
+
+Hit collector
+   The west spine merges its six tiles round-robin into one stream. It crosses the centre and merges with the six east tiles ahead of
+   a small output FIFO at the east edge. Credits run along the spine.
+
+Credit loops
+   Every credit loop is started by its receiver after reset. Each tile announces its entries to the intake with one ``disp_credit``
+   pulse per cycle. The crossbar announces each tile's queue slots, and the collector each tile's hit buffer slots, in the same way.
+   So the top needs no copy of ``RAY_ENTRIES``.
+
+Cell fetch
+~~~~~~~~~~
+
+.. list-table:: Cell fetch without a bank conflict
+   :header-rows: 1
+
+   * - edge
+     - where
+     - step
+   * - 0
+     - tile
+     - request register
+   * - 1
+     - spine, at the tile
+     - request stage
+   * - 2
+     - centre edge
+     - queue head (bypassed when the queue is empty)
+   * - 3
+     - SRAM
+     - arbitration and address mux in the cycle before; the macro latches the address
+   * - 4
+     - centre
+     - bank read register
+   * - 5
+     - centre edge
+     - return register, after the return select
+   * - 6
+     - spine, at the tile
+     - return stage
+   * - 7
+     - tile
+     - data register
+
+The latency is the same for every tile and bank, so at most one return reaches a tile in a cycle. A request is *without a bank
+conflict* when no other request or fill write took its bank, nor the bank of a request ahead of it in the same queue, while it waited.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It passes through three register stages to every register of the top and the tiles,
+so that all of them enter and leave reset in the same cycle. Stage A is the port register, stage B runs along the spine, and stage C is
+the tile's own input register (and a third top register for the top's logic). The stages themselves have no reset.
+
+* The minimum reset is one cycle of ``rst_n`` low at a rising edge. Every register is cleared synchronously in the same cycle, so a longer
+  reset clears nothing more. SRAM contents are kept.
+* ``ray_ready``, ``fill_ready`` and ``hit_valid`` are each their own register ANDed with the stage A register at their port. From the edge
+  that samples ``rst_n`` low, no transfer completes on any port until the logic behind it is out of reset and has set the port's register
+  again.
+* A ray accepted at the edge that samples the reset is dropped with all rays in flight, and so are their hits. A fill word accepted at or
+  before that edge is written, because the fill writer writes one cycle after acceptance.
+* After reset all slots are invalid. The host sends a configuration packet before its rays.
+* Clock-gate enables are forced on while stage C holds reset.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``, and no asynchronous domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - settings
+   * - ``func``
+     - 909 ps
+     - ``scan_en`` = 0; setup uncertainty 27 ps, hold 8 ps; 5% OCV
+   * - ``shift``
+     - 5 ns
+     - ``scan_en`` = 1; all ports 2.0 ns
+
+Port budgets count from the mean clock arrival at the level's registers. At the top they are 360 ps for ray ports, 410 ps for hit
+ports and 455 ps for fill ports and the rest, in both directions. The tile's ports face spine registers placed beside them, so the
+tile takes 455 ps in and out.
+
+Scan is full. Each tile has four chains stitched by location, and the top has sixteen, each threading three tile chains and a share of
+the top's registers. Clock gates are ICG cells behind ``hfm_clock_gate`` with the test enable on ``scan_en``.
+
+The clock enters at the south edge centre. A trunk along the spine feeds each tile's clock pin early by the tile's insertion delay, so
+that tile and top registers are balanced. The SRAM clock pins hang on the register tree.
+
+Timing budget
+-------------
+
+Of 909 ps, uncertainty takes 27 ps and an LVT scan flop's clock-to-output and setup about 110 ps. The 5% OCV takes about 40 ps on
+the data path and 15 to 30 ps on unshared clock paths. About 700 ps remain for logic and wire per stage. A 16 x 16 multiply with its
+rounding takes two stages. SLVT cells are kept for the register-file read with bypass, the queue-to-SRAM stage and the multiplier
+stages, and count against the 25% cap.
+
+The SRAM read path uses 218 ps of access and 50 ps of setup, each plus 10% because the macros have a typical view only, so figures
+on those paths are estimates.
+
+Floorplan
+---------
+
+The outline is long and narrow, 4:1, between the L1 and texture block on the north and the SM register file on the south. It is fixed
+at RTL freeze. Rays enter on the west edge, hits leave on the east edge, and fill arrives on the north edge above the centre.
+
+.. code-block:: text
+
+    north: L1 and texture                 fill pins
+    +------+------+------+--[mip][mip]--fill--+------+------+------+
+    |  T0  |  T1  |  T2  | [C|ch|C] [C|ch|C].. |  T6  |  T7  |  T8  |
+    W=====intake== west spine ==  queues, arbiters, return select == east spine ==collector=====E
+    |  T3  |  T4  |  T5  | [C|ch|C] [C|ch|C].. |  T9  |  T10 |  T11 |
+    +------+------+------+--[mip][mip]---------+------+------+------+
+    south: SM register file                clk, rst_n, scan
+
+* Tile: about 4,600 um\ :sup:`2` of cells at 58% utilization gives about 8,000 um\ :sup:`2`, about 99 x 81 um. North-row tiles stand R0
+  with their pins on the south edge and south-row tiles MX with their pins on the north edge, so every tile faces the spine.
+* Three tiles and two 12 um channels make a half row of 3 x 99 + 2 x 12 = 321 um. With the 180 um centre block the width is about
+  822 um, and 850 um with the edge channels.
+* Two tile rows and a 46 um spine give 81 + 46 + 81 = 208 um, about 212 um with margins. The outline is about 850 x 212 um, 0.18 mm\ :sup:`2`.
+* The spine is top logic, about 46 um high, carrying the dispatch bus, requests, returns, hits and credits on M4 and M6 with M2 for short
+  hops. Each half of the centre block holds eight corner SRAMs in four pairs (left MY, right R0, pins facing a 10 um logic channel) and two
+  mip SRAMs nearer the outline's edge. No SRAM is rotated. Over the SRAMs only M5 to M7 are free.
+* Signal layers are M2 to M6 in the tile and M2 to M7 at the top. Power uses M8 and M9.
+
+Power
+-----
+
+The tile grid has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top grid has M5 and M6 in top logic and over the
+SRAMs, M7 straps onto the tiles' M6 pins, and an M8 and M9 mesh fed at package bumps, each rail on a 50 um grid offset by 25 um. The
+3% static drop is shared as 1% inside the tile and 2% at the top, since the drops add. For IR analysis an SRAM draws 1.8 mW
+(256 x 64) or 1.2 mW (128 x 64).
+
+Throughput
+----------
+
+The block accepts one ray or packet per cycle. Each tile performs at most one mip test per cycle and one cell solve per two cycles. The
+twelve tiles must sustain six mip tests per cycle on the sustained workload, which the bench's ``workload`` run measures and prints as
+``mip_tests_per_cycle``. Four mip banks give at most four reads per cycle, so the coarse table and the word buffers must serve about
+two tests per read or more. ``RAY_ENTRIES`` (6 to 12) sets the offered load.
+
+Size
+----
+
+A tile is planned at about 28,000 cells and the top at about 20,000 of its own, 48,000 unique and about 356,000 placed. The tile's
+size follows ``RAY_ENTRIES``, planned at 8 and set after trial synthesis to come nearest 28,000 cells.
