@@ -1,0 +1,44 @@
+# CLOCK
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Scan shift is timed in its own mode, so the scan enable is held low here.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] hfm_common.sdc]
+
+# SRAM VIEWS
+# The SRAM macros have a typical view only, so their delays and checks get 10% on top of the common derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ray input, west edge
+set_input_delay {*}$outside -max 360 [get_ports {ray_valid ray_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ray_valid ray_data[*]}]
+set_output_delay {*}$outside -max 360 [get_ports ray_ready]
+set_output_delay {*}$outside -min 0 [get_ports ray_ready]
+
+# hit output, east edge
+set_output_delay {*}$outside -max 410 [get_ports {hit_valid hit_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {hit_valid hit_data[*]}]
+set_input_delay {*}$outside -max 410 [get_ports hit_ready]
+set_input_delay {*}$outside -min 0 [get_ports hit_ready]
+
+# height fill, north edge
+set_input_delay {*}$outside -max 455 [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_output_delay {*}$outside -max 455 [get_ports fill_ready]
+set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+
+# reset and scan, south edge
+set_input_delay {*}$outside -max 455 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 455 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
