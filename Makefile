@@ -1,0 +1,61 @@
+# Targets
+#   synth-tile place-tile views-tile   tile: netlist, floorplan and placement, LEF and Liberty per corner
+#   synth-top place-top                top, with the placed tile as a hardened macro
+#   equiv-tile                         the placed tile's netlist proved against the RTL
+#   check-floorplan                    placed designs held to the floorplan and scan targets
+#   images                             placement pictures under runs/
+#   ci                                 what CI runs
+# A stage runs again when the content of its inputs changes (build/LEVEL/STAGE.inputs), not their dates.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR PNR_THREADS
+
+TILE := build/hfm_tile
+TOP := build/hfm_top
+CORNERS := SS TT FF
+
+RTL ?= $(sort $(wildcard rtl/*.v))
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+.PHONY: synth-tile place-tile views-tile synth-top place-top equiv-tile check-floorplan images ci clean FORCE
+synth-tile: $(TILE)/synth.v
+place-tile: $(TILE)/place.odb
+views-tile: $(TILE)/hfm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/hfm_tile_$(corner).lib)
+synth-top: $(TOP)/synth.v
+place-top: $(TOP)/place.odb
+
+# CONTENT STAMPS
+# Rewritten only when the hashes of INPUTS or the SETTINGS differ from the last run.
+%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS); echo '$(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# TILE
+$(TILE)/synth.inputs: INPUTS = $(RTL) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc tools/synth.tcl tools/tools.mk
+$(TILE)/synth.inputs: SETTINGS = LVT RVT
+$(TILE)/synth.v: $(TILE)/synth.inputs
+	SYNTH_TOP=hfm_tile SYNTH_OUT=$(TILE) SYNTH_VT="LVT RVT" SYNTH_MACRO_LIBS="" SYNTH_KEEP=hfm_ray_state \
+	SYNTH_FILES="$(RTL)" SYNTH_SDC=constraints/hfm_tile.func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTHESIZE) 2>&1 | tee $(TILE)/synth.log
+
+$(TILE)/floorplan.inputs: INPUTS = $(TILE)/synth.v $(FLOW_LIB) $(wildcard flow/hfm_tile/*.tcl) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/floorplan.inputs: $(TILE)/synth.v
+$(TILE)/floorplan.odb: $(TILE)/floorplan.inputs
+	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_floorplan.tcl 2>&1 | tee $(TILE)/floorplan.log
+
+$(TILE)/place.inputs: INPUTS = $(TILE)/floorplan.def $(FLOW_LIB) $(wildcard flow/hfm_tile/*.tcl) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/place.inputs: $(TILE)/floorplan.odb
+$(TILE)/place.odb: $(TILE)/place.inputs
+	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_place.tcl 2>&1 | tee $(TILE)/place.log
+
+$(TILE)/views.inputs: INPUTS = $(TILE)/place.def flow/lib/stage_views.tcl flow/lib/platform.tcl constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/views.inputs: $(TILE)/place.odb
+$(TILE)/hfm_tile_%.lib: $(TILE)/views.inputs
+	LEVEL=hfm_tile BUILD_DIR=$(TILE) FLOW_CORNER=$* $(PLACE_AND_ROUTE) flow/lib/stage_views.tcl 2>&1 | tee $(TILE)/views_$*.log
+$(TILE)/hfm_tile.lef: $(TILE)/hfm_tile_SS.lib

@@ -1,0 +1,26 @@
+set design hfm_tile
+set flavours {L R}
+set macros {}
+
+# FLOORPLAN
+set utilization 0.58
+set aspect [expr {81.0 / 99.0}]   ;# height over width
+set core_margin 1.08              ;# die edge to core, room for the pins' first tracks
+set min_layer M2
+set max_layer M6
+set pin_layer M5
+set pin_pitch 0.096               ;# every second M5 track
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0}
+
+# SCAN
+set scan_chains 4
+set scan_enable scan_en
+
+# PLACEMENT
+set place_density 0.66

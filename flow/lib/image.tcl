@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] platform.tcl]
+source flow/$::env(LEVEL)/setup.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef [dict get $macro lef]
+}
+read_def $build/place.def
+
+# Cells and macros only: the supply grid and nets would hide the placement.
+set hidden {}
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock "Misc/Instances/Pins"} {
+  lappend hidden -display_option [list $control false]
+}
+save_image -width 800 {*}$hidden [file normalize $::env(IMAGE)]

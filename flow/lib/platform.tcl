@@ -1,0 +1,35 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+
+# Technology, cells and macros of one corner; a level's setup names its threshold flavours and macros.
+proc read_platform {flavours macros} {
+  global platform corner
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef [dict get $macro lef]
+  }
+
+  foreach flavour $flavours {
+    set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+    foreach group {SIMPLE INVBUF AO OA SEQ} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*.lib*] {
+        read_liberty $lib
+      }
+    }
+  }
+  foreach macro $macros {
+    read_liberty [dict get $macro lib $corner]
+  }
+}
+
+# RC of the platform, with M8 and M9 given the extraction rules' resistance for the top's mesh.
+proc set_platform_rc {} {
+  global platform
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}

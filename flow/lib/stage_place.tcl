@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source flow/$::env(LEVEL)/setup.tcl
+read_platform $flavours $macros
+
+read_db $build/floorplan.odb
+read_constraints constraints/$design.func.sdc
+set_platform_rc
+set_routing_layers -signal $min_layer-$max_layer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Stitched by location once the flops have their places; the chain nets join the placement unchanged.
+puts "scan: chains of [stitch_scan_chains $scan_chains scan_in scan_out 5.4] flip-flops"
+
+# LEGAL PLACES
+global_connect
+detailed_placement
+check_placement
+
+# TIMING AT 909 PS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/place_paths.rpt
+puts [format "place: WNS %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+
+# CHECKS
+check_constrained
+puts "macros: [check_macros] placed"
+check_supplies
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v
