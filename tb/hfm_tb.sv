@@ -111,7 +111,9 @@ module hfm_tb;
   int edge_count;
   int last_low_edge;
   int fill_next;
-  int fill_last;
+  bit copy_valid;                                 // last word written, offered again around resets
+  logic [12:0] copy_addr;
+  logic [63:0] copy_data;
   int fills_accepted;
   int packet_next;
   int packets_accepted;
@@ -122,7 +124,7 @@ module hfm_tb;
   int fill_gap;
   int ray_offer_index;
   bit ray_offer_probe;
-  int fill_offer_kind;                            // 1 stream, 2 copy of the last word
+  int fill_offer_kind;                            // 1 stream, 2 copy of the last word, 3 word at the reset edge
   bit fill_copy_pending;
   bit ray_fire;
   bit fill_fire;
@@ -140,6 +142,9 @@ module hfm_tb;
   int reset_count;
   int reset_length;
   bit reset_probes;
+  bit reset_fill;
+  logic [12:0] reset_fill_addr;
+  logic [63:0] reset_fill_data;
   int hit_open;
   int resets_done;
 
@@ -380,14 +385,22 @@ module hfm_tb;
         error($sformatf("fill word accepted %0d cycles after rst_n was sampled low", edge_count - last_low_edge));
       if (fill_offer_kind == 2) begin
         fill_copy_pending = 1'b0;
+      end else if (fill_offer_kind == 3) begin
+        copy_addr = fill_addr;
+        copy_data = fill_data;
       end else begin
-        fill_last = fill_next;
+        copy_valid = 1'b1;
+        copy_addr = fill_addr;
+        copy_data = fill_data;
         fill_next++;
         fills_accepted++;
         if (fill_gap_percent > 0 && $urandom_range(99, 0) < fill_gap_percent)
           fill_gap = $urandom_range(3, 1);
       end
     end
+
+    if (fill_offer_kind == 3 && !fill_fire)
+      error("the fill word offered at the edge that samples rst_n low was not taken");
 
     if (hit_fire) begin
       if (forbidden)
@@ -462,7 +475,7 @@ module hfm_tb;
       reset_state = RESET_IDLE;
       resets_done++;
       hit_open = GATED_EDGES;
-      fill_copy_pending = fill_last >= 0;
+      fill_copy_pending = copy_valid;
     end
 
     // CONTROL LINES
@@ -479,6 +492,9 @@ module hfm_tb;
           end
           reset_length = int'(line[7:0]);
           reset_probes = 1'b1;
+          reset_fill = line[32];
+          reset_fill_addr = line[140:128];
+          reset_fill_data = line[127:64];
           reset_state = line[31:16] == 0 ? RESET_LEAD : RESET_WAIT;
           reset_count = line[31:16] == 0 ? PROBE_LEAD : int'(line[31:16]);
           packet_next++;
@@ -514,10 +530,15 @@ module hfm_tb;
         ray_valid = 1'b1;
         ray_data = probe_packet;
         ray_offer_probe = 1'b1;
-        if (fill_last >= 0) begin
+        if (reset_fill && reset_state == RESET_LOW && reset_count == reset_length) begin
           fill_valid = 1'b1;
-          fill_addr = fill_lines[fill_last][76:64];
-          fill_data = fill_lines[fill_last][63:0];
+          fill_addr = reset_fill_addr;
+          fill_data = reset_fill_data;
+          fill_offer_kind = 3;
+        end else if (copy_valid) begin
+          fill_valid = 1'b1;
+          fill_addr = copy_addr;
+          fill_data = copy_data;
           fill_offer_kind = 2;
         end
       end
@@ -546,8 +567,8 @@ module hfm_tb;
     if (reset_state == RESET_IDLE || reset_state == RESET_WAIT) begin
       if (fill_copy_pending) begin
         fill_valid = 1'b1;
-        fill_addr = fill_lines[fill_last][76:64];
-        fill_data = fill_lines[fill_last][63:0];
+        fill_addr = copy_addr;
+        fill_data = copy_data;
         fill_offer_kind = 2;
       end else if (fill_next < fill_total && hits_received >= fill_lines[fill_next][95:80] && fill_gap == 0) begin
         fill_valid = 1'b1;
@@ -680,7 +701,9 @@ module hfm_tb;
     edge_count = 0;
     last_low_edge = -1;
     fill_next = 0;
-    fill_last = -1;
+    copy_valid = 1'b0;
+    copy_addr = '0;
+    copy_data = '0;
     fills_accepted = 0;
     packet_next = 0;
     packets_accepted = 0;
@@ -706,6 +729,9 @@ module hfm_tb;
     reset_count = POWER_ON_RESET;
     reset_length = POWER_ON_RESET;
     reset_probes = 1'b0;
+    reset_fill = 1'b0;
+    reset_fill_addr = '0;
+    reset_fill_data = '0;
     hit_open = 0;
     resets_done = 0;
     counting = 1'b0;

@@ -183,9 +183,15 @@ class Case:
             self.rays += 1
         return result
 
-    def reset(self, cycles, delay=0):
-        """Rays sent since the last drain may be dropped. The bench waits delay cycles before it lowers rst_n."""
-        self.packets.append((CONTROL, (delay << 16) | (CONTROL_RESET << 8) | cycles))
+    def reset(self, cycles, delay=0, fill=None):
+        """Rays sent since the last drain may be dropped. The bench waits delay cycles before it lowers rst_n, and
+        offers the fill word, if any, in the cycle whose edge samples rst_n low, so it must be written."""
+        line = (delay << 16) | (CONTROL_RESET << 8) | cycles
+        if fill is not None:
+            address, data = fill
+            line |= (address << 128) | (data << 64) | (1 << 32)
+            self.model.fill(address, data)
+        self.packets.append((CONTROL, line))
         self.hits = self.hits[:self.drained] + [(OPTIONAL, word) for _, word in self.hits[self.drained:]]
         self.tests, self.reads, self.solves, self.rays = self.drained_counts
         self.model.reset()
@@ -487,12 +493,21 @@ def case_reset(seed=101, count=200, held=300):
     for _ in range(count):
         tag += 1
         case.send(grazing_ray(rng, rng.randrange(2), tag))
-    case.reset(1)
+    # a corner word lowered by the fill word taken at the reset edge, and a ray straight down onto it
+    cell_x, cell_y = 12, 20
+    lowered = 0
+    for lane in range(4):
+        height = (case.model.memory.corner_word(0, cell_x, cell_y) >> (16 * lane)) & 0xFFFF
+        lowered |= (height * 3 // 4) << (16 * lane)
+    case.reset(1, fill=((cell_y << 5) | cell_x, lowered))
 
     # after reset the slots are invalid until a configuration packet sets them; heights survive
     tag += 1
     case.send(grazing_ray(rng, 0, tag))
     case.configure(0x1000, 0x3, 1023)
+    tag += 1
+    probe = case.send(ray(0, tag, (cell_x + 0.4, cell_y + 0.6, 1.0), (0.0, 0.0, -2.0), 2.0))
+    assert probe.status == hm.STATUS_HIT
     for _ in range(count):
         tag += 1
         case.send(grazing_ray(rng, rng.randrange(2), tag))
