@@ -194,13 +194,12 @@ module hfm_tb;
   endtask
 
   // SETUP
-  task automatic load_case();
+  function automatic bit load_case();
     int ray_line;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("hfm_tb: no +test=NAME given");
-      $display("BENCH FAIL");
-      $finish;
+      return 1'b0;
     end
 
     for (int i = 0; i < FILL_DEPTH; i++)
@@ -221,8 +220,7 @@ module hfm_tb;
     hit_total = counts[2];
     if (packet_total == 0 || fill_total > FILL_DEPTH || packet_total > PACKET_DEPTH || hit_total > PACKET_DEPTH) begin
       $display("hfm_tb: case %s is missing or too large", test_name);
-      $display("BENCH FAIL");
-      $finish;
+      return 1'b0;
     end
 
     for (int i = 0; i < TAG_COUNT; i++) begin
@@ -238,8 +236,7 @@ module hfm_tb;
       tag = hit_lines[i][79:67];
       if (known[tag] || tag == PROBE_TAG) begin
         $display("hfm_tb: tag %0d twice in case %s", tag, test_name);
-        $display("BENCH FAIL");
-        $finish;
+        return 1'b0;
       end
       known[tag] = 1'b1;
       droppable[tag] = hit_lines[i][80];
@@ -255,7 +252,8 @@ module hfm_tb;
       probe_packet = packet_lines[ray_line][175:0];
       probe_packet[172:160] = PROBE_TAG;
     end
-  endtask
+    return 1'b1;
+  endfunction
 
   task automatic choose_settings();
     ray_gap_percent = 0;
@@ -747,15 +745,18 @@ module hfm_tb;
 
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    load_case();
-    choose_settings();
-    $display("hfm_tb: %s: %0d fill words, %0d packets, %0d rays", test_name, fill_total, packet_total, hit_total);
-
-    while (!finished) begin
-      @(negedge clk);
-      step();
+    if (!load_case()) begin
+      $display("BENCH FAIL");
+      $finish;
+    end else begin
+      choose_settings();
+      $display("hfm_tb: %s: %0d fill words, %0d packets, %0d rays", test_name, fill_total, packet_total, hit_total);
+      while (!finished) begin
+        @(negedge clk);
+        step();
+      end
+      report();
     end
-    report();
   end
 
 endmodule
