@@ -1,0 +1,283 @@
+// Bank requests of the tile: corner and mip words for the rays, coarse words for the table, and their returns.
+module hfm_tile_fetch #(
+  parameter ENTRIES = 8
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // tile ports
+  output reg         req_valid,
+  output reg  [4:0]  req_bank,
+  output reg  [7:0]  req_row,
+  output reg  [3:0]  req_ray,
+  input  wire        req_credit_corner,
+  input  wire        req_credit_mip,
+  input  wire        ret_valid,
+  input  wire [3:0]  ret_ray,
+  input  wire [63:0] ret_data,
+
+  // new request from the stepper's write stage
+  input  wire        new_valid,
+  input  wire [3:0]  new_entry,
+  input  wire        new_corner,
+  input  wire [2:0]  new_level,
+  input  wire [1:0]  new_slot,
+  input  wire [4:0]  new_cell_x,
+  input  wire [4:0]  new_cell_y,
+
+  // coarse table reloads
+  input  wire [3:0]  load_slots,
+  output reg  [3:0]  slot_loaded,
+  output wire        coarse_write,
+  output wire [1:0]  coarse_slot,
+  output wire [2:0]  coarse_word,
+  output wire [63:0] coarse_data,
+
+  // returned words
+  output wire        return_valid,
+  output wire [3:0]  return_entry,
+  output wire        return_corner,
+  output wire        return_level_2,
+  output wire [5:0]  return_group,
+  output wire [63:0] return_data
+);
+
+  localparam COARSE_RAY = 4'd15;
+
+  // PORT REGISTERS
+  reg        credit_corner;
+  reg        credit_mip;
+  reg        returned;
+  reg [3:0]  returned_ray;
+  reg [63:0] returned_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_corner <= 1'b0;
+      credit_mip <= 1'b0;
+      returned <= 1'b0;
+      returned_ray <= 4'd0;
+      returned_data <= 64'd0;
+    end else begin
+      credit_corner <= req_credit_corner;
+      credit_mip <= req_credit_mip;
+      returned <= ret_valid;
+      returned_ray <= ret_ray;
+      returned_data <= ret_data;
+    end
+  end
+
+  // CREDITS
+  reg [4:0] corner_credits;
+  reg [4:0] mip_credits;
+
+  wire corner_open = corner_credits != 5'd0;
+  wire mip_open = mip_credits != 5'd0;
+
+  // PENDING REQUESTS
+  // One request per ray at a time; it is kept until its word returns.
+  reg [ENTRIES-1:0] pending;
+  reg [ENTRIES-1:0] waiting;
+  reg [ENTRIES-1:0] corner;
+  reg [ENTRIES-1:0] level_2;
+  reg [1:0]         slot [0:ENTRIES-1];
+  reg [4:0]         cell_x [0:ENTRIES-1];
+  reg [4:0]         cell_y [0:ENTRIES-1];
+
+  reg [ENTRIES-1:0] candidates;
+  integer           e;
+
+  always @(*) begin
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (new_valid && new_entry == e) begin
+        candidates[e] = new_corner ? corner_open : mip_open;
+      end else begin
+        candidates[e] = pending[e] && (corner[e] ? corner_open : mip_open);
+      end
+    end
+  end
+
+  // COARSE LOADER
+  // Coarse words are read one at a time: every one returns on ray 15, so only their order tells them apart.
+  reg [3:0] load_requests;
+  reg       loading;
+  reg [1:0] load_slot;
+  reg [2:0] load_word;
+  reg       load_waiting;
+
+  wire coarse_ready = loading && !load_waiting && mip_open;
+
+  // ARBITRATION
+  wire       entry_grant_valid;
+  wire [3:0] entry_grant;
+
+  hfm_tile_arbiter #(.WIDTH(ENTRIES)) u_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (coarse_ready ? {ENTRIES{1'b0}} : candidates),
+    .accept      (1'b1),
+    .grant_valid (entry_grant_valid),
+    .grant_index (entry_grant)
+  );
+
+  wire       grant_new = new_valid && new_entry == entry_grant;
+  wire       grant_corner = grant_new ? new_corner : corner[entry_grant];
+  wire       grant_level_2 = grant_new ? new_level == 3'd2 : level_2[entry_grant];
+  wire [1:0] grant_slot = grant_new ? new_slot : slot[entry_grant];
+  wire [4:0] grant_x = grant_new ? new_cell_x : cell_x[entry_grant];
+  wire [4:0] grant_y = grant_new ? new_cell_y : cell_y[entry_grant];
+
+  // ADDRESSES
+  // corner: bank {y1:0, x1:0}, row {slot, y4:2, x4:2}
+  // level 1 group (x4:2, y4:2): bank 16 + {y2, x2}, row {slot, y4:3, x4:3}
+  // level 2 group (x4:3, y4:3), copy A: bank 16 + {y3, x3}, row 64 + {slot, y4, x4}
+  // coarse word k: bank 16 + k mod 4, row 96 + {slot, k == 4}
+  reg [4:0] grant_bank;
+  reg [7:0] grant_row;
+
+  always @(*) begin
+    if (grant_corner) begin
+      grant_bank = {1'b0, grant_y[1:0], grant_x[1:0]};
+      grant_row = {grant_slot, grant_y[4:2], grant_x[4:2]};
+    end else if (grant_level_2) begin
+      grant_bank = {3'b100, grant_y[3], grant_x[3]};
+      grant_row = {4'b0100, grant_slot, grant_y[4], grant_x[4]};
+    end else begin
+      grant_bank = {3'b100, grant_y[2], grant_x[2]};
+      grant_row = {2'b00, grant_slot, grant_y[4:3], grant_x[4:3]};
+    end
+  end
+
+  wire issue_coarse = coarse_ready;
+  wire issue_entry = !coarse_ready && entry_grant_valid;
+  wire take_corner = issue_entry && grant_corner;
+  wire take_mip = issue_coarse || (issue_entry && !grant_corner);
+
+  // RETURNS
+  wire returned_coarse = returned && returned_ray == COARSE_RAY;
+  wire returned_entry = returned && returned_ray != COARSE_RAY;
+
+  assign coarse_write = returned_coarse;
+  assign coarse_slot = load_slot;
+  assign coarse_word = load_word;
+  assign coarse_data = returned_data;
+
+  assign return_valid = returned_entry;
+  assign return_entry = returned_ray;
+  assign return_corner = corner[returned_ray];
+  assign return_level_2 = level_2[returned_ray];
+  assign return_group = level_2[returned_ray] ? {2'b00, cell_y[returned_ray][4:3], cell_x[returned_ray][4:3]}
+                                              : {cell_y[returned_ray][4:2], cell_x[returned_ray][4:2]};
+  assign return_data = returned_data;
+
+  // STATE
+  reg [3:0] load_first;
+  integer   s;
+
+  always @(*) begin
+    load_first = 4'd0;
+    for (s = 3; s >= 0; s = s - 1) begin
+      if (load_requests[s]) begin
+        load_first = s[3:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_bank <= 5'd0;
+      req_row <= 8'd0;
+      req_ray <= 4'd0;
+      corner_credits <= 5'd0;
+      mip_credits <= 5'd0;
+      pending <= {ENTRIES{1'b0}};
+      waiting <= {ENTRIES{1'b0}};
+      corner <= {ENTRIES{1'b0}};
+      level_2 <= {ENTRIES{1'b0}};
+      for (e = 0; e < ENTRIES; e = e + 1) begin
+        slot[e] <= 2'd0;
+        cell_x[e] <= 5'd0;
+        cell_y[e] <= 5'd0;
+      end
+      load_requests <= 4'd0;
+      loading <= 1'b0;
+      load_slot <= 2'd0;
+      load_word <= 3'd0;
+      load_waiting <= 1'b0;
+      slot_loaded <= 4'd0;
+    end else begin
+      // request register
+      req_valid <= issue_coarse || issue_entry;
+      req_bank <= issue_coarse ? {3'b100, load_word[1:0]} : grant_bank;
+      req_row <= issue_coarse ? {5'b01100, load_slot, load_word == 3'd4} : grant_row;
+      req_ray <= issue_coarse ? COARSE_RAY : entry_grant;
+
+      corner_credits <= corner_credits + {4'd0, credit_corner} - {4'd0, take_corner};
+      mip_credits <= mip_credits + {4'd0, credit_mip} - {4'd0, take_mip};
+
+      // ray requests
+      if (new_valid) begin
+        corner[new_entry] <= new_corner;
+        level_2[new_entry] <= new_level == 3'd2;
+        slot[new_entry] <= new_slot;
+        cell_x[new_entry] <= new_cell_x;
+        cell_y[new_entry] <= new_cell_y;
+        pending[new_entry] <= 1'b1;
+      end
+
+      if (issue_entry) begin
+        pending[entry_grant] <= 1'b0;
+        waiting[entry_grant] <= 1'b1;
+      end
+
+      if (returned_entry) begin
+        waiting[returned_ray] <= 1'b0;
+      end
+
+      // coarse loads
+      if (!loading && load_requests != 4'd0) begin
+        loading <= 1'b1;
+        load_slot <= load_first[1:0];
+        load_word <= 3'd0;
+        load_requests[load_first[1:0]] <= 1'b0;
+      end
+
+      if (issue_coarse) begin
+        load_waiting <= 1'b1;
+      end
+
+      if (returned_coarse) begin
+        load_waiting <= 1'b0;
+        load_word <= load_word + 3'd1;
+        if (load_word == 3'd4) begin
+          loading <= 1'b0;
+          slot_loaded[load_slot] <= !load_requests[load_slot];
+        end
+      end
+
+      // A configuration packet always wins over the end of a load of the same slot.
+      for (s = 0; s < 4; s = s + 1) begin
+        if (load_slots[s]) begin
+          load_requests[s] <= 1'b1;
+          slot_loaded[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(returned_entry && !waiting[returned_ray]))
+        else $error("fetch: return for entry %0d, which has no request out", returned_ray);
+      assert (!(returned_coarse && !load_waiting))
+        else $error("fetch: coarse return with no coarse request out");
+      assert (!(new_valid && (pending[new_entry] || waiting[new_entry])))
+        else $error("fetch: second request of entry %0d", new_entry);
+      assert (!(take_corner && !corner_open) && !(take_mip && !mip_open))
+        else $error("fetch: request without a credit");
+    end
+  end
+
+endmodule

@@ -1,0 +1,182 @@
+// Per-ray level 1 and level 2 mip word buffers and the fetched corner word.
+module hfm_tile_words #(
+  parameter ENTRIES = 8
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+
+  // a new ray starts with empty buffers
+  input  wire        clear_valid,
+  input  wire [3:0]  clear_entry,
+
+  // returned word
+  input  wire        write_valid,
+  input  wire [3:0]  write_entry,
+  input  wire        write_corner,
+  input  wire        write_level_2,
+  input  wire [5:0]  write_group,
+  input  wire [63:0] write_data,
+
+  // stepper read
+  input  wire [3:0]  step_entry,
+  output reg  [63:0] step_word_1,
+  output reg  [63:0] step_word_2,
+  output reg         step_group_1_valid,
+  output reg  [5:0]  step_group_1,
+  output reg         step_group_2_valid,
+  output reg  [3:0]  step_group_2,
+
+  // solver read
+  input  wire [3:0]  solve_entry,
+  output reg  [63:0] solve_corner
+);
+
+  wire [ENTRIES*64-1:0] word_1_all;
+  wire [ENTRIES*64-1:0] word_2_all;
+  wire [ENTRIES*64-1:0] corner_all;
+  wire [ENTRIES*6-1:0]  group_1_all;
+  wire [ENTRIES*4-1:0]  group_2_all;
+  wire [ENTRIES-1:0]    group_1_valid_all;
+  wire [ENTRIES-1:0]    group_2_valid_all;
+
+  genvar e;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+      wire write_this = write_valid && write_entry == e;
+      wire write_word_1 = write_this && !write_corner && !write_level_2;
+      wire write_word_2 = write_this && !write_corner && write_level_2;
+      wire write_word_corner = write_this && write_corner;
+      wire clear_this = clear_valid && clear_entry == e;
+      wire clock_1;
+      wire clock_2;
+      wire clock_corner;
+
+      // WORDS
+      // Each word has its own gate, so a flop only loads on a return; the gates are open in reset.
+      hfm_clock_gate u_gate_1 (
+        .clk         (clk),
+        .enable      (write_word_1 | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_1)
+      );
+
+      hfm_clock_gate u_gate_2 (
+        .clk         (clk),
+        .enable      (write_word_2 | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_2)
+      );
+
+      hfm_clock_gate u_gate_corner (
+        .clk         (clk),
+        .enable      (write_word_corner | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_corner)
+      );
+
+      reg [63:0] word_1;
+      reg [63:0] word_2;
+      reg [63:0] corner;
+
+      always @(posedge clock_1) begin
+        if (!rst_n) begin
+          word_1 <= 64'd0;
+        end else if (write_word_1) begin
+          word_1 <= write_data;
+        end
+      end
+
+      always @(posedge clock_2) begin
+        if (!rst_n) begin
+          word_2 <= 64'd0;
+        end else if (write_word_2) begin
+          word_2 <= write_data;
+        end
+      end
+
+      always @(posedge clock_corner) begin
+        if (!rst_n) begin
+          corner <= 64'd0;
+        end else if (write_word_corner) begin
+          corner <= write_data;
+        end
+      end
+
+      // GROUP TAGS
+      reg [5:0] group_1;
+      reg [3:0] group_2;
+      reg       group_1_valid;
+      reg       group_2_valid;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          group_1 <= 6'd0;
+          group_2 <= 4'd0;
+          group_1_valid <= 1'b0;
+          group_2_valid <= 1'b0;
+        end else begin
+          if (clear_this) begin
+            group_1_valid <= 1'b0;
+            group_2_valid <= 1'b0;
+          end
+
+          if (write_word_1) begin
+            group_1 <= write_group;
+            group_1_valid <= 1'b1;
+          end
+
+          if (write_word_2) begin
+            group_2 <= write_group[3:0];
+            group_2_valid <= 1'b1;
+          end
+        end
+      end
+
+      assign word_1_all[e*64 +: 64] = word_1;
+      assign word_2_all[e*64 +: 64] = word_2;
+      assign corner_all[e*64 +: 64] = corner;
+      assign group_1_all[e*6 +: 6] = group_1;
+      assign group_2_all[e*4 +: 4] = group_2;
+      assign group_1_valid_all[e] = group_1_valid;
+      assign group_2_valid_all[e] = group_2_valid;
+    end
+  endgenerate
+
+  // READ PORTS
+  integer i;
+
+  always @(*) begin
+    step_word_1 = 64'd0;
+    step_word_2 = 64'd0;
+    step_group_1 = 6'd0;
+    step_group_2 = 4'd0;
+    step_group_1_valid = 1'b0;
+    step_group_2_valid = 1'b0;
+    solve_corner = 64'd0;
+
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      if (step_entry == i) begin
+        step_word_1 = word_1_all[i*64 +: 64];
+        step_word_2 = word_2_all[i*64 +: 64];
+        step_group_1 = group_1_all[i*6 +: 6];
+        step_group_2 = group_2_all[i*4 +: 4];
+        step_group_1_valid = group_1_valid_all[i];
+        step_group_2_valid = group_2_valid_all[i];
+      end
+
+      if (solve_entry == i) begin
+        solve_corner = corner_all[i*64 +: 64];
+      end
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(clear_valid && write_valid && clear_entry == write_entry))
+        else $error("word buffers: entry %0d cleared and written in one cycle", clear_entry);
+    end
+  end
+
+endmodule
