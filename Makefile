@@ -17,6 +17,7 @@ export PLATFORM_DIR PNR_THREADS
 TILE := build/hfm_tile
 TOP := build/hfm_top
 CORNERS := SS TT FF
+TILE_KEEP ?= hfm_ray_state
 
 RTL ?= $(sort $(wildcard rtl/*.v))
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
@@ -40,7 +41,7 @@ place-top: $(TOP)/place.odb
 $(TILE)/synth.inputs: INPUTS = $(RTL) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc tools/synth.tcl tools/tools.mk
 $(TILE)/synth.inputs: SETTINGS = LVT RVT
 $(TILE)/synth.v: $(TILE)/synth.inputs
-	SYNTH_TOP=hfm_tile SYNTH_OUT=$(TILE) SYNTH_VT="LVT RVT" SYNTH_MACRO_LIBS="" SYNTH_KEEP=hfm_ray_state \
+	SYNTH_TOP=hfm_tile SYNTH_OUT=$(TILE) SYNTH_VT="LVT RVT" SYNTH_MACRO_LIBS="" SYNTH_KEEP="$(TILE_KEEP)" \
 	SYNTH_FILES="$(RTL)" SYNTH_SDC=constraints/hfm_tile.func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTHESIZE) 2>&1 | tee $(TILE)/synth.log
 
@@ -59,3 +60,34 @@ $(TILE)/views.inputs: $(TILE)/place.odb
 $(TILE)/hfm_tile_%.lib: $(TILE)/views.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) FLOW_CORNER=$* $(PLACE_AND_ROUTE) flow/lib/stage_views.tcl 2>&1 | tee $(TILE)/views_$*.log
 $(TILE)/hfm_tile.lef: $(TILE)/hfm_tile_SS.lib
+
+# TOP
+# The tile stands in the top as a hardened macro, by its placed views.
+TOP_MACRO_LIBS := $(SRAM_LIBS) $(TILE)/hfm_tile_SS.lib
+$(TOP)/synth.inputs: INPUTS = $(RTL) $(TOP_MACRO_LIBS) constraints/hfm_top.func.sdc constraints/hfm_common.sdc tools/synth.tcl tools/tools.mk
+$(TOP)/synth.inputs: SETTINGS = LVT RVT
+$(TOP)/synth.inputs: $(TILE)/hfm_tile_SS.lib
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	SYNTH_TOP=hfm_top SYNTH_OUT=$(TOP) SYNTH_VT="LVT RVT" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_KEEP="" \
+	SYNTH_FILES="$(RTL)" SYNTH_SDC=constraints/hfm_top.func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTHESIZE) 2>&1 | tee $(TOP)/synth.log
+
+TOP_VIEWS := $(TILE)/hfm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/hfm_tile_$(corner).lib)
+$(TOP)/floorplan.inputs: INPUTS = $(TOP)/synth.v $(TOP_VIEWS) $(FLOW_LIB) $(wildcard flow/hfm_top/*.tcl) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(TOP_VIEWS)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
+	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
+
+$(TOP)/place.inputs: INPUTS = $(TOP)/floorplan.def $(FLOW_LIB) $(wildcard flow/hfm_top/*.tcl) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
+$(TOP)/place.inputs: $(TOP)/floorplan.odb
+$(TOP)/place.odb: $(TOP)/place.inputs
+	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_place.tcl 2>&1 | tee $(TOP)/place.log
+
+# PICTURES
+runs/%_place.png: build/%/place.odb flow/lib/image.tcl
+	LEVEL=$* BUILD_DIR=build/$* IMAGE_DEF=build/$*/place.def IMAGE=build/$*/place_full.png $(DRAW) flow/lib/image.tcl
+	convert build/$*/place_full.png -colors 32 PNG8:$@
+images: runs/hfm_tile_place.png runs/hfm_top_place.png
+
+clean:
+	rm -rf $(TILE) $(TOP)

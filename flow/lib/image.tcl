@@ -7,7 +7,7 @@ foreach flavour $flavours {
 foreach macro $macros {
   read_lef [dict get $macro lef]
 }
-read_def $build/place.def
+read_def $::env(IMAGE_DEF)
 
 # Cells and macros only: the supply grid and nets would hide the placement.
 set hidden {}

@@ -61,7 +61,39 @@ proc move_port {bterm net} {
   $bterm connect $net
 }
 
+# What drives a scan output other than a tie cell: the end of a hardened block's chain, or nothing.
+proc block_chain_end {out_bterm} {
+  set out_net [$out_bterm getNet]
+  if {$out_net eq "NULL"} { return "" }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} { return $out_net }
+  }
+  return ""
+}
+
+# The flop of a list nearest to a port, taken out of the list.
+proc take_nearest {flops_name bterm} {
+  upvar $flops_name flops
+  set box [$bterm getBBox]
+  set best 0
+  set best_distance ""
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    lassign [[lindex $flops $index] getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  set flop [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $flop
+}
+
 # Chains stitched by location: the flops are ordered in a serpentine over bands of rows and cut into equal runs.
+# Each run starts and ends with the flops nearest to its scan ports, so that the port paths stay short in the
+# functional mode too. Where the RTL already threads a hardened block's chain from the scan input to the scan
+# output, the first flop is put ahead of it and the rest of the run behind it.
 # ASAP7's scan flops have only QN, so every stage of a chain inverts.
 proc stitch_scan_chains {count in_port out_port band} {
   set block [ord::get_db_block]
@@ -79,21 +111,36 @@ proc stitch_scan_chains {count in_port out_port band} {
   set total [llength $ordered]
   set lengths {}
   for {set chain 0} {$chain < $count} {incr chain} {
-    set first [expr {$chain * $total / $count}]
-    set last [expr {($chain + 1) * $total / $count - 1}]
     set in_bterm [$block findBTerm "${in_port}\[$chain\]"]
-    set net [$in_bterm getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "${in_port}\[$chain\]"]
-      $in_bterm connect $net
+    set out_bterm [$block findBTerm "${out_port}\[$chain\]"]
+    set flops [lmap entry [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]] {
+      lindex $entry 2
+    }]
+    set length [llength $flops]
+    set first [take_nearest flops $in_bterm]
+    set last [take_nearest flops $out_bterm]
+    set block_end [block_chain_end $out_bterm]
+
+    set in_net [$in_bterm getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block [$in_bterm getName]]
+      $in_bterm connect $in_net
     }
-    foreach entry [lrange $ordered $first $last] {
-      set inst [lindex $entry 2]
-      [$inst findITerm SI] connect $net
-      set net [output_net $inst QN]
+    set loads [$in_net getITerms]
+    [$first findITerm SI] connect $in_net
+    set net [output_net $first QN]
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
     }
-    move_port [$block findBTerm "${out_port}\[$chain\]"] $net
-    lappend lengths [expr {$last - $first + 1}]
+    if {$block_end ne ""} { set net $block_end }
+
+    foreach flop [concat $flops [list $last]] {
+      [$flop findITerm SI] connect $net
+      set net [output_net $flop QN]
+    }
+    move_port $out_bterm $net
+    lappend lengths $length
   }
   return $lengths
 }

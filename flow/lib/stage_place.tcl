@@ -13,8 +13,12 @@ set_routing_layers -signal $min_layer-$max_layer
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-# Stitched by location once the flops have their places; the chain nets join the placement unchanged.
+# Stitched by location once the flops have their places, ahead of the repair that buffers the long chain ends.
 puts "scan: chains of [stitch_scan_chains $scan_chains scan_in scan_out 5.4] flip-flops"
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
 
 # LEGAL PLACES
 global_connect

@@ -1,0 +1,39 @@
+set design hfm_top
+set flavours {L R}
+set tile_views build/hfm_tile
+set macros [list \
+  [dict create lef $platform/lef/fakeram_256x64.lef \
+     lib [dict create SS $platform/lib/NLDM/fakeram_256x64.lib TT $platform/lib/NLDM/fakeram_256x64.lib FF $platform/lib/NLDM/fakeram_256x64.lib]] \
+  [dict create lef $platform/lef/fakeram7_128x64.lef \
+     lib [dict create SS $platform/lib/NLDM/fakeram7_128x64.lib TT $platform/lib/NLDM/fakeram7_128x64.lib FF $platform/lib/NLDM/fakeram7_128x64.lib]] \
+  [dict create lef $tile_views/hfm_tile.lef \
+     lib [dict create SS $tile_views/hfm_tile_SS.lib TT $tile_views/hfm_tile_TT.lib FF $tile_views/hfm_tile_FF.lib]]]
+
+# FLOORPLAN
+set die_width 850.0
+set die_height 212.0
+set core_margin 1.08
+set spine_height 46.0             ;# least height between the tile rows
+set tile_channel 12.0             ;# plain channel between neighbouring tiles
+set sram_channel 10.0             ;# logic channel between the pin edges of an SRAM pair
+set sram_halo 2.0
+set min_layer M2
+set max_layer M7
+set pin_pitch 0.096
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0}
+set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
+set strap_m8 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
+set strap_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
+
+# SCAN
+set scan_chains 16
+set scan_enable scan_en
+
+# PLACEMENT
+set place_density 0.60
