@@ -1,0 +1,134 @@
+// Ray port, tile choice by free entries and the west end of the dispatch bus.
+module hfm_intake (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         port_open,
+  input  wire         scan_en,
+  input  wire         ray_valid,
+  output wire         ray_ready,
+  input  wire [175:0] ray_data,
+  input  wire [11:0]  credit,        // one entry freed, per tile
+  output wire [11:0]  dispatch_valid,
+  output wire [175:0] packet
+);
+
+  reg [3:0]   free [0:11];     // entries announced and not yet dispatched
+  reg [11:0]  credit_q;
+  reg         ready;           // a promised entry exists for the next packet
+  reg [11:0]  choice;          // one-hot tile for the next packet
+  reg [11:0]  after_last;      // rotating pointer, tiles after the last one served
+  reg         held;
+  reg [175:0] held_packet;
+  reg [11:0]  held_tile;
+  integer     t;
+  integer     u;
+
+  // PORT
+  assign ray_ready = ready & port_open;
+
+  wire accept = ray_valid & ray_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= accept;
+    end
+  end
+
+  wire packet_clk;
+
+  hfm_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always @(posedge packet_clk) begin
+    held_packet <= ray_data;
+    held_tile <= choice;
+  end
+
+  // DISPATCH
+  // A configuration packet goes to every tile, a ray to the tile chosen when it was accepted.
+  wire held_config = held_packet[175];
+  wire held_ray = held & ~held_config;
+
+  assign dispatch_valid = {12{held}} & ({12{held_config}} | held_tile);
+  assign packet = held_packet;
+
+  // FREE ENTRIES
+  reg [3:0] free_next [0:11];
+  reg [3:0] promised [0:11];
+
+  always @* begin
+    for (t = 0; t < 12; t = t + 1) begin
+      free_next[t] = free[t] + {3'd0, credit_q[t]} - {3'd0, held_ray & held_tile[t]};
+      promised[t] = free_next[t] - {3'd0, ready & choice[t]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 12'd0;
+      for (t = 0; t < 12; t = t + 1) begin
+        free[t] <= 4'd0;
+      end
+    end else begin
+      credit_q <= credit;
+      for (t = 0; t < 12; t = t + 1) begin
+        free[t] <= free_next[t];
+      end
+    end
+  end
+
+  // CHOICE
+  // The next packet is assumed to be a ray for the current choice, since ray_valid may not reach this logic. The guess costs at
+  // most one cycle of ray_ready when a single entry is left.
+  reg [11:0] wins;
+  reg        beats;
+  reg        tie_first;
+
+  always @* begin
+    for (t = 0; t < 12; t = t + 1) begin
+      wins[t] = 1'b1;
+      for (u = 0; u < 12; u = u + 1) begin
+        if (u != t) begin
+          if (t < u) begin
+            tie_first = after_last[t] | ~after_last[u];
+          end else begin
+            tie_first = ~(after_last[u] | ~after_last[t]);
+          end
+          beats = (promised[t] > promised[u]) | ((promised[t] == promised[u]) & tie_first);
+          wins[t] = wins[t] & beats;
+        end
+      end
+    end
+  end
+
+  reg [11:0] any_promised;
+
+  always @* begin
+    for (t = 0; t < 12; t = t + 1) begin
+      any_promised[t] = (promised[t] != 4'd0);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      choice <= 12'd0;
+      after_last <= 12'd0;
+    end else begin
+      ready <= |any_promised;
+      choice <= wins;
+      if (held_ray) begin
+        for (t = 0; t < 12; t = t + 1) begin
+          after_last[t] <= |(held_tile & ((12'd1 << t) - 12'd1));
+        end
+      end
+    end
+  end
+
+endmodule
