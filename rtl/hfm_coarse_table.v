@@ -16,6 +16,8 @@ module hfm_coarse_table (
   output wire [15:0] read_max
 );
 
+  // Word gates are held open in reset, with the data cleared once here.
+  wire [63:0]      write_data_in = rst_n ? write_data : 64'd0;
   wire [20*64-1:0] words;
 
   genvar w;
@@ -34,11 +36,7 @@ module hfm_coarse_table (
       reg [63:0] data;
 
       always @(posedge word_clock) begin
-        if (!rst_n) begin
-          data <= 64'd0;
-        end else if (write_this) begin
-          data <= write_data;
-        end
+        data <= write_data_in;
       end
 
       assign words[w*64 +: 64] = data;

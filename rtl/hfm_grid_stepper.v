@@ -90,8 +90,8 @@ module hfm_grid_stepper (
   reg [9:0]  op_steps;
   reg [15:0] op_org_z;
   reg [15:0] op_dir_z;
-  reg [19:0] op_step_x;
-  reg [19:0] op_step_y;
+  reg [24:0] op_step_x;      // cell step at this level, step0 << level
+  reg [24:0] op_step_y;
   reg        op_negative_x;
   reg        op_negative_y;
   reg        op_zero_x;
@@ -119,8 +119,8 @@ module hfm_grid_stepper (
       op_steps <= 10'd0;
       op_org_z <= 16'd0;
       op_dir_z <= 16'd0;
-      op_step_x <= 20'd0;
-      op_step_y <= 20'd0;
+      op_step_x <= 25'd0;
+      op_step_y <= 25'd0;
       op_negative_x <= 1'b0;
       op_negative_y <= 1'b0;
       op_zero_x <= 1'b0;
@@ -146,8 +146,8 @@ module hfm_grid_stepper (
       op_steps <= read_steps;
       op_org_z <= read_org_z;
       op_dir_z <= read_dir_z;
-      op_step_x <= read_step_x;
-      op_step_y <= read_step_y;
+      op_step_x <= {5'd0, read_step_x} << read_level;
+      op_step_y <= {5'd0, read_step_y} << read_level;
       op_negative_x <= read_code_x[5];
       op_negative_y <= read_code_y[5];
       op_zero_x <= &read_code_x[4:0];
@@ -163,9 +163,11 @@ module hfm_grid_stepper (
 
   // FIRST STAGE
 
-  // product halves of dz_h * t_test
-  wire signed [24:0] product_low = $signed(op_dir_z) * $signed({1'b0, op_t_test[7:0]});
-  wire signed [24:0] product_high = $signed(op_dir_z) * $signed({1'b0, op_t_test[15:8]});
+  // partial products of dz_h * t_test, four bits of t_test each (t_test is below 2^15)
+  wire signed [20:0] product_0 = $signed(op_dir_z) * $signed({1'b0, op_t_test[3:0]});
+  wire signed [20:0] product_1 = $signed(op_dir_z) * $signed({1'b0, op_t_test[7:4]});
+  wire signed [20:0] product_2 = $signed(op_dir_z) * $signed({1'b0, op_t_test[11:8]});
+  wire signed [20:0] product_3 = $signed(op_dir_z) * $signed({1'b0, op_t_test[15:12]});
 
   // block maximum and the height it is compared with
   wire [15:0] coarse_max;
@@ -188,11 +190,11 @@ module hfm_grid_stepper (
   wire [15:0]        block_max = (op_level >= 3'd3) ? coarse_max : op_buffer_max;
   wire signed [26:0] threshold = $signed({7'd0, block_max, 4'd0}) - $signed({op_org_z[15], op_org_z, 10'd0});
 
-  // shifted cell steps
-  wire [24:0] step_x_level = {5'd0, op_step_x} << op_level;
-  wire [24:0] step_y_level = {5'd0, op_step_y} << op_level;
-  wire [24:0] step_x_below = {5'd0, op_step_x} << (op_level - 3'd1);
-  wire [24:0] step_y_below = {5'd0, op_step_y} << (op_level - 3'd1);
+  // cell steps: at this level, one level up, one level down
+  wire [24:0] step_x_level = op_step_x;
+  wire [24:0] step_y_level = op_step_y;
+  wire [24:0] step_x_below = {1'b0, op_step_x[24:1]};
+  wire [24:0] step_y_below = {1'b0, op_step_y[24:1]};
 
   wire signed [27:0] t_cur_wide = {12'd0, op_t_cur};
   wire signed [27:0] t_end_wide = {{12{op_t_end[15]}}, op_t_end};
@@ -257,8 +259,10 @@ module hfm_grid_stepper (
   reg               s1_valid;
   reg [3:0]         s1_entry;
   reg [1:0]         s1_kind;
-  reg signed [24:0] s1_product_low;
-  reg signed [24:0] s1_product_high;
+  reg signed [20:0] s1_product_0;
+  reg signed [20:0] s1_product_1;
+  reg signed [20:0] s1_product_2;
+  reg signed [20:0] s1_product_3;
   reg signed [26:0] s1_threshold;
   reg [27:0]        s1_advance_bound_x;
   reg [27:0]        s1_advance_bound_y;
@@ -286,8 +290,10 @@ module hfm_grid_stepper (
       s1_valid <= 1'b0;
       s1_entry <= 4'd0;
       s1_kind <= 2'd0;
-      s1_product_low <= 25'd0;
-      s1_product_high <= 25'd0;
+      s1_product_0 <= 21'd0;
+      s1_product_1 <= 21'd0;
+      s1_product_2 <= 21'd0;
+      s1_product_3 <= 21'd0;
       s1_threshold <= 27'd0;
       s1_advance_bound_x <= 28'd0;
       s1_advance_bound_y <= 28'd0;
@@ -313,8 +319,10 @@ module hfm_grid_stepper (
       s1_valid <= op_valid;
       s1_entry <= op_entry;
       s1_kind <= op_kind;
-      s1_product_low <= product_low;
-      s1_product_high <= product_high;
+      s1_product_0 <= product_0;
+      s1_product_1 <= product_1;
+      s1_product_2 <= product_2;
+      s1_product_3 <= product_3;
       s1_threshold <= threshold;
       s1_advance_bound_x <= advance_bound_x;
       s1_advance_bound_y <= advance_bound_y;
@@ -342,7 +350,8 @@ module hfm_grid_stepper (
   // SECOND STAGE
 
   // mip test: the ray's lowest z over the block against the block maximum
-  wire signed [35:0] z_margin = $signed(s1_product_low) + ($signed(s1_product_high) <<< 8) - $signed(s1_threshold);
+  wire signed [35:0] z_margin = $signed(s1_product_0) + ($signed(s1_product_1) <<< 4) + ($signed(s1_product_2) <<< 8)
+                                + ($signed(s1_product_3) <<< 12) - $signed(s1_threshold);
   wire above_block = z_margin > 36'sd0;
   wire advance = s1_kind == KIND_ADVANCE || (s1_kind == KIND_TEST && above_block);
 

@@ -37,14 +37,16 @@ module hfm_ray_state #(
   input  wire [9:0]  stepper_steps,
 
   // SOLVER WRITE
-  input  wire        solver_write_slab,   // z origin and direction, times, bounds, cell, level 5
-  input  wire        solver_write_time,   // t_cur only
-  input  wire        solver_write_point,  // bounds and t_end carry the hit point
+  // A write of the time or the point also loads the march fields, which are dead once a hit is found.
+  input  wire        solver_write_slab,   // scaled z, t_end, t_cur and the march fields
+  input  wire        solver_write_time,   // t_cur
+  input  wire        solver_write_point,  // the point in bound_x, bound_y and t_test
   input  wire [3:0]  solver_entry,
   input  wire [15:0] solver_org_z,
   input  wire [15:0] solver_dir_z,
-  input  wire [15:0] solver_t_cur,
   input  wire [15:0] solver_t_end,
+  input  wire [15:0] solver_t_cur,
+  input  wire [15:0] solver_t_test,
   input  wire [27:0] solver_bound_x,
   input  wire [27:0] solver_bound_y,
   input  wire [4:0]  solver_cell_x,
@@ -95,6 +97,46 @@ module hfm_ray_state #(
   output reg  [15:0] read_hit_z
 );
 
+  // WRITE DATA
+  // Every field group has its own clock gate per entry, held open in reset, so the flops load the write data
+  // without a hold mux. The data are cleared once here, which resets every entry.
+  wire [15:0] dispatch_org_x_in = rst_n ? dispatch_org_x : 16'd0;
+  wire [15:0] dispatch_org_y_in = rst_n ? dispatch_org_y : 16'd0;
+  wire [15:0] dispatch_org_z_in = rst_n ? dispatch_org_z : 16'd0;
+  wire [15:0] dispatch_dir_x_in = rst_n ? dispatch_dir_x : 16'd0;
+  wire [15:0] dispatch_dir_y_in = rst_n ? dispatch_dir_y : 16'd0;
+  wire [15:0] dispatch_dir_z_in = rst_n ? dispatch_dir_z : 16'd0;
+  wire [15:0] dispatch_rec_x_in = rst_n ? dispatch_rec_x : 16'd0;
+  wire [15:0] dispatch_rec_y_in = rst_n ? dispatch_rec_y : 16'd0;
+  wire [19:0] dispatch_step_x_in = rst_n ? dispatch_step_x : 20'd0;
+  wire [19:0] dispatch_step_y_in = rst_n ? dispatch_step_y : 20'd0;
+  wire [15:0] dispatch_scale_in = rst_n ? dispatch_scale : 16'd0;
+  wire [15:0] dispatch_t_limit_in = rst_n ? dispatch_t_limit : 16'd0;
+  wire [1:0]  dispatch_slot_in = rst_n ? dispatch_slot : 2'd0;
+  wire [9:0]  dispatch_steps_in = rst_n ? dispatch_steps : 10'd0;
+
+  wire [27:0] stepper_bound_x_in = rst_n ? stepper_bound_x : 28'd0;
+  wire [27:0] stepper_bound_y_in = rst_n ? stepper_bound_y : 28'd0;
+  wire [15:0] stepper_t_cur_in = rst_n ? stepper_t_cur : 16'd0;
+  wire [15:0] stepper_t_test_in = rst_n ? stepper_t_test : 16'd0;
+  wire [4:0]  stepper_cell_x_in = rst_n ? stepper_cell_x : 5'd0;
+  wire [4:0]  stepper_cell_y_in = rst_n ? stepper_cell_y : 5'd0;
+  wire [2:0]  stepper_level_in = rst_n ? stepper_level : 3'd0;
+  wire [9:0]  stepper_steps_in = rst_n ? stepper_steps : 10'd0;
+
+  wire [15:0] solver_org_z_in = rst_n ? solver_org_z : 16'd0;
+  wire [15:0] solver_dir_z_in = rst_n ? solver_dir_z : 16'd0;
+  wire [15:0] solver_t_end_in = rst_n ? solver_t_end : 16'd0;
+  wire [15:0] solver_t_cur_in = rst_n ? solver_t_cur : 16'd0;
+  wire [15:0] solver_t_test_in = rst_n ? solver_t_test : 16'd0;
+  wire [27:0] solver_bound_x_in = rst_n ? solver_bound_x : 28'd0;
+  wire [27:0] solver_bound_y_in = rst_n ? solver_bound_y : 28'd0;
+  wire [4:0]  solver_cell_x_in = rst_n ? solver_cell_x : 5'd0;
+  wire [4:0]  solver_cell_y_in = rst_n ? solver_cell_y : 5'd0;
+  wire [2:0]  solver_level_in = rst_n ? 3'd5 : 3'd0;
+
+  wire solver_write = solver_write_slab || solver_write_time || solver_write_point;
+
   // ENTRIES
   wire [ENTRIES*16-1:0] org_x_all;
   wire [ENTRIES*16-1:0] org_y_all;
@@ -125,32 +167,100 @@ module hfm_ray_state #(
       wire write_stepper = stepper_write && stepper_entry == e;
       wire write_slab = solver_write_slab && solver_entry == e;
       wire write_time = solver_write_time && solver_entry == e;
-      wire write_point = solver_write_point && solver_entry == e;
-      wire entry_clock;
+      wire write_solver = solver_write && solver_entry == e;
 
-      // The gate is held open in reset so that every bit takes its reset value.
-      hfm_clock_gate u_gate (
+      wire clock_fields;
+      wire clock_scaled;
+      wire clock_steps;
+      wire clock_time;
+      wire clock_march;
+
+      hfm_clock_gate u_gate_fields (
         .clk         (clk),
-        .enable      (write_dispatch | write_stepper | write_slab | write_time | write_point | ~rst_n),
+        .enable      (write_dispatch | ~rst_n),
         .test_enable (scan_en),
-        .gated_clk   (entry_clock)
+        .gated_clk   (clock_fields)
       );
 
+      hfm_clock_gate u_gate_scaled (
+        .clk         (clk),
+        .enable      (write_dispatch | write_slab | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_scaled)
+      );
+
+      hfm_clock_gate u_gate_steps (
+        .clk         (clk),
+        .enable      (write_dispatch | write_stepper | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_steps)
+      );
+
+      hfm_clock_gate u_gate_time (
+        .clk         (clk),
+        .enable      (write_stepper | write_slab | write_time | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_time)
+      );
+
+      hfm_clock_gate u_gate_march (
+        .clk         (clk),
+        .enable      (write_stepper | write_solver | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_march)
+      );
+
+      // entry fields, from dispatch alone
       reg [15:0] org_x;
       reg [15:0] org_y;
-      reg [15:0] org_z;
       reg [15:0] dir_x;
       reg [15:0] dir_y;
-      reg [15:0] dir_z;
       reg [15:0] rec_x;
       reg [15:0] rec_y;
       reg [19:0] step_x;
       reg [19:0] step_y;
       reg [15:0] scale;
       reg [1:0]  slot;
+
+      always @(posedge clock_fields) begin
+        org_x <= dispatch_org_x_in;
+        org_y <= dispatch_org_y_in;
+        dir_x <= dispatch_dir_x_in;
+        dir_y <= dispatch_dir_y_in;
+        rec_x <= dispatch_rec_x_in;
+        rec_y <= dispatch_rec_y_in;
+        step_x <= dispatch_step_x_in;
+        step_y <= dispatch_step_y_in;
+        scale <= dispatch_scale_in;
+        slot <= dispatch_slot_in;
+      end
+
+      // z origin and direction, scaled by the slab pass; t limit, then t_end
+      reg [15:0] org_z;
+      reg [15:0] dir_z;
       reg [15:0] t_end;
-      reg [9:0]  steps;
+
+      always @(posedge clock_scaled) begin
+        org_z <= write_dispatch ? dispatch_org_z_in : solver_org_z_in;
+        dir_z <= write_dispatch ? dispatch_dir_z_in : solver_dir_z_in;
+        t_end <= write_dispatch ? dispatch_t_limit_in : solver_t_end_in;
+      end
+
+      // step counter
+      reg [9:0] steps;
+
+      always @(posedge clock_steps) begin
+        steps <= write_dispatch ? dispatch_steps_in : stepper_steps_in;
+      end
+
+      // march time
       reg [15:0] t_cur;
+
+      always @(posedge clock_time) begin
+        t_cur <= write_stepper ? stepper_t_cur_in : solver_t_cur_in;
+      end
+
+      // march state
       reg [15:0] t_test;
       reg [27:0] bound_x;
       reg [27:0] bound_y;
@@ -158,93 +268,13 @@ module hfm_ray_state #(
       reg [4:0]  cell_y;
       reg [2:0]  level;
 
-      always @(posedge entry_clock) begin
-        if (!rst_n) begin
-          org_x <= 16'd0;
-          org_y <= 16'd0;
-          org_z <= 16'd0;
-          dir_x <= 16'd0;
-          dir_y <= 16'd0;
-          dir_z <= 16'd0;
-          rec_x <= 16'd0;
-          rec_y <= 16'd0;
-          step_x <= 20'd0;
-          step_y <= 20'd0;
-          scale <= 16'd0;
-          slot <= 2'd0;
-          t_end <= 16'd0;
-          steps <= 10'd0;
-          t_cur <= 16'd0;
-          t_test <= 16'd0;
-          bound_x <= 28'd0;
-          bound_y <= 28'd0;
-          cell_x <= 5'd0;
-          cell_y <= 5'd0;
-          level <= 3'd0;
-        end else begin
-          // entry fields
-          if (write_dispatch) begin
-            org_x <= dispatch_org_x;
-            org_y <= dispatch_org_y;
-            dir_x <= dispatch_dir_x;
-            dir_y <= dispatch_dir_y;
-            rec_x <= dispatch_rec_x;
-            rec_y <= dispatch_rec_y;
-            step_x <= dispatch_step_x;
-            step_y <= dispatch_step_y;
-            scale <= dispatch_scale;
-            slot <= dispatch_slot;
-          end
-
-          if (write_dispatch) begin
-            org_z <= dispatch_org_z;
-            dir_z <= dispatch_dir_z;
-          end else if (write_slab) begin
-            org_z <= solver_org_z;
-            dir_z <= solver_dir_z;
-          end
-
-          if (write_dispatch) begin
-            t_end <= dispatch_t_limit;
-          end else if (write_slab || write_point) begin
-            t_end <= solver_t_end;
-          end
-
-          if (write_dispatch) begin
-            steps <= dispatch_steps;
-          end else if (write_stepper) begin
-            steps <= stepper_steps;
-          end
-
-          // march state
-          if (write_stepper) begin
-            t_cur <= stepper_t_cur;
-          end else if (write_slab || write_time) begin
-            t_cur <= solver_t_cur;
-          end
-
-          if (write_stepper) begin
-            t_test <= stepper_t_test;
-          end
-
-          if (write_stepper) begin
-            bound_x <= stepper_bound_x;
-            bound_y <= stepper_bound_y;
-          end else if (write_slab || write_point) begin
-            bound_x <= solver_bound_x;
-            bound_y <= solver_bound_y;
-          end
-
-          if (write_stepper) begin
-            cell_x <= stepper_cell_x;
-            cell_y <= stepper_cell_y;
-            level <= stepper_level;
-          end else if (write_slab) begin
-            cell_x <= solver_cell_x;
-            cell_y <= solver_cell_y;
-            level <= 3'd5;
-          end
-        end
+      always @(posedge clock_march) begin
+        t_test <= write_stepper ? stepper_t_test_in : solver_t_test_in;
+        bound_x <= write_stepper ? stepper_bound_x_in : solver_bound_x_in;
+        bound_y <= write_stepper ? stepper_bound_y_in : solver_bound_y_in;
+        cell_x <= write_stepper ? stepper_cell_x_in : solver_cell_x_in;
+        cell_y <= write_stepper ? stepper_cell_y_in : solver_cell_y_in;
+        level <= write_stepper ? stepper_level_in : solver_level_in;
       end
 
       assign org_x_all[e*16 +: 16] = org_x;
@@ -276,20 +306,18 @@ module hfm_ray_state #(
   wire step_from_dispatch = dispatch_write && dispatch_entry == read_step_entry;
   wire step_from_stepper = stepper_write && stepper_entry == read_step_entry;
   wire step_from_slab = solver_write_slab && solver_entry == read_step_entry;
-  wire step_from_time = solver_write_time && solver_entry == read_step_entry;
-  wire step_from_point = solver_write_point && solver_entry == read_step_entry;
+  wire step_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_step_entry;
+  wire step_from_solver = solver_write && solver_entry == read_step_entry;
 
   wire solve_from_dispatch = dispatch_write && dispatch_entry == read_solve_entry;
   wire solve_from_stepper = stepper_write && stepper_entry == read_solve_entry;
   wire solve_from_slab = solver_write_slab && solver_entry == read_solve_entry;
-  wire solve_from_time = solver_write_time && solver_entry == read_solve_entry;
-  wire solve_from_point = solver_write_point && solver_entry == read_solve_entry;
+  wire solve_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_solve_entry;
+  wire solve_from_solver = solver_write && solver_entry == read_solve_entry;
 
   wire hit_from_stepper = stepper_write && stepper_entry == read_hit_entry;
-  wire hit_from_slab = solver_write_slab && solver_entry == read_hit_entry;
-  wire hit_from_time = solver_write_time && solver_entry == read_hit_entry;
-  wire hit_from_point = solver_write_point && solver_entry == read_hit_entry;
-  wire hit_from_dispatch = dispatch_write && dispatch_entry == read_hit_entry;
+  wire hit_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_hit_entry;
+  wire hit_from_solver = solver_write && solver_entry == read_hit_entry;
 
   // STEPPER PORT
   integer i;
@@ -334,44 +362,45 @@ module hfm_ray_state #(
     end
 
     if (step_from_dispatch) begin
-      read_step_t_end = dispatch_t_limit;
-      read_step_steps = dispatch_steps;
-      read_step_org_z = dispatch_org_z;
-      read_step_dir_z = dispatch_dir_z;
-      read_step_step_x = dispatch_step_x;
-      read_step_step_y = dispatch_step_y;
-      read_step_code_x = dispatch_rec_x[15:10];
-      read_step_code_y = dispatch_rec_y[15:10];
-      read_step_slot = dispatch_slot;
-    end
-
-    if (step_from_stepper) begin
-      read_step_bound_x = stepper_bound_x;
-      read_step_bound_y = stepper_bound_y;
-      read_step_t_cur = stepper_t_cur;
-      read_step_t_test = stepper_t_test;
-      read_step_level = stepper_level;
-      read_step_cell_x = stepper_cell_x;
-      read_step_cell_y = stepper_cell_y;
-      read_step_steps = stepper_steps;
+      read_step_t_end = dispatch_t_limit_in;
+      read_step_steps = dispatch_steps_in;
+      read_step_org_z = dispatch_org_z_in;
+      read_step_dir_z = dispatch_dir_z_in;
+      read_step_step_x = dispatch_step_x_in;
+      read_step_step_y = dispatch_step_y_in;
+      read_step_code_x = dispatch_rec_x_in[15:10];
+      read_step_code_y = dispatch_rec_y_in[15:10];
+      read_step_slot = dispatch_slot_in;
     end
 
     if (step_from_slab) begin
-      read_step_org_z = solver_org_z;
-      read_step_dir_z = solver_dir_z;
-      read_step_level = 3'd5;
-      read_step_cell_x = solver_cell_x;
-      read_step_cell_y = solver_cell_y;
+      read_step_org_z = solver_org_z_in;
+      read_step_dir_z = solver_dir_z_in;
+      read_step_t_end = solver_t_end_in;
     end
 
-    if (step_from_slab || step_from_time) begin
-      read_step_t_cur = solver_t_cur;
+    if (step_from_time) begin
+      read_step_t_cur = solver_t_cur_in;
     end
 
-    if (step_from_slab || step_from_point) begin
-      read_step_t_end = solver_t_end;
-      read_step_bound_x = solver_bound_x;
-      read_step_bound_y = solver_bound_y;
+    if (step_from_solver) begin
+      read_step_t_test = solver_t_test_in;
+      read_step_bound_x = solver_bound_x_in;
+      read_step_bound_y = solver_bound_y_in;
+      read_step_cell_x = solver_cell_x_in;
+      read_step_cell_y = solver_cell_y_in;
+      read_step_level = solver_level_in;
+    end
+
+    if (step_from_stepper) begin
+      read_step_bound_x = stepper_bound_x_in;
+      read_step_bound_y = stepper_bound_y_in;
+      read_step_t_cur = stepper_t_cur_in;
+      read_step_t_test = stepper_t_test_in;
+      read_step_level = stepper_level_in;
+      read_step_cell_x = stepper_cell_x_in;
+      read_step_cell_y = stepper_cell_y_in;
+      read_step_steps = stepper_steps_in;
     end
   end
 
@@ -414,41 +443,41 @@ module hfm_ray_state #(
     end
 
     if (solve_from_dispatch) begin
-      read_solve_org_x = dispatch_org_x;
-      read_solve_org_y = dispatch_org_y;
-      read_solve_org_z = dispatch_org_z;
-      read_solve_dir_x = dispatch_dir_x;
-      read_solve_dir_y = dispatch_dir_y;
-      read_solve_dir_z = dispatch_dir_z;
-      read_solve_rec_x = dispatch_rec_x;
-      read_solve_rec_y = dispatch_rec_y;
-      read_solve_scale = dispatch_scale;
-      read_solve_t_end = dispatch_t_limit;
-    end
-
-    if (solve_from_stepper) begin
-      read_solve_t_cur = stepper_t_cur;
-      read_solve_bound_x = stepper_bound_x;
-      read_solve_bound_y = stepper_bound_y;
-      read_solve_cell_x = stepper_cell_x;
-      read_solve_cell_y = stepper_cell_y;
+      read_solve_org_x = dispatch_org_x_in;
+      read_solve_org_y = dispatch_org_y_in;
+      read_solve_org_z = dispatch_org_z_in;
+      read_solve_dir_x = dispatch_dir_x_in;
+      read_solve_dir_y = dispatch_dir_y_in;
+      read_solve_dir_z = dispatch_dir_z_in;
+      read_solve_rec_x = dispatch_rec_x_in;
+      read_solve_rec_y = dispatch_rec_y_in;
+      read_solve_scale = dispatch_scale_in;
+      read_solve_t_end = dispatch_t_limit_in;
     end
 
     if (solve_from_slab) begin
-      read_solve_org_z = solver_org_z;
-      read_solve_dir_z = solver_dir_z;
-      read_solve_cell_x = solver_cell_x;
-      read_solve_cell_y = solver_cell_y;
+      read_solve_org_z = solver_org_z_in;
+      read_solve_dir_z = solver_dir_z_in;
+      read_solve_t_end = solver_t_end_in;
     end
 
-    if (solve_from_slab || solve_from_time) begin
-      read_solve_t_cur = solver_t_cur;
+    if (solve_from_time) begin
+      read_solve_t_cur = solver_t_cur_in;
     end
 
-    if (solve_from_slab || solve_from_point) begin
-      read_solve_t_end = solver_t_end;
-      read_solve_bound_x = solver_bound_x;
-      read_solve_bound_y = solver_bound_y;
+    if (solve_from_solver) begin
+      read_solve_bound_x = solver_bound_x_in;
+      read_solve_bound_y = solver_bound_y_in;
+      read_solve_cell_x = solver_cell_x_in;
+      read_solve_cell_y = solver_cell_y_in;
+    end
+
+    if (solve_from_stepper) begin
+      read_solve_t_cur = stepper_t_cur_in;
+      read_solve_bound_x = stepper_bound_x_in;
+      read_solve_bound_y = stepper_bound_y_in;
+      read_solve_cell_x = stepper_cell_x_in;
+      read_solve_cell_y = stepper_cell_y_in;
     end
   end
 
@@ -464,28 +493,25 @@ module hfm_ray_state #(
         read_hit_t = t_cur_all[i*16 +: 16];
         read_hit_x = bound_x_all[i*28 +: 16];
         read_hit_y = bound_y_all[i*28 +: 16];
-        read_hit_z = t_end_all[i*16 +: 16];
+        read_hit_z = t_test_all[i*16 +: 16];
       end
     end
 
-    if (hit_from_dispatch) begin
-      read_hit_z = dispatch_t_limit;
+    if (hit_from_time) begin
+      read_hit_t = solver_t_cur_in;
+    end
+
+    if (hit_from_solver) begin
+      read_hit_x = solver_bound_x_in[15:0];
+      read_hit_y = solver_bound_y_in[15:0];
+      read_hit_z = solver_t_test_in;
     end
 
     if (hit_from_stepper) begin
-      read_hit_t = stepper_t_cur;
-      read_hit_x = stepper_bound_x[15:0];
-      read_hit_y = stepper_bound_y[15:0];
-    end
-
-    if (hit_from_slab || hit_from_time) begin
-      read_hit_t = solver_t_cur;
-    end
-
-    if (hit_from_slab || hit_from_point) begin
-      read_hit_x = solver_bound_x[15:0];
-      read_hit_y = solver_bound_y[15:0];
-      read_hit_z = solver_t_end;
+      read_hit_t = stepper_t_cur_in;
+      read_hit_x = stepper_bound_x_in[15:0];
+      read_hit_y = stepper_bound_y_in[15:0];
+      read_hit_z = stepper_t_test_in;
     end
   end
 
@@ -494,9 +520,9 @@ module hfm_ray_state #(
     if (rst_n) begin
       assert (!(dispatch_write && stepper_write && dispatch_entry == stepper_entry))
         else $error("ray state: dispatch and stepper write entry %0d in one cycle", dispatch_entry);
-      assert (!(dispatch_write && (solver_write_slab || solver_write_time || solver_write_point) && dispatch_entry == solver_entry))
+      assert (!(dispatch_write && solver_write && dispatch_entry == solver_entry))
         else $error("ray state: dispatch and solver write entry %0d in one cycle", dispatch_entry);
-      assert (!(stepper_write && (solver_write_slab || solver_write_time || solver_write_point) && stepper_entry == solver_entry))
+      assert (!(stepper_write && solver_write && stepper_entry == solver_entry))
         else $error("ray state: stepper and solver write entry %0d in one cycle", stepper_entry);
       assert (!(step_from_stepper && (read_step_bound_x != stepper_bound_x || read_step_t_cur != stepper_t_cur
                                       || read_step_level != stepper_level || read_step_steps != stepper_steps)))
@@ -506,7 +532,7 @@ module hfm_ray_state #(
         else $error("ray state: solver read of entry %0d missed the write of the same cycle", read_solve_entry);
       assert (!(solve_from_dispatch && (read_solve_org_x != dispatch_org_x || read_solve_t_end != dispatch_t_limit)))
         else $error("ray state: solver read of entry %0d missed the dispatch of the same cycle", read_solve_entry);
-      assert (!(hit_from_point && read_hit_z != solver_t_end))
+      assert (!(hit_from_solver && solver_write_point && read_hit_z != solver_t_test))
         else $error("ray state: hit read of entry %0d missed the write of the same cycle", read_hit_entry);
     end
   end

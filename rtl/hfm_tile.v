@@ -40,14 +40,26 @@ module hfm_tile #(
   assign scan_out = 4'd0;
 
   // RESET
-  // Stage C of the reset pipeline; it has no reset of its own.
-  reg reset_stage;
+  // Stage C of the reset pipeline, one copy per unit to keep each fan-out small; none has a reset of its own.
+  reg reset_dispatch;
+  reg reset_sched;
+  reg reset_state;
+  reg reset_words;
+  reg reset_stepper;
+  reg reset_solver;
+  reg reset_fetch;
+  reg reset_hit;
 
   always @(posedge clk) begin
-    reset_stage <= rst_n;
+    reset_dispatch <= rst_n;
+    reset_sched <= rst_n;
+    reset_state <= rst_n;
+    reset_words <= rst_n;
+    reset_stepper <= rst_n;
+    reset_solver <= rst_n;
+    reset_fetch <= rst_n;
+    reset_hit <= rst_n;
   end
-
-  wire tile_rst_n = reset_stage;
 
   // DISPATCH
   wire         free_valid;
@@ -74,7 +86,7 @@ module hfm_tile #(
 
   hfm_tile_dispatch u_dispatch (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (reset_dispatch),
     .disp_valid     (disp_valid),
     .disp_packet    (disp_packet),
     .free_valid     (free_valid),
@@ -129,7 +141,7 @@ module hfm_tile #(
 
   hfm_tile_sched #(.ENTRIES(RAY_ENTRIES)) u_sched (
     .clk                 (clk),
-    .rst_n               (tile_rst_n),
+    .rst_n               (reset_sched),
     .dispatch_valid      (ray_valid),
     .dispatch_entry      (ray_entry),
     .dispatch_slot       (ray_slot),
@@ -182,7 +194,6 @@ module hfm_tile #(
   wire        solver_write_time = done_valid && done_op == OP_SOLVE && solve_hit;
   wire        solver_write_point = done_valid && done_op == OP_POINT;
   wire [15:0] solver_t_cur = done_slab ? slab_t_in : solve_t_hit;
-  wire [15:0] solver_t_end = done_slab ? slab_t_end : point_z;
   wire [27:0] solver_bound_x = done_slab ? slab_bound_x : {12'd0, point_x};
   wire [27:0] solver_bound_y = done_slab ? slab_bound_y : {12'd0, point_y};
 
@@ -237,7 +248,7 @@ module hfm_tile #(
 
   hfm_ray_state #(.ENTRIES(RAY_ENTRIES)) u_ray_state (
     .clk                 (clk),
-    .rst_n               (tile_rst_n),
+    .rst_n               (reset_state),
     .scan_en             (scan_en),
     .dispatch_write      (ray_valid),
     .dispatch_entry      (ray_entry),
@@ -271,8 +282,9 @@ module hfm_tile #(
     .solver_entry        (done_entry),
     .solver_org_z        (slab_oz_h),
     .solver_dir_z        (slab_dz_h),
+    .solver_t_end        (slab_t_end),
     .solver_t_cur        (solver_t_cur),
-    .solver_t_end        (solver_t_end),
+    .solver_t_test       (point_z),
     .solver_bound_x      (solver_bound_x),
     .solver_bound_y      (solver_bound_y),
     .solver_cell_x       (slab_cell_x),
@@ -331,7 +343,7 @@ module hfm_tile #(
 
   hfm_tile_words #(.ENTRIES(RAY_ENTRIES)) u_words (
     .clk                (clk),
-    .rst_n              (tile_rst_n),
+    .rst_n              (reset_words),
     .scan_en            (scan_en),
     .clear_valid        (ray_valid),
     .clear_entry        (ray_entry),
@@ -360,7 +372,7 @@ module hfm_tile #(
 
   hfm_grid_stepper u_stepper (
     .clk                (clk),
-    .rst_n              (tile_rst_n),
+    .rst_n              (reset_stepper),
     .scan_en            (scan_en),
     .pick_valid         (step_valid),
     .pick_entry         (step_entry),
@@ -410,7 +422,7 @@ module hfm_tile #(
   // QUADRATIC SOLVER
   hfm_quad_solver u_solver (
     .clk          (clk),
-    .rst_n        (tile_rst_n),
+    .rst_n        (reset_solver),
     .issue_valid  (issue_valid),
     .issue_op     (issue_op),
     .issue_entry  (issue_entry),
@@ -455,7 +467,7 @@ module hfm_tile #(
 
   hfm_tile_fetch #(.ENTRIES(RAY_ENTRIES)) u_fetch (
     .clk               (clk),
-    .rst_n             (tile_rst_n),
+    .rst_n             (reset_fetch),
     .req_valid         (req_valid),
     .req_bank          (req_bank),
     .req_row           (req_row),
@@ -489,7 +501,7 @@ module hfm_tile #(
   // HIT OUTPUT
   hfm_tile_hit #(.ENTRIES(RAY_ENTRIES)) u_hit (
     .clk              (clk),
-    .rst_n            (tile_rst_n),
+    .rst_n            (reset_hit),
     .hit_valid        (hit_valid),
     .hit_data         (hit_data),
     .hit_credit       (hit_credit),

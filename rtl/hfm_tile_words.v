@@ -32,6 +32,10 @@ module hfm_tile_words #(
   output reg  [63:0] solve_corner
 );
 
+  // The word gates are held open in reset and the data cleared once here, so every word is reset
+  // and no flop needs a hold mux.
+  wire [63:0] write_data_in = rst_n ? write_data : 64'd0;
+
   wire [ENTRIES*64-1:0] word_1_all;
   wire [ENTRIES*64-1:0] word_2_all;
   wire [ENTRIES*64-1:0] corner_all;
@@ -53,7 +57,6 @@ module hfm_tile_words #(
       wire clock_corner;
 
       // WORDS
-      // Each word has its own gate, so a flop only loads on a return; the gates are open in reset.
       hfm_clock_gate u_gate_1 (
         .clk         (clk),
         .enable      (write_word_1 | ~rst_n),
@@ -80,27 +83,15 @@ module hfm_tile_words #(
       reg [63:0] corner;
 
       always @(posedge clock_1) begin
-        if (!rst_n) begin
-          word_1 <= 64'd0;
-        end else if (write_word_1) begin
-          word_1 <= write_data;
-        end
+        word_1 <= write_data_in;
       end
 
       always @(posedge clock_2) begin
-        if (!rst_n) begin
-          word_2 <= 64'd0;
-        end else if (write_word_2) begin
-          word_2 <= write_data;
-        end
+        word_2 <= write_data_in;
       end
 
       always @(posedge clock_corner) begin
-        if (!rst_n) begin
-          corner <= 64'd0;
-        end else if (write_word_corner) begin
-          corner <= write_data;
-        end
+        corner <= write_data_in;
       end
 
       // GROUP TAGS
