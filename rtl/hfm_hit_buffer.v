@@ -26,6 +26,9 @@ module hfm_hit_buffer #(
   wire [79:0]             entry [0:DEPTH-1];
   integer                 i;
 
+  wire [POINTER_BITS:0] count_up = count + {{POINTER_BITS{1'b0}}, 1'b1};
+  wire [POINTER_BITS:0] count_down = count - {{POINTER_BITS{1'b0}}, 1'b1};
+
   assign valid = (count != {(POINTER_BITS+1){1'b0}});
   assign has_space = (count != FULL);
   assign head_data = head;
@@ -52,7 +55,9 @@ module hfm_hit_buffer #(
       if (pop) begin
         read_pointer <= (read_pointer == LAST) ? {POINTER_BITS{1'b0}} : read_pointer + ONE;
       end
-      count <= count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
+      if (push != pop) begin
+        count <= push ? count_up : count_down;
+      end
     end
   end
 

@@ -1,7 +1,5 @@
 // Hit collector from the twelve tiles to the east port.
 module hfm_hit_collect #(
-  parameter TILE_SLOTS = 1,
-  parameter TILE_POINTER_BITS = 1,
   parameter STREAM_SLOTS = 6,
   parameter STREAM_POINTER_BITS = 3,
   parameter OUTPUT_SLOTS = 2,
@@ -23,54 +21,57 @@ module hfm_hit_collect #(
 
   genvar t;
 
-  wire [11:0]  stage_valid;
-  wire [959:0] stage_data;
   wire [11:0]  buffer_valid;
   wire [959:0] buffer_data;
-  wire [11:0]  buffer_credit;
   wire [11:0]  tile_pop;
 
   // PER TILE
+  // The spine stage of each tile holds its hit until a merge takes it. The tile sends only with a credit, so the stage is
+  // free whenever a hit arrives.
   generate
     for (t = 0; t < 12; t = t + 1) begin : gen_tile
-      wire rst_tile_n = (t < 6) ? rst_west_n : rst_east_n;
+      wire       rst_tile_n = (t < 6) ? rst_west_n : rst_east_n;
+      wire       stage_clk;
+      reg        held;
+      reg [79:0] held_data;
 
-      hfm_hit_stage u_stage (
-        .clk        (clk),
-        .rst_n      (rst_tile_n),
-        .scan_en    (scan_en),
-        .valid_in   (tile_hit_valid[t]),
-        .data_in    (tile_hit_data[80*t +: 80]),
-        .valid_out  (stage_valid[t]),
-        .data_out   (stage_data[80*t +: 80]),
-        .credit_in  (buffer_credit[t]),
-        .credit_out (tile_hit_credit[t])
+      always @(posedge clk) begin
+        if (!rst_tile_n) begin
+          held <= 1'b0;
+        end else if (tile_hit_valid[t] | tile_pop[t]) begin
+          held <= tile_hit_valid[t];
+        end
+      end
+
+      hfm_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (tile_hit_valid[t] | ~rst_tile_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
       );
 
-      hfm_hit_buffer #(
-        .DEPTH        (TILE_SLOTS),
-        .POINTER_BITS (TILE_POINTER_BITS)
-      ) u_buffer (
-        .clk       (clk),
-        .rst_n     (rst_tile_n),
-        .scan_en   (scan_en),
-        .push      (stage_valid[t]),
-        .push_data (stage_data[80*t +: 80]),
-        .pop       (tile_pop[t]),
-        .valid     (buffer_valid[t]),
-        .has_space (),
-        .head_data (buffer_data[80*t +: 80])
-      );
+      always @(posedge stage_clk) begin
+        held_data <= tile_hit_data[80*t +: 80];
+      end
+
+      assign buffer_valid[t] = held;
+      assign buffer_data[80*t +: 80] = held_data;
 
       hfm_credit_source #(
-        .SLOTS (TILE_SLOTS),
-        .WIDTH (TILE_POINTER_BITS + 1)
+        .SLOTS (1),
+        .WIDTH (1)
       ) u_credit (
         .clk          (clk),
         .rst_n        (rst_tile_n),
         .release_slot (tile_pop[t]),
-        .credit       (buffer_credit[t])
+        .credit       (tile_hit_credit[t])
       );
+
+      always @(posedge clk) begin
+        if (rst_tile_n) begin
+          assert (!(tile_hit_valid[t] && held && !tile_pop[t]));
+        end
+      end
     end
   endgenerate
 

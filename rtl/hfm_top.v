@@ -53,11 +53,18 @@ module hfm_top (
   end
 
   // PORT GATING
-  // A port closes at the edge that samples rst_n low and stays closed while stages B and C carry the reset. Stage A alone would
-  // reopen it one cycle after a one-cycle reset, two cycles before the port's own register is cleared.
-  wire port_open_west = rst_a_west_n & rst_b_west_n & rst_c_west_n;
-  wire port_open_centre = rst_a_centre_n & rst_b_centre_n & rst_c_centre_n;
-  wire port_open_east = rst_a_east_n & rst_b_east_n & rst_c_east_n;
+  // A port closes at the edge that samples rst_n low and stays closed while stages B and C carry the reset, so each port
+  // register equals stage A AND stage B AND stage C of its region. Stage A alone would reopen the port one cycle after a
+  // one-cycle reset, two cycles before the port's own register is cleared.
+  reg port_open_west;
+  reg port_open_centre;
+  reg port_open_east;
+
+  always @(posedge clk) begin
+    port_open_west <= rst_n & rst_a_west_n & rst_b_west_n;
+    port_open_centre <= rst_n & rst_a_centre_n & rst_b_centre_n;
+    port_open_east <= rst_n & rst_a_east_n & rst_b_east_n;
+  end
 
   // TILE NETS, TILE t IN BITS [w*t +: w]
   wire [11:0]  disp_valid;

@@ -119,6 +119,7 @@ module hfm_xbar #(
       ) u_corner_queue (
         .clk         (clk),
         .rst_n       (rst_centre_n),
+        .scan_en     (scan_en),
         .push        (spine_valid[t] & ~spine_bank[5*t+4]),
         .push_bank   (spine_bank[5*t +: 4]),
         .push_row    (spine_row[8*t +: 8]),
@@ -140,6 +141,7 @@ module hfm_xbar #(
       ) u_mip_queue (
         .clk         (clk),
         .rst_n       (rst_centre_n),
+        .scan_en     (scan_en),
         .push        (spine_valid[t] & spine_bank[5*t+4]),
         .push_bank   (spine_bank[5*t +: 2]),
         .push_row    (spine_row[8*t +: 7]),
