@@ -36,18 +36,24 @@ module hfm_tile_dispatch (
 );
 
   // PORT REGISTERS
+  // The z reciprocal (bits 111:96) is never read, so it is not registered.
   reg         packet_valid;
-  reg [175:0] packet;
+  reg [63:0]  packet_high;
+  reg [95:0]  packet_low;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       packet_valid <= 1'b0;
-      packet <= 176'd0;
+      packet_high <= 64'd0;
+      packet_low <= 96'd0;
     end else begin
       packet_valid <= disp_valid;
-      packet <= disp_packet;
+      packet_high <= disp_packet[175:112];
+      packet_low <= disp_packet[95:0];
     end
   end
+
+  wire [175:0] packet = {packet_high, 16'd0, packet_low};
 
   // SETTINGS
   reg [15:0] scale;

@@ -120,12 +120,36 @@ module hfm_tile_fetch #(
     .grant_index (entry_grant)
   );
 
-  wire       grant_new = new_valid && new_entry == entry_grant;
-  wire       grant_corner = grant_new ? new_corner : corner[entry_grant];
-  wire       grant_level_2 = grant_new ? new_level == 3'd2 : level_2[entry_grant];
-  wire [1:0] grant_slot = grant_new ? new_slot : slot[entry_grant];
-  wire [4:0] grant_x = grant_new ? new_cell_x : cell_x[entry_grant];
-  wire [4:0] grant_y = grant_new ? new_cell_y : cell_y[entry_grant];
+  wire grant_new = new_valid && new_entry == entry_grant;
+
+  reg       stored_corner;
+  reg       stored_level_2;
+  reg [1:0] stored_slot;
+  reg [4:0] stored_x;
+  reg [4:0] stored_y;
+
+  always @(*) begin
+    stored_corner = 1'b0;
+    stored_level_2 = 1'b0;
+    stored_slot = 2'd0;
+    stored_x = 5'd0;
+    stored_y = 5'd0;
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (entry_grant == e) begin
+        stored_corner = corner[e];
+        stored_level_2 = level_2[e];
+        stored_slot = slot[e];
+        stored_x = cell_x[e];
+        stored_y = cell_y[e];
+      end
+    end
+  end
+
+  wire       grant_corner = grant_new ? new_corner : stored_corner;
+  wire       grant_level_2 = grant_new ? new_level == 3'd2 : stored_level_2;
+  wire [1:0] grant_slot = grant_new ? new_slot : stored_slot;
+  wire [4:0] grant_x = grant_new ? new_cell_x : stored_x;
+  wire [4:0] grant_y = grant_new ? new_cell_y : stored_y;
 
   // ADDRESSES
   // corner: bank {y1:0, x1:0}, row {slot, y4:2, x4:2}
@@ -162,12 +186,34 @@ module hfm_tile_fetch #(
   assign coarse_word = load_word;
   assign coarse_data = returned_data;
 
+  reg       returned_corner;
+  reg       returned_level_2;
+  reg [4:0] returned_x;
+  reg [4:0] returned_y;
+  reg       returned_waiting;
+
+  always @(*) begin
+    returned_corner = 1'b0;
+    returned_level_2 = 1'b0;
+    returned_x = 5'd0;
+    returned_y = 5'd0;
+    returned_waiting = 1'b0;
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (returned_ray == e) begin
+        returned_corner = corner[e];
+        returned_level_2 = level_2[e];
+        returned_x = cell_x[e];
+        returned_y = cell_y[e];
+        returned_waiting = waiting[e];
+      end
+    end
+  end
+
   assign return_valid = returned_entry;
   assign return_entry = returned_ray;
-  assign return_corner = corner[returned_ray];
-  assign return_level_2 = level_2[returned_ray];
-  assign return_group = level_2[returned_ray] ? {2'b00, cell_y[returned_ray][4:3], cell_x[returned_ray][4:3]}
-                                              : {cell_y[returned_ray][4:2], cell_x[returned_ray][4:2]};
+  assign return_corner = returned_corner;
+  assign return_level_2 = returned_level_2;
+  assign return_group = returned_level_2 ? {2'b00, returned_y[4:3], returned_x[4:3]} : {returned_y[4:2], returned_x[4:2]};
   assign return_data = returned_data;
 
   // STATE
@@ -217,22 +263,25 @@ module hfm_tile_fetch #(
       mip_credits <= mip_credits + {4'd0, credit_mip} - {4'd0, take_mip};
 
       // ray requests
-      if (new_valid) begin
-        corner[new_entry] <= new_corner;
-        level_2[new_entry] <= new_level == 3'd2;
-        slot[new_entry] <= new_slot;
-        cell_x[new_entry] <= new_cell_x;
-        cell_y[new_entry] <= new_cell_y;
-        pending[new_entry] <= 1'b1;
-      end
+      for (e = 0; e < ENTRIES; e = e + 1) begin
+        if (new_valid && new_entry == e) begin
+          corner[e] <= new_corner;
+          level_2[e] <= new_level == 3'd2;
+          slot[e] <= new_slot;
+          cell_x[e] <= new_cell_x;
+          cell_y[e] <= new_cell_y;
+        end
 
-      if (issue_entry) begin
-        pending[entry_grant] <= 1'b0;
-        waiting[entry_grant] <= 1'b1;
-      end
+        if (issue_entry && entry_grant == e) begin
+          pending[e] <= 1'b0;
+          waiting[e] <= 1'b1;
+        end else if (new_valid && new_entry == e) begin
+          pending[e] <= 1'b1;
+        end
 
-      if (returned_entry) begin
-        waiting[returned_ray] <= 1'b0;
+        if (returned_entry && returned_ray == e) begin
+          waiting[e] <= 1'b0;
+        end
       end
 
       // coarse loads
@@ -269,11 +318,11 @@ module hfm_tile_fetch #(
   // CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(returned_entry && !waiting[returned_ray]))
+      assert (!(returned_entry && !returned_waiting))
         else $error("fetch: return for entry %0d, which has no request out", returned_ray);
       assert (!(returned_coarse && !load_waiting))
         else $error("fetch: coarse return with no coarse request out");
-      assert (!(new_valid && (pending[new_entry] || waiting[new_entry])))
+      assert (!(new_valid && ((pending | waiting) & ({{(ENTRIES-1){1'b0}}, 1'b1} << new_entry)) != {ENTRIES{1'b0}}))
         else $error("fetch: second request of entry %0d", new_entry);
       assert (!(take_corner && !corner_open) && !(take_mip && !mip_open))
         else $error("fetch: request without a credit");

@@ -45,15 +45,25 @@ module hfm_tile_hit #(
 
   // TAG TABLE
   reg [12:0] tags [0:ENTRIES-1];
+  reg [12:0] retire_tag;
   integer    e;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      for (e = 0; e < ENTRIES; e = e + 1) begin
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (!rst_n) begin
         tags[e] <= 13'd0;
+      end else if (tag_write && tag_entry == e) begin
+        tags[e] <= tag_value;
       end
-    end else if (tag_write) begin
-      tags[tag_entry] <= tag_value;
+    end
+  end
+
+  always @(*) begin
+    retire_tag = 13'd0;
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (retire_entry == e) begin
+        retire_tag = tags[e];
+      end
     end
   end
 
@@ -80,7 +90,7 @@ module hfm_tile_hit #(
       hit_data <= 80'd0;
     end else begin
       hit_valid <= retire_valid;
-      hit_data <= {tags[retire_entry], 1'b0, retire_status, result};
+      hit_data <= {retire_tag, 1'b0, retire_status, result};
     end
   end
 

@@ -196,15 +196,28 @@ module hfm_tile_sched #(
 
   // NEXT STATE
   reg [1:0] solver_op;
+  reg [1:0] step_grant_kind;
+  reg [1:0] retire_grant_status;
   reg [3:0] free_first;
   integer   f;
 
   always @(*) begin
     solver_op = OP_SLAB;
-    if (event_state[solver_grant] == STATE_SOLVE) begin
-      solver_op = OP_SOLVE;
-    end else if (event_state[solver_grant] == STATE_POINT) begin
-      solver_op = OP_POINT;
+    step_grant_kind = KIND_TEST;
+    retire_grant_status = STATUS_HIT;
+    for (f = 0; f < ENTRIES; f = f + 1) begin
+      if (solver_grant == f && event_state[f] == STATE_SOLVE) begin
+        solver_op = OP_SOLVE;
+      end
+      if (solver_grant == f && event_state[f] == STATE_POINT) begin
+        solver_op = OP_POINT;
+      end
+      if (step_grant == f) begin
+        step_grant_kind = event_kind[f];
+      end
+      if (retire_grant == f) begin
+        retire_grant_status = event_status[f];
+      end
     end
 
     free_first = 4'd0;
@@ -255,7 +268,7 @@ module hfm_tile_sched #(
 
       step_valid <= step_pick_valid;
       step_entry <= step_pick;
-      step_kind <= continue_valid ? KIND_TEST : event_kind[step_grant];
+      step_kind <= continue_valid ? KIND_TEST : step_grant_kind;
 
       issue_valid <= solver_grant_valid;
       issue_op <= solver_op;
@@ -263,7 +276,7 @@ module hfm_tile_sched #(
 
       retire_valid <= retire_grant_valid;
       retire_entry <= retire_grant;
-      retire_status <= event_status[retire_grant];
+      retire_status <= retire_grant_status;
     end
   end
 
