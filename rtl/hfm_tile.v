@@ -339,6 +339,8 @@ module hfm_tile #(
   wire [63:0] solve_corner;
   wire        return_level_2;
   wire [5:0]  return_group;
+  wire [1:0]  return_slot;
+  wire [1:0]  solve_slot;
   wire [63:0] return_data;
 
   hfm_tile_words #(.ENTRIES(RAY_ENTRIES)) u_words (
@@ -350,6 +352,7 @@ module hfm_tile #(
     .write_valid        (return_valid),
     .write_entry        (return_entry),
     .write_corner       (return_corner),
+    .write_slot         (return_slot),
     .write_level_2      (return_level_2),
     .write_group        (return_group),
     .write_data         (return_data),
@@ -360,7 +363,7 @@ module hfm_tile #(
     .step_group_1       (step_group_1),
     .step_group_2_valid (step_group_2_valid),
     .step_group_2       (step_group_2),
-    .solve_entry        (issue_entry),
+    .solve_slot         (solve_slot),
     .solve_corner       (solve_corner)
   );
 
@@ -495,7 +498,11 @@ module hfm_tile #(
     .return_corner     (return_corner),
     .return_level_2    (return_level_2),
     .return_group      (return_group),
-    .return_data       (return_data)
+    .return_slot       (return_slot),
+    .return_data       (return_data),
+    .solve_issue       (issue_valid && issue_op == OP_SOLVE),
+    .solve_entry       (issue_entry),
+    .solve_slot        (solve_slot)
   );
 
   // HIT OUTPUT

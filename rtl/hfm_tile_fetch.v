@@ -1,6 +1,7 @@
 // Bank requests of the tile: corner and mip words for the rays, coarse words for the table, and their returns.
 module hfm_tile_fetch #(
-  parameter ENTRIES = 8
+  parameter ENTRIES = 8,
+  parameter CORNER_SLOTS = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -39,7 +40,13 @@ module hfm_tile_fetch #(
   output wire        return_corner,
   output wire        return_level_2,
   output wire [5:0]  return_group,
-  output wire [63:0] return_data
+  output wire [1:0]  return_slot,
+  output wire [63:0] return_data,
+
+  // corner pool slot of the ray issued to the solver, freed by a solve
+  input  wire        solve_issue,
+  input  wire [3:0]  solve_entry,
+  output reg  [1:0]  solve_slot
 );
 
   localparam COARSE_RAY = 4'd15;
@@ -71,7 +78,10 @@ module hfm_tile_fetch #(
   reg [4:0] corner_credits;
   reg [4:0] mip_credits;
 
-  wire corner_open = corner_credits != 5'd0;
+  // A corner request also needs a free slot of the corner pool for its word.
+  reg [CORNER_SLOTS-1:0] corner_free;
+
+  wire corner_open = corner_credits != 5'd0 && corner_free != {CORNER_SLOTS{1'b0}};
   wire mip_open = mip_credits != 5'd0;
 
   // PENDING REQUESTS
@@ -83,6 +93,7 @@ module hfm_tile_fetch #(
   reg [1:0]         slot [0:ENTRIES-1];
   reg [4:0]         cell_x [0:ENTRIES-1];
   reg [4:0]         cell_y [0:ENTRIES-1];
+  reg [1:0]         corner_slot [0:ENTRIES-1];
 
   reg [ENTRIES-1:0] candidates;
   integer           e;
@@ -191,8 +202,11 @@ module hfm_tile_fetch #(
   reg [4:0] returned_x;
   reg [4:0] returned_y;
   reg       returned_waiting;
+  reg [1:0] returned_slot;
 
   always @(*) begin
+    returned_slot = 2'd0;
+    solve_slot = 2'd0;
     returned_corner = 1'b0;
     returned_level_2 = 1'b0;
     returned_x = 5'd0;
@@ -205,6 +219,23 @@ module hfm_tile_fetch #(
         returned_x = cell_x[e];
         returned_y = cell_y[e];
         returned_waiting = waiting[e];
+        returned_slot = corner_slot[e];
+      end
+      if (solve_entry == e) begin
+        solve_slot = corner_slot[e];
+      end
+    end
+  end
+
+  // first free slot of the corner pool
+  reg [1:0] free_slot;
+  integer   c;
+
+  always @(*) begin
+    free_slot = 2'd0;
+    for (c = CORNER_SLOTS - 1; c >= 0; c = c - 1) begin
+      if (corner_free[c]) begin
+        free_slot = c[1:0];
       end
     end
   end
@@ -214,6 +245,7 @@ module hfm_tile_fetch #(
   assign return_corner = returned_corner;
   assign return_level_2 = returned_level_2;
   assign return_group = returned_level_2 ? {2'b00, returned_y[4:3], returned_x[4:3]} : {returned_y[4:2], returned_x[4:2]};
+  assign return_slot = returned_slot;
   assign return_data = returned_data;
 
   // STATE
@@ -245,7 +277,9 @@ module hfm_tile_fetch #(
         slot[e] <= 2'd0;
         cell_x[e] <= 5'd0;
         cell_y[e] <= 5'd0;
+        corner_slot[e] <= 2'd0;
       end
+      corner_free <= {CORNER_SLOTS{1'b1}};
       load_requests <= 4'd0;
       loading <= 1'b0;
       load_slot <= 2'd0;
@@ -272,6 +306,10 @@ module hfm_tile_fetch #(
           cell_y[e] <= new_cell_y;
         end
 
+        if (take_corner && entry_grant == e) begin
+          corner_slot[e] <= free_slot;
+        end
+
         if (issue_entry && entry_grant == e) begin
           pending[e] <= 1'b0;
           waiting[e] <= 1'b1;
@@ -281,6 +319,16 @@ module hfm_tile_fetch #(
 
         if (returned_entry && returned_ray == e) begin
           waiting[e] <= 1'b0;
+        end
+      end
+
+      // corner pool
+      for (c = 0; c < CORNER_SLOTS; c = c + 1) begin
+        if (take_corner && free_slot == c) begin
+          corner_free[c] <= 1'b0;
+        end
+        if (solve_issue && solve_slot == c) begin
+          corner_free[c] <= 1'b1;
         end
       end
 
@@ -326,6 +374,8 @@ module hfm_tile_fetch #(
         else $error("fetch: second request of entry %0d", new_entry);
       assert (!(take_corner && !corner_open) && !(take_mip && !mip_open))
         else $error("fetch: request without a credit");
+      assert (!(solve_issue && corner_free[solve_slot]))
+        else $error("fetch: solve of entry %0d with no corner word", solve_entry);
     end
   end
 

@@ -1,6 +1,7 @@
-// Per-ray level 1 and level 2 mip word buffers and the fetched corner word.
+// Per-ray level 1 and level 2 mip word buffers, and a small pool of fetched corner words.
 module hfm_tile_words #(
-  parameter ENTRIES = 8
+  parameter ENTRIES = 8,
+  parameter CORNER_SLOTS = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -14,6 +15,7 @@ module hfm_tile_words #(
   input  wire        write_valid,
   input  wire [3:0]  write_entry,
   input  wire        write_corner,
+  input  wire [1:0]  write_slot,      // corner pool slot
   input  wire        write_level_2,
   input  wire [5:0]  write_group,
   input  wire [63:0] write_data,
@@ -28,7 +30,7 @@ module hfm_tile_words #(
   output reg  [3:0]  step_group_2,
 
   // solver read
-  input  wire [3:0]  solve_entry,
+  input  wire [1:0]  solve_slot,
   output reg  [63:0] solve_corner
 );
 
@@ -36,9 +38,9 @@ module hfm_tile_words #(
   // and no flop needs a hold mux.
   wire [63:0] write_data_in = rst_n ? write_data : 64'd0;
 
+  // MIP WORD BUFFERS
   wire [ENTRIES*64-1:0] word_1_all;
   wire [ENTRIES*64-1:0] word_2_all;
-  wire [ENTRIES*64-1:0] corner_all;
   wire [ENTRIES*6-1:0]  group_1_all;
   wire [ENTRIES*4-1:0]  group_2_all;
   wire [ENTRIES-1:0]    group_1_valid_all;
@@ -50,13 +52,10 @@ module hfm_tile_words #(
       wire write_this = write_valid && write_entry == e;
       wire write_word_1 = write_this && !write_corner && !write_level_2;
       wire write_word_2 = write_this && !write_corner && write_level_2;
-      wire write_word_corner = write_this && write_corner;
       wire clear_this = clear_valid && clear_entry == e;
       wire clock_1;
       wire clock_2;
-      wire clock_corner;
 
-      // WORDS
       hfm_clock_gate u_gate_1 (
         .clk         (clk),
         .enable      (write_word_1 | ~rst_n),
@@ -71,16 +70,8 @@ module hfm_tile_words #(
         .gated_clk   (clock_2)
       );
 
-      hfm_clock_gate u_gate_corner (
-        .clk         (clk),
-        .enable      (write_word_corner | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (clock_corner)
-      );
-
       reg [63:0] word_1;
       reg [63:0] word_2;
-      reg [63:0] corner;
 
       always @(posedge clock_1) begin
         word_1 <= write_data_in;
@@ -90,11 +81,7 @@ module hfm_tile_words #(
         word_2 <= write_data_in;
       end
 
-      always @(posedge clock_corner) begin
-        corner <= write_data_in;
-      end
-
-      // GROUP TAGS
+      // group tags
       reg [5:0] group_1;
       reg [3:0] group_2;
       reg       group_1_valid;
@@ -126,11 +113,37 @@ module hfm_tile_words #(
 
       assign word_1_all[e*64 +: 64] = word_1;
       assign word_2_all[e*64 +: 64] = word_2;
-      assign corner_all[e*64 +: 64] = corner;
       assign group_1_all[e*6 +: 6] = group_1;
       assign group_2_all[e*4 +: 4] = group_2;
       assign group_1_valid_all[e] = group_1_valid;
       assign group_2_valid_all[e] = group_2_valid;
+    end
+  endgenerate
+
+  // CORNER POOL
+  // A corner word waits here from its return to its solve; the bank requests hold a slot for it.
+  wire [CORNER_SLOTS*64-1:0] corner_all;
+
+  genvar c;
+  generate
+    for (c = 0; c < CORNER_SLOTS; c = c + 1) begin : g_corner
+      wire write_this = write_valid && write_corner && write_slot == c;
+      wire corner_clock;
+
+      hfm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_this | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (corner_clock)
+      );
+
+      reg [63:0] corner;
+
+      always @(posedge corner_clock) begin
+        corner <= write_data_in;
+      end
+
+      assign corner_all[c*64 +: 64] = corner;
     end
   endgenerate
 
@@ -155,8 +168,10 @@ module hfm_tile_words #(
         step_group_1_valid = group_1_valid_all[i];
         step_group_2_valid = group_2_valid_all[i];
       end
+    end
 
-      if (solve_entry == i) begin
+    for (i = 0; i < CORNER_SLOTS; i = i + 1) begin
+      if (solve_slot == i) begin
         solve_corner = corner_all[i*64 +: 64];
       end
     end
