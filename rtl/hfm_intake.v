@@ -12,9 +12,9 @@ module hfm_intake (
   output wire [175:0] packet
 );
 
-  reg [3:0]   free [0:11];     // entries announced and not yet dispatched
-  reg [11:0]  credit_q;
-  reg         ready;           // a promised entry exists for the next packet
+  reg [3:0]   free [0:11];     // entries announced and not yet promised
+  reg [11:0]  promised_tile;   // the promise made at the last edge
+  reg         ready;           // an entry is promised to the next packet
   reg [11:0]  choice;          // one-hot tile for the next packet
   reg [11:0]  after_last;      // rotating pointer, tiles after the last one served
   reg         held;
@@ -59,36 +59,43 @@ module hfm_intake (
   assign packet = held_packet;
 
   // FREE ENTRIES
-  reg [3:0] free_next [0:11];
-  reg [3:0] promised [0:11];
+  // An entry is counted off when it is promised to the next packet, and given back a cycle later if that packet turned out
+  // not to be a ray, since ray_valid may not reach this logic. Credits and give-backs raise the count one cycle late, so
+  // the choice never waits for an adder.
+  reg [11:0] refund;
+  wire [11:0] promise = {12{ready}} & choice;
 
   always @* begin
     for (t = 0; t < 12; t = t + 1) begin
-      free_next[t] = free[t] + {3'd0, credit_q[t]} - {3'd0, held_ray & held_tile[t]};
-      promised[t] = free_next[t] - {3'd0, ready & choice[t]};
+      refund[t] = promised_tile[t] & ~held_ray;
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= 12'd0;
+      promised_tile <= 12'd0;
       for (t = 0; t < 12; t = t + 1) begin
         free[t] <= 4'd0;
       end
     end else begin
-      credit_q <= credit;
+      promised_tile <= promise;
       for (t = 0; t < 12; t = t + 1) begin
-        free[t] <= free_next[t];
+        free[t] <= free[t] + {3'd0, credit[t]} + {3'd0, refund[t]} - {3'd0, promise[t]};
       end
     end
   end
 
   // CHOICE
-  // The next packet is assumed to be a ray for the current choice, since ray_valid may not reach this logic. The guess costs at
-  // most one cycle of ray_ready when a single entry is left.
+  reg [3:0]  left [0:11];     // free entries once the pending promise is made
   reg [11:0] wins;
   reg        beats;
   reg        tie_first;
+
+  always @* begin
+    for (t = 0; t < 12; t = t + 1) begin
+      left[t] = free[t] - {3'd0, promise[t]};
+    end
+  end
 
   always @* begin
     for (t = 0; t < 12; t = t + 1) begin
@@ -100,18 +107,18 @@ module hfm_intake (
           end else begin
             tie_first = ~(after_last[u] | ~after_last[t]);
           end
-          beats = (promised[t] > promised[u]) | ((promised[t] == promised[u]) & tie_first);
+          beats = (left[t] > left[u]) | ((left[t] == left[u]) & tie_first);
           wins[t] = wins[t] & beats;
         end
       end
     end
   end
 
-  reg [11:0] any_promised;
+  reg [11:0] any_left;
 
   always @* begin
     for (t = 0; t < 12; t = t + 1) begin
-      any_promised[t] = (promised[t] != 4'd0);
+      any_left[t] = (left[t] != 4'd0);
     end
   end
 
@@ -121,7 +128,7 @@ module hfm_intake (
       choice <= 12'd0;
       after_last <= 12'd0;
     end else begin
-      ready <= |any_promised;
+      ready <= |any_left;
       choice <= wins;
       if (held_ray) begin
         for (t = 0; t < 12; t = t + 1) begin
