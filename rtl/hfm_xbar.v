@@ -66,6 +66,8 @@ module hfm_xbar #(
   wire [47:0]  mip_ray;
 
   // Arbitration
+  // Corner first: a mip head asks for its bank only while the tile's corner queue is empty, so a tile never gets two grants
+  // in one cycle and each queue returns its words in request order.
   wire [11:0]  mip_active = mip_valid & ~corner_valid;
   wire [191:0] corner_request;   // 12 tiles per bank
   wire [191:0] corner_winner;
