@@ -44,7 +44,7 @@ module hfm_coarse_table (
   endgenerate
 
   // LANE SELECT
-  // Level 3: word {y4, x4}, lane {y3, x3}. Level 4: word 4, lane {y4, x4}.
+  // Level 3 takes word {y4, x4} and lane {y3, x3}, level 4 word 4 and lane {y4, x4}.
   wire [2:0]   word_index = read_level_4 ? 3'd4 : {1'b0, read_cell_y[4], read_cell_x[4]};
   wire [1:0]   lane_index = read_level_4 ? {read_cell_y[4], read_cell_x[4]} : {read_cell_y[3], read_cell_x[3]};
   wire [319:0] slot_words = words[read_slot*320 +: 320];

@@ -45,6 +45,15 @@ module hfm_grid_stepper (
   output wire        continue_valid,
   output wire [3:0]  continue_entry,
 
+  // bank request decided in the second stage, sent at once if the fetch unit can take it
+  output wire        fetch_valid,
+  output wire [3:0]  fetch_entry,
+  output wire        fetch_corner,
+  output wire [2:0]  fetch_level,
+  output wire [1:0]  fetch_slot,
+  output wire [4:0]  fetch_cell_x,
+  output wire [4:0]  fetch_cell_y,
+
   // write stage
   output reg         write_valid,
   output reg  [3:0]  write_entry,
@@ -190,7 +199,7 @@ module hfm_grid_stepper (
   wire [15:0]        block_max = (op_level >= 3'd3) ? coarse_max : op_buffer_max;
   wire signed [26:0] threshold = $signed({7'd0, block_max, 4'd0}) - $signed({op_org_z[15], op_org_z, 10'd0});
 
-  // cell steps: at this level, one level up, one level down
+  // cell steps at this level and one level down
   wire [24:0] step_x_level = op_step_x;
   wire [24:0] step_y_level = op_step_y;
   wire [24:0] step_x_below = {1'b0, op_step_x[24:1]};
@@ -199,7 +208,7 @@ module hfm_grid_stepper (
   wire signed [27:0] t_cur_wide = {12'd0, op_t_cur};
   wire signed [27:0] t_end_wide = {{12{op_t_end[15]}}, op_t_end};
 
-  // advance: the nearer boundary, stepped axes, range
+  // advance to the nearer boundary
   wire x_first = $signed(op_bound_x) < $signed(op_bound_y);
   wire y_first = $signed(op_bound_y) < $signed(op_bound_x);
   wire stepped_x = !y_first;
@@ -217,7 +226,7 @@ module hfm_grid_stepper (
   wire [4:0] advance_cell_y = stepped_y ? moved_y[4:0] : op_cell_y;
   wire       advance_miss = beyond_end || (stepped_x && moved_x[5]) || (stepped_y && moved_y[5]);
 
-  // advance: one ascent when a stepped axis enters the near half of its parent
+  // one ascent when a stepped axis enters the near half of its parent
   wire [4:0] advance_shift_x = advance_cell_x >> op_level;
   wire [4:0] advance_shift_y = advance_cell_y >> op_level;
   wire near_x = advance_shift_x[0] == op_negative_x;
@@ -234,7 +243,7 @@ module hfm_grid_stepper (
   wire [27:0] advance_bound_y = stepped_y ? (lift_y ? bound_y_twice : bound_y_once) : (lift_y ? bound_y_once : op_bound_y);
   wire [2:0]  advance_level = op_level + {2'd0, ascend};
 
-  // descend: keep the near half when its boundary lies after t_cur
+  // descent into the near half when its boundary lies after t_cur
   wire [27:0] candidate_x = op_bound_x - {3'd0, step_x_below};
   wire [27:0] candidate_y = op_bound_y - {3'd0, step_y_below};
   wire take_x = !op_zero_x && $signed(candidate_x) > t_cur_wide;
@@ -248,7 +257,7 @@ module hfm_grid_stepper (
   wire [27:0] descend_bound_x = take_x ? candidate_x : op_bound_x;
   wire [27:0] descend_bound_y = take_y ? candidate_y : op_bound_y;
 
-  // buffered words: a descent stays in the group of its parent block
+  // buffered words, where a descent stays in the group of its parent block
   wire group_1_held_advance = op_group_1_valid && op_group_1 == {advance_cell_y[4:2], advance_cell_x[4:2]};
   wire group_2_held_advance = op_group_2_valid && op_group_2 == {advance_cell_y[4:3], advance_cell_x[4:3]};
   wire group_1_held_descend = op_group_1_valid && op_group_1 == {op_cell_y[4:2], op_cell_x[4:2]};
@@ -349,7 +358,7 @@ module hfm_grid_stepper (
 
   // SECOND STAGE
 
-  // mip test: the ray's lowest z over the block against the block maximum
+  // mip test of the ray's lowest z over the block against the block maximum
   wire signed [35:0] z_margin = $signed(s1_product_0) + ($signed(s1_product_1) <<< 4) + ($signed(s1_product_2) <<< 8)
                                 + ($signed(s1_product_3) <<< 12) - $signed(s1_threshold);
   wire above_block = z_margin > 36'sd0;
@@ -405,6 +414,14 @@ module hfm_grid_stepper (
 
   assign continue_valid = s1_valid && next_action == ACTION_TEST;
   assign continue_entry = s1_entry;
+
+  assign fetch_valid = s1_valid && (next_action == ACTION_MIP || next_action == ACTION_CORNER);
+  assign fetch_entry = s1_entry;
+  assign fetch_corner = next_action == ACTION_CORNER;
+  assign fetch_level = advance ? s1_advance_level : s1_descend_level;
+  assign fetch_slot = s1_slot;
+  assign fetch_cell_x = advance ? s1_advance_cell_x : s1_descend_cell_x;
+  assign fetch_cell_y = advance ? s1_advance_cell_y : s1_descend_cell_y;
 
   // WRITE STAGE
   always @(posedge clk) begin

@@ -235,7 +235,7 @@ module hfm_ray_state #(
         slot <= dispatch_slot_in;
       end
 
-      // z origin and direction, scaled by the slab pass; t limit, then t_end
+      // z origin and direction scaled by the slab pass, t limit then t_end
       reg [15:0] org_z;
       reg [15:0] dir_z;
       reg [15:0] t_end;

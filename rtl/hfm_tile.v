@@ -40,7 +40,7 @@ module hfm_tile #(
   assign scan_out = 4'd0;
 
   // RESET
-  // Stage C of the reset pipeline, one copy per unit to keep each fan-out small; none has a reset of its own.
+  // Stage C of the reset pipeline. Each unit has its own copy to keep the fan-out small, and no copy is reset.
   reg reset_dispatch;
   reg reset_sched;
   reg reset_state;
@@ -372,6 +372,13 @@ module hfm_tile #(
   wire [1:0]  coarse_slot;
   wire [2:0]  coarse_word;
   wire [63:0] coarse_data;
+  wire        early_valid;
+  wire [3:0]  early_entry;
+  wire        early_corner;
+  wire [2:0]  early_level;
+  wire [1:0]  early_slot;
+  wire [4:0]  early_cell_x;
+  wire [4:0]  early_cell_y;
 
   hfm_grid_stepper u_stepper (
     .clk                (clk),
@@ -408,6 +415,13 @@ module hfm_tile #(
     .coarse_data        (coarse_data),
     .continue_valid     (continue_valid),
     .continue_entry     (continue_entry),
+    .fetch_valid        (early_valid),
+    .fetch_entry        (early_entry),
+    .fetch_corner       (early_corner),
+    .fetch_level        (early_level),
+    .fetch_slot         (early_slot),
+    .fetch_cell_x       (early_cell_x),
+    .fetch_cell_y       (early_cell_y),
     .write_valid        (stepper_write),
     .write_entry        (stepper_entry),
     .write_action       (stepper_action),
@@ -480,6 +494,13 @@ module hfm_tile #(
     .ret_valid         (ret_valid),
     .ret_ray           (ret_ray),
     .ret_data          (ret_data),
+    .early_valid       (early_valid),
+    .early_entry       (early_entry),
+    .early_corner      (early_corner),
+    .early_level       (early_level),
+    .early_slot        (early_slot),
+    .early_cell_x      (early_cell_x),
+    .early_cell_y      (early_cell_y),
     .new_valid         (stepper_fetch),
     .new_entry         (stepper_entry),
     .new_corner        (stepper_action == ACTION_CORNER),

@@ -17,7 +17,16 @@ module hfm_tile_fetch #(
   input  wire [3:0]  ret_ray,
   input  wire [63:0] ret_data,
 
-  // new request from the stepper's write stage
+  // request decided in the stepper's second stage, sent in that cycle if it can be
+  input  wire        early_valid,
+  input  wire [3:0]  early_entry,
+  input  wire        early_corner,
+  input  wire [2:0]  early_level,
+  input  wire [1:0]  early_slot,
+  input  wire [4:0]  early_cell_x,
+  input  wire [4:0]  early_cell_y,
+
+  // the same request from the stepper's write stage, kept if it was not sent early
   input  wire        new_valid,
   input  wire [3:0]  new_entry,
   input  wire        new_corner,
@@ -85,7 +94,7 @@ module hfm_tile_fetch #(
   wire mip_open = mip_credits != 5'd0;
 
   // PENDING REQUESTS
-  // One request per ray at a time; it is kept until its word returns.
+  // A ray has at most one request, which is kept until its word returns.
   reg [ENTRIES-1:0] pending;
   reg [ENTRIES-1:0] waiting;
   reg [ENTRIES-1:0] corner;
@@ -100,7 +109,7 @@ module hfm_tile_fetch #(
 
   always @(*) begin
     for (e = 0; e < ENTRIES; e = e + 1) begin
-      if (new_valid && new_entry == e) begin
+      if (new_valid && new_entry == e && !waiting[e]) begin
         candidates[e] = new_corner ? corner_open : mip_open;
       end else begin
         candidates[e] = pending[e] && (corner[e] ? corner_open : mip_open);
@@ -109,7 +118,7 @@ module hfm_tile_fetch #(
   end
 
   // COARSE LOADER
-  // Coarse words are read one at a time: every one returns on ray 15, so only their order tells them apart.
+  // Coarse words are read one at a time, because all of them return on ray 15 and could come back in any order.
   reg [3:0] load_requests;
   reg       loading;
   reg [1:0] load_slot;
@@ -117,6 +126,7 @@ module hfm_tile_fetch #(
   reg       load_waiting;
 
   wire coarse_ready = loading && !load_waiting && mip_open;
+  wire early_ready = early_valid && (early_corner ? corner_open : mip_open);
 
   // ARBITRATION
   wire       entry_grant_valid;
@@ -125,7 +135,7 @@ module hfm_tile_fetch #(
   hfm_tile_arbiter #(.WIDTH(ENTRIES)) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (coarse_ready ? {ENTRIES{1'b0}} : candidates),
+    .request     ((coarse_ready || early_ready) ? {ENTRIES{1'b0}} : candidates),
     .accept      (1'b1),
     .grant_valid (entry_grant_valid),
     .grant_index (entry_grant)
@@ -156,11 +166,13 @@ module hfm_tile_fetch #(
     end
   end
 
-  wire       grant_corner = grant_new ? new_corner : stored_corner;
-  wire       grant_level_2 = grant_new ? new_level == 3'd2 : stored_level_2;
-  wire [1:0] grant_slot = grant_new ? new_slot : stored_slot;
-  wire [4:0] grant_x = grant_new ? new_cell_x : stored_x;
-  wire [4:0] grant_y = grant_new ? new_cell_y : stored_y;
+  // An early request goes ahead of the stored ones.
+  wire       grant_corner = early_ready ? early_corner : grant_new ? new_corner : stored_corner;
+  wire       grant_level_2 = early_ready ? early_level == 3'd2 : grant_new ? new_level == 3'd2 : stored_level_2;
+  wire [1:0] grant_slot = early_ready ? early_slot : grant_new ? new_slot : stored_slot;
+  wire [4:0] grant_x = early_ready ? early_cell_x : grant_new ? new_cell_x : stored_x;
+  wire [4:0] grant_y = early_ready ? early_cell_y : grant_new ? new_cell_y : stored_y;
+  wire [3:0] grant_entry = early_ready ? early_entry : entry_grant;
 
   // ADDRESSES
   // corner: bank {y1:0, x1:0}, row {slot, y4:2, x4:2}
@@ -184,7 +196,7 @@ module hfm_tile_fetch #(
   end
 
   wire issue_coarse = coarse_ready;
-  wire issue_entry = !coarse_ready && entry_grant_valid;
+  wire issue_entry = !coarse_ready && (early_ready || entry_grant_valid);
   wire take_corner = issue_entry && grant_corner;
   wire take_mip = issue_coarse || (issue_entry && !grant_corner);
 
@@ -291,14 +303,20 @@ module hfm_tile_fetch #(
       req_valid <= issue_coarse || issue_entry;
       req_bank <= issue_coarse ? {3'b100, load_word[1:0]} : grant_bank;
       req_row <= issue_coarse ? {5'b01100, load_slot, load_word == 3'd4} : grant_row;
-      req_ray <= issue_coarse ? COARSE_RAY : entry_grant;
+      req_ray <= issue_coarse ? COARSE_RAY : grant_entry;
 
       corner_credits <= corner_credits + {4'd0, credit_corner} - {4'd0, take_corner};
       mip_credits <= mip_credits + {4'd0, credit_mip} - {4'd0, take_mip};
 
       // ray requests
       for (e = 0; e < ENTRIES; e = e + 1) begin
-        if (new_valid && new_entry == e) begin
+        if (issue_entry && grant_entry == e) begin
+          corner[e] <= grant_corner;
+          level_2[e] <= grant_level_2;
+          slot[e] <= grant_slot;
+          cell_x[e] <= grant_x;
+          cell_y[e] <= grant_y;
+        end else if (new_valid && new_entry == e && !waiting[e]) begin
           corner[e] <= new_corner;
           level_2[e] <= new_level == 3'd2;
           slot[e] <= new_slot;
@@ -306,14 +324,14 @@ module hfm_tile_fetch #(
           cell_y[e] <= new_cell_y;
         end
 
-        if (take_corner && entry_grant == e) begin
+        if (take_corner && grant_entry == e) begin
           corner_slot[e] <= free_slot;
         end
 
-        if (issue_entry && entry_grant == e) begin
+        if (issue_entry && grant_entry == e) begin
           pending[e] <= 1'b0;
           waiting[e] <= 1'b1;
-        end else if (new_valid && new_entry == e) begin
+        end else if (new_valid && new_entry == e && !waiting[e]) begin
           pending[e] <= 1'b1;
         end
 
@@ -370,8 +388,10 @@ module hfm_tile_fetch #(
         else $error("fetch: return for entry %0d, which has no request out", returned_ray);
       assert (!(returned_coarse && !load_waiting))
         else $error("fetch: coarse return with no coarse request out");
-      assert (!(new_valid && ((pending | waiting) & ({{(ENTRIES-1){1'b0}}, 1'b1} << new_entry)) != {ENTRIES{1'b0}}))
+      assert (!(new_valid && (pending & ({{(ENTRIES-1){1'b0}}, 1'b1} << new_entry)) != {ENTRIES{1'b0}}))
         else $error("fetch: second request of entry %0d", new_entry);
+      assert (!(early_valid && ((pending | waiting) & ({{(ENTRIES-1){1'b0}}, 1'b1} << early_entry)) != {ENTRIES{1'b0}}))
+        else $error("fetch: early request of entry %0d, which has one already", early_entry);
       assert (!(take_corner && !corner_open) && !(take_mip && !mip_open))
         else $error("fetch: request without a credit");
       assert (!(solve_issue && corner_free[solve_slot]))

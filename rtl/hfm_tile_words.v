@@ -121,7 +121,7 @@ module hfm_tile_words #(
   endgenerate
 
   // CORNER POOL
-  // A corner word waits here from its return to its solve; the bank requests hold a slot for it.
+  // A corner word waits here from its return to its solve. Its slot is taken when the request is sent.
   wire [CORNER_SLOTS*64-1:0] corner_all;
 
   genvar c;
