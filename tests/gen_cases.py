@@ -430,6 +430,8 @@ def case_config(seed=71, count=200):
     rng = random.Random(seed)
     case.fill_slot(terrain_rolling(seed, 0.3, 0.3), 0)
     case.fill_slot(terrain_bumps(seed + 1), 1)
+    # slot 3 is made valid below; its words must be written, because memory holds no defined value before a fill
+    case.fill_slot(terrain_flat(0.0), 3)
     case.configure(0x1000, 0x3, 1023)
     tag = 0
     scales = [0x1000, 0x0800, 0x2000, 0x1800, 0x0C00]
