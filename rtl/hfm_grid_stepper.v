@@ -117,57 +117,38 @@ module hfm_grid_stepper (
       op_valid <= 1'b0;
       op_entry <= 4'd0;
       op_kind <= 2'd0;
-      op_bound_x <= 28'd0;
-      op_bound_y <= 28'd0;
-      op_t_cur <= 16'd0;
-      op_t_end <= 16'd0;
-      op_t_test <= 16'd0;
-      op_level <= 3'd0;
-      op_cell_x <= 5'd0;
-      op_cell_y <= 5'd0;
-      op_steps <= 10'd0;
-      op_org_z <= 16'd0;
-      op_dir_z <= 16'd0;
-      op_step_x <= 25'd0;
-      op_step_y <= 25'd0;
-      op_negative_x <= 1'b0;
-      op_negative_y <= 1'b0;
-      op_zero_x <= 1'b0;
-      op_zero_y <= 1'b0;
-      op_slot <= 2'd0;
-      op_buffer_max <= 16'd0;
-      op_group_1_valid <= 1'b0;
-      op_group_1 <= 6'd0;
-      op_group_2_valid <= 1'b0;
-      op_group_2 <= 4'd0;
     end else begin
       op_valid <= pick_valid;
       op_entry <= pick_entry;
       op_kind <= pick_kind;
-      op_bound_x <= read_bound_x;
-      op_bound_y <= read_bound_y;
-      op_t_cur <= read_t_cur;
-      op_t_end <= read_t_end;
-      op_t_test <= read_t_test;
-      op_level <= read_level;
-      op_cell_x <= read_cell_x;
-      op_cell_y <= read_cell_y;
-      op_steps <= read_steps;
-      op_org_z <= read_org_z;
-      op_dir_z <= read_dir_z;
-      op_step_x <= {5'd0, read_step_x} << read_level;
-      op_step_y <= {5'd0, read_step_y} << read_level;
-      op_negative_x <= read_code_x[5];
-      op_negative_y <= read_code_y[5];
-      op_zero_x <= &read_code_x[4:0];
-      op_zero_y <= &read_code_y[4:0];
-      op_slot <= read_slot;
-      op_buffer_max <= buffer_max;
-      op_group_1_valid <= read_group_1_valid;
-      op_group_1 <= read_group_1;
-      op_group_2_valid <= read_group_2_valid;
-      op_group_2 <= read_group_2;
     end
+  end
+
+  // The file and the word buffers read zeros in reset, so these registers clear with them.
+  always @(posedge clk) begin
+    op_bound_x <= read_bound_x;
+    op_bound_y <= read_bound_y;
+    op_t_cur <= read_t_cur;
+    op_t_end <= read_t_end;
+    op_t_test <= read_t_test;
+    op_level <= read_level;
+    op_cell_x <= read_cell_x;
+    op_cell_y <= read_cell_y;
+    op_steps <= read_steps;
+    op_org_z <= read_org_z;
+    op_dir_z <= read_dir_z;
+    op_step_x <= {5'd0, read_step_x} << read_level;
+    op_step_y <= {5'd0, read_step_y} << read_level;
+    op_negative_x <= read_code_x[5];
+    op_negative_y <= read_code_y[5];
+    op_zero_x <= &read_code_x[4:0];
+    op_zero_y <= &read_code_y[4:0];
+    op_slot <= read_slot;
+    op_buffer_max <= buffer_max;
+    op_group_1_valid <= read_group_1_valid;
+    op_group_1 <= read_group_1;
+    op_group_2_valid <= read_group_2_valid;
+    op_group_2 <= read_group_2;
   end
 
   // FIRST STAGE

@@ -320,6 +320,7 @@ module hfm_ray_state #(
   wire hit_from_solver = solver_write && solver_entry == read_hit_entry;
 
   // STEPPER PORT
+  // The port reads zeros in reset, which clears the stepper's operand registers.
   integer i;
 
   always @(*) begin
@@ -341,7 +342,7 @@ module hfm_ray_state #(
     read_step_slot = 2'd0;
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (read_step_entry == i) begin
+      if (rst_n && read_step_entry == i) begin
         read_step_bound_x = bound_x_all[i*28 +: 28];
         read_step_bound_y = bound_y_all[i*28 +: 28];
         read_step_t_cur = t_cur_all[i*16 +: 16];

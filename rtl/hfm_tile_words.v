@@ -148,6 +148,7 @@ module hfm_tile_words #(
   endgenerate
 
   // READ PORTS
+  // The stepper's port reads zeros in reset, which clears its operand registers.
   integer i;
 
   always @(*) begin
@@ -160,7 +161,7 @@ module hfm_tile_words #(
     solve_corner = 64'd0;
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (step_entry == i) begin
+      if (rst_n && step_entry == i) begin
         step_word_1 = word_1_all[i*64 +: 64];
         step_word_2 = word_2_all[i*64 +: 64];
         step_group_1 = group_1_all[i*6 +: 6];
