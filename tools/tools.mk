@@ -3,6 +3,7 @@
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 4
 EQUIV_THREADS ?= 4
+export EQUIV_THREADS
 
 # gatesyn with tools/synth.tcl; settings arrive as SYNTH_* in the environment.
 SYNTHESIZE = gatesyn tools/synth.tcl
@@ -11,8 +12,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 PLACE_AND_ROUTE = laypnr -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -exit
 
-# Reference netlist of the RTL and the proof of a netlist against it.
-EQUIV_REFERENCE = gatesyn ref --threads $(EQUIV_THREADS)
-EQUIV_CHECK = eqcheck --threads $(EQUIV_THREADS) --config
+# gatesyn's reference of the RTL and eqcheck's proof: LEVEL NETLIST STAGES RTL...
+EQUIVALENCE = tools/equiv.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
