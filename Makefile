@@ -11,6 +11,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR PNR_THREADS
 
@@ -23,7 +24,8 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: synth-tile place-tile views-tile synth-top place-top equiv-tile check-floorplan images ci clean FORCE
+.PHONY: synth-tile place-tile views-tile synth-top place-top equiv-tile check-floorplan images ci clean FORCE \
+        $(CI_STEPS)
 synth-tile: $(TILE)/synth.v
 place-tile: $(TILE)/place.odb
 views-tile: $(TILE)/hfm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/hfm_tile_$(corner).lib)
@@ -88,6 +90,39 @@ runs/%_place.png: build/%/place.odb flow/lib/image.tcl
 	LEVEL=$* BUILD_DIR=build/$* IMAGE_DEF=build/$*/place.def IMAGE=build/$*/place_full.png $(DRAW) flow/lib/image.tcl
 	convert build/$*/place_full.png -colors 32 PNG8:$@
 images: runs/hfm_tile_place.png runs/hfm_top_place.png
+
+# EQUIVALENCE AND FLOORPLAN CHECKS
+equiv-tile: $(TILE)/place.odb
+	$(EQUIVALENCE) hfm_tile $(TILE)/place.v $(TILE)/stages $(RTL)
+
+check-floorplan: $(TILE)/place.odb
+	scripts/check_floorplan hfm_tile
+
+# CI
+# Each step runs whatever the others gave; the list ends with a count of passed and failed steps.
+CI_STEPS := ci-bench-tile ci-bench-top ci-place-tile ci-equiv-tile ci-floorplan-tile ci-early-tile ci-early-top
+ci:
+	@mkdir -p build
+	@rm -f build/ci.results
+	@for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> build/ci.results; \
+	  else echo "FAIL $$step" >> build/ci.results; fi; \
+	done
+	@cat build/ci.results
+	@echo "$$(grep -c ^PASS build/ci.results) passed, $$(grep -c ^FAIL build/ci.results) failed"
+	@! grep -q ^FAIL build/ci.results
+
+ci-bench-tile:
+	signoff run signoff/hfm_tile.toml --only lock,design,bench
+ci-bench-top:
+	signoff run signoff/hfm_top.toml --only lock,design,bench
+ci-place-tile: $(TILE)/place.odb
+ci-equiv-tile: equiv-tile
+ci-floorplan-tile: check-floorplan
+ci-early-tile: $(TILE)/place.odb
+	signoff run signoff/hfm_tile.toml --early $(TILE)/place.def
+ci-early-top: $(TOP)/synth.v
+	signoff run signoff/hfm_top.toml --early $(TOP)/synth.v
 
 clean:
 	rm -rf $(TILE) $(TOP)

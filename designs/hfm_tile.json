@@ -2,17 +2,21 @@
   "top": "hfm_tile",
   "files": [
     "rtl/hfm_tile.v",
-    "rtl/hfm_ray_state.v",
-    "rtl/hfm_tile_sched.v",
-    "rtl/hfm_tile_arbiter.v",
-    "rtl/hfm_grid_stepper.v",
+    "rtl/hfm_clock_gate.v",
     "rtl/hfm_coarse_table.v",
+    "rtl/hfm_grid_stepper.v",
+    "rtl/hfm_multiplier.v",
     "rtl/hfm_quad_solver.v",
+    "rtl/hfm_ray_state.v",
+    "rtl/hfm_solver_divide_step.v",
+    "rtl/hfm_solver_slab_time.v",
+    "rtl/hfm_solver_sqrt_step.v",
+    "rtl/hfm_tile_arbiter.v",
     "rtl/hfm_tile_dispatch.v",
     "rtl/hfm_tile_fetch.v",
     "rtl/hfm_tile_hit.v",
-    "rtl/hfm_tile_words.v",
-    "rtl/hfm_clock_gate.v"
+    "rtl/hfm_tile_sched.v",
+    "rtl/hfm_tile_words.v"
   ],
   "inc": [],
   "clocks": [
@@ -31,20 +35,20 @@
     "top": "hfm_tb",
     "files": [
       "rtl/hfm_top.v",
-      "rtl/hfm_intake.v",
+      "rtl/hfm_credit_source.v",
       "rtl/hfm_dispatch_stage.v",
       "rtl/hfm_fill_writer.v",
-      "rtl/hfm_xbar.v",
+      "rtl/hfm_hit_buffer.v",
+      "rtl/hfm_hit_collect.v",
+      "rtl/hfm_hit_stage.v",
+      "rtl/hfm_intake.v",
       "rtl/hfm_request_queue.v",
       "rtl/hfm_return_select.v",
-      "rtl/hfm_spine_stage.v",
       "rtl/hfm_round_robin.v",
-      "rtl/hfm_credit_source.v",
-      "rtl/hfm_hit_collect.v",
-      "rtl/hfm_hit_buffer.v",
-      "rtl/hfm_hit_stage.v",
-      "rtl/hfm_sram_256x64.v",
+      "rtl/hfm_spine_stage.v",
       "rtl/hfm_sram_128x64.v",
+      "rtl/hfm_sram_256x64.v",
+      "rtl/hfm_xbar.v",
       "sim/fakeram_256x64.v",
       "sim/fakeram7_128x64.v",
       "tb/hfm_tb.sv"

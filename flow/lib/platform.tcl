@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
 
 # Technology, cells and macros of one corner; a level's setup names its threshold flavours and macros.
 proc read_platform {flavours macros} {
