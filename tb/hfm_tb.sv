@@ -14,7 +14,7 @@ module hfm_tb;
   localparam int POWER_ON_RESET = 8;
   localparam int PROBE_LEAD = 2;
   localparam int GATED_EDGES = 3;                 // rst_n stage A, B and C
-  localparam int FULL_WAIT = 500;
+  localparam int FULL_WAIT = 500;                 // cycles of ray_ready low that end a capacity count
   localparam int BURST_LENGTH = 72;               // 12 tiles of at least 6 entries
   localparam int DRAIN_CYCLES = 64;
   localparam int WATCHDOG_CYCLES = 5000;
@@ -64,8 +64,7 @@ module hfm_tb;
   initial begin
     clk = 1'b0;
     period_ns = 0.909;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-    end
+    void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     forever begin
@@ -517,6 +516,8 @@ module hfm_tb;
     end
 
     // RESET AND PROBES
+    // Rays offered around a reset carry a tag that no case uses. Any the block takes must be dropped, because it
+    // can take them only at or before the edge that samples rst_n low.
     ray_valid = 1'b0;
     ray_offer_probe = 1'b0;
     fill_valid = 1'b0;
