@@ -54,6 +54,7 @@ module hfm_ray_state #(
 
   // STEPPER READ
   input  wire [3:0]  read_step_entry,
+  input  wire [ENTRIES-1:0] read_step_select,   // the same entry, one-hot
   output reg  [27:0] read_step_bound_x,
   output reg  [27:0] read_step_bound_y,
   output reg  [15:0] read_step_t_cur,
@@ -73,6 +74,7 @@ module hfm_ray_state #(
 
   // SOLVER READ
   input  wire [3:0]  read_solve_entry,
+  input  wire [ENTRIES-1:0] read_solve_select,
   output reg  [15:0] read_solve_org_x,
   output reg  [15:0] read_solve_org_y,
   output reg  [15:0] read_solve_org_z,
@@ -91,6 +93,7 @@ module hfm_ray_state #(
 
   // HIT READ
   input  wire [3:0]  read_hit_entry,
+  input  wire [ENTRIES-1:0] read_hit_select,
   output reg  [15:0] read_hit_t,
   output reg  [15:0] read_hit_x,
   output reg  [15:0] read_hit_y,
@@ -302,7 +305,8 @@ module hfm_ray_state #(
   endgenerate
 
   // BYPASS SELECTS
-  // A read of the entry being written returns the written value.
+  // A read of the entry being written returns the written value. The stored entry is chosen by a one-hot select,
+  // registered beside the index, so that no decoder stands in the read path.
   wire step_from_dispatch = dispatch_write && dispatch_entry == read_step_entry;
   wire step_from_stepper = stepper_write && stepper_entry == read_step_entry;
   wire step_from_slab = solver_write_slab && solver_entry == read_step_entry;
@@ -342,7 +346,7 @@ module hfm_ray_state #(
     read_step_slot = 2'd0;
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (rst_n && read_step_entry == i) begin
+      if (rst_n && read_step_select[i]) begin
         read_step_bound_x = bound_x_all[i*28 +: 28];
         read_step_bound_y = bound_y_all[i*28 +: 28];
         read_step_t_cur = t_cur_all[i*16 +: 16];
@@ -424,7 +428,7 @@ module hfm_ray_state #(
     read_solve_cell_y = 5'd0;
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (read_solve_entry == i) begin
+      if (read_solve_select[i]) begin
         read_solve_org_x = org_x_all[i*16 +: 16];
         read_solve_org_y = org_y_all[i*16 +: 16];
         read_solve_org_z = org_z_all[i*16 +: 16];
@@ -490,7 +494,7 @@ module hfm_ray_state #(
     read_hit_z = 16'd0;
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (read_hit_entry == i) begin
+      if (read_hit_select[i]) begin
         read_hit_t = t_cur_all[i*16 +: 16];
         read_hit_x = bound_x_all[i*28 +: 16];
         read_hit_y = bound_y_all[i*28 +: 16];

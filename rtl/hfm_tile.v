@@ -117,6 +117,9 @@ module hfm_tile #(
   wire        issue_valid;
   wire [1:0]  issue_op;
   wire [3:0]  issue_entry;
+  wire [RAY_ENTRIES-1:0] issue_select;
+  wire [RAY_ENTRIES-1:0] step_select;
+  wire [RAY_ENTRIES-1:0] retire_select;
   wire        done_valid;
   wire [1:0]  done_op;
   wire [3:0]  done_entry;
@@ -152,6 +155,7 @@ module hfm_tile #(
     .issue_valid         (issue_valid),
     .issue_op            (issue_op),
     .issue_entry         (issue_entry),
+    .issue_select        (issue_select),
     .done_valid          (done_valid),
     .done_op             (done_op),
     .done_entry          (done_entry),
@@ -159,6 +163,7 @@ module hfm_tile #(
     .done_hit            (solve_hit),
     .step_valid          (step_valid),
     .step_entry          (step_entry),
+    .step_select         (step_select),
     .step_kind           (step_kind),
     .continue_valid      (continue_valid),
     .continue_entry      (continue_entry),
@@ -172,6 +177,7 @@ module hfm_tile #(
     .retire_take         (retire_take),
     .retire_valid        (retire_valid),
     .retire_entry        (retire_entry),
+    .retire_select       (retire_select),
     .retire_status       (retire_status)
   );
 
@@ -290,6 +296,7 @@ module hfm_tile #(
     .solver_cell_x       (slab_cell_x),
     .solver_cell_y       (slab_cell_y),
     .read_step_entry     (step_entry),
+    .read_step_select    (step_select),
     .read_step_bound_x   (step_bound_x),
     .read_step_bound_y   (step_bound_y),
     .read_step_t_cur     (step_t_cur),
@@ -307,6 +314,7 @@ module hfm_tile #(
     .read_step_code_y    (step_code_y),
     .read_step_slot      (step_slot),
     .read_solve_entry    (issue_entry),
+    .read_solve_select   (issue_select),
     .read_solve_org_x    (solve_org_x),
     .read_solve_org_y    (solve_org_y),
     .read_solve_org_z    (solve_org_z),
@@ -323,6 +331,7 @@ module hfm_tile #(
     .read_solve_cell_x   (solve_cell_x),
     .read_solve_cell_y   (solve_cell_y),
     .read_hit_entry      (retire_entry),
+    .read_hit_select     (retire_select),
     .read_hit_t          (hit_t),
     .read_hit_x          (hit_x),
     .read_hit_y          (hit_y),
@@ -356,7 +365,7 @@ module hfm_tile #(
     .write_level_2      (return_level_2),
     .write_group        (return_group),
     .write_data         (return_data),
-    .step_entry         (step_entry),
+    .step_select        (step_select),
     .step_word_1        (step_word_1),
     .step_word_2        (step_word_2),
     .step_group_1_valid (step_group_1_valid),

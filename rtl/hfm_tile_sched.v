@@ -20,6 +20,7 @@ module hfm_tile_sched #(
   output reg        issue_valid,
   output reg  [1:0] issue_op,
   output reg  [3:0] issue_entry,
+  output reg  [ENTRIES-1:0] issue_select,   // the same entry, one-hot
   input  wire       done_valid,
   input  wire [1:0] done_op,
   input  wire [3:0] done_entry,
@@ -29,6 +30,7 @@ module hfm_tile_sched #(
   // stepper
   output reg        step_valid,
   output reg  [3:0] step_entry,
+  output reg  [ENTRIES-1:0] step_select,
   output reg  [1:0] step_kind,
   input  wire       continue_valid,
   input  wire [3:0] continue_entry,
@@ -46,6 +48,7 @@ module hfm_tile_sched #(
   output wire       retire_take,
   output reg        retire_valid,
   output reg  [3:0] retire_entry,
+  output reg  [ENTRIES-1:0] retire_select,
   output reg  [1:0] retire_status
 );
 
@@ -194,6 +197,22 @@ module hfm_tile_sched #(
   wire       step_pick_valid = continue_valid || step_grant_valid;
   wire [3:0] step_pick = continue_valid ? continue_entry : step_grant;
 
+  // one-hot copies of the picks, for the read ports
+  reg [ENTRIES-1:0] continue_select;
+  reg [ENTRIES-1:0] step_grant_select;
+  reg [ENTRIES-1:0] solver_grant_select;
+  reg [ENTRIES-1:0] retire_grant_select;
+  integer           h;
+
+  always @(*) begin
+    for (h = 0; h < ENTRIES; h = h + 1) begin
+      continue_select[h] = continue_entry == h;
+      step_grant_select[h] = step_grant == h;
+      solver_grant_select[h] = solver_grant == h;
+      retire_grant_select[h] = retire_grant == h;
+    end
+  end
+
   // NEXT STATE
   reg [1:0] solver_op;
   reg [1:0] step_grant_kind;
@@ -240,12 +259,15 @@ module hfm_tile_sched #(
       free_entry <= 4'd0;
       step_valid <= 1'b0;
       step_entry <= 4'd0;
+      step_select <= {ENTRIES{1'b0}};
       step_kind <= KIND_TEST;
       issue_valid <= 1'b0;
       issue_op <= OP_SLAB;
       issue_entry <= 4'd0;
+      issue_select <= {ENTRIES{1'b0}};
       retire_valid <= 1'b0;
       retire_entry <= 4'd0;
+      retire_select <= {ENTRIES{1'b0}};
       retire_status <= STATUS_HIT;
     end else begin
       for (e = 0; e < ENTRIES; e = e + 1) begin
@@ -268,14 +290,17 @@ module hfm_tile_sched #(
 
       step_valid <= step_pick_valid;
       step_entry <= step_pick;
+      step_select <= continue_valid ? continue_select : step_grant_select;
       step_kind <= continue_valid ? KIND_TEST : step_grant_kind;
 
       issue_valid <= solver_grant_valid;
       issue_op <= solver_op;
       issue_entry <= solver_grant;
+      issue_select <= solver_grant_select;
 
       retire_valid <= retire_grant_valid;
       retire_entry <= retire_grant;
+      retire_select <= retire_grant_select;
       retire_status <= retire_grant_status;
     end
   end

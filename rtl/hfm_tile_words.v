@@ -21,7 +21,7 @@ module hfm_tile_words #(
   input  wire [63:0] write_data,
 
   // stepper read
-  input  wire [3:0]  step_entry,
+  input  wire [ENTRIES-1:0] step_select,   // one-hot
   output reg  [63:0] step_word_1,
   output reg  [63:0] step_word_2,
   output reg         step_group_1_valid,
@@ -161,7 +161,7 @@ module hfm_tile_words #(
     solve_corner = 64'd0;
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (rst_n && step_entry == i) begin
+      if (rst_n && step_select[i]) begin
         step_word_1 = word_1_all[i*64 +: 64];
         step_word_2 = word_2_all[i*64 +: 64];
         step_group_1 = group_1_all[i*6 +: 6];
