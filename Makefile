@@ -88,7 +88,7 @@ $(TOP)/place.odb: $(TOP)/place.inputs
 # PICTURES
 runs/%_place.png: build/%/place.odb flow/lib/image.tcl
 	LEVEL=$* BUILD_DIR=build/$* IMAGE_DEF=build/$*/place.def IMAGE=build/$*/place_full.png $(DRAW) flow/lib/image.tcl
-	convert build/$*/place_full.png -colors 32 PNG8:$@
+	convert build/$*/place_full.png -colors 16 PNG8:$@
 images: runs/hfm_tile_place.png runs/hfm_top_place.png
 
 # EQUIVALENCE AND FLOORPLAN CHECKS

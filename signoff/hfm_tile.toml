@@ -14,6 +14,24 @@ sdc = ["constraints/hfm_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/hfm_tile.shift.sdc"]
 
+# Port budgets of the tile: every port is registered inside and meets a spine stage register at the tile edge,
+# so each side takes half of the period.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,4 +14,4 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock "Misc/Instances/Pins"} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 800 {*}$hidden [file normalize $::env(IMAGE)]
+save_image -width 640 {*}$hidden [file normalize $::env(IMAGE)]
