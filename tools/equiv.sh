@@ -1,5 +1,6 @@
 #!/bin/bash
 # Proves a placed netlist equal to its RTL, in functional mode (scan_en held at 0, scan outputs left out).
+# The RTL reads some arrays past their end (x in the reference), so an x of the reference may take any value.
 # Usage: tools/equiv.sh LEVEL NETLIST STAGES RTL_FILES...
 set -euo pipefail
 level=$1 netlist=$2 stages=$3
@@ -8,7 +9,7 @@ platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 threads=${EQUIV_THREADS:-4}
 
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder, inputs one below.
-work=$(realpath -m build/$level/equiv)
+work=$(realpath -m build/$level/${EQUIV_DIR:-equiv})
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
@@ -43,7 +44,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
