@@ -121,7 +121,7 @@ ci-equiv-tile: equiv-tile
 ci-floorplan-tile: check-floorplan
 ci-early-tile: $(TILE)/place.odb
 	signoff run signoff/hfm_tile.toml --early $(TILE)/place.def
-ci-early-top: $(TOP)/synth.v
+ci-early-top: $(TOP)/synth.v views-tile
 	signoff run signoff/hfm_top.toml --early $(TOP)/synth.v
 
 clean:
