@@ -167,7 +167,6 @@ module hfm_quad_solver (
 
   wire op_slab = op_q == OP_SLAB;
   wire op_point = op_q == OP_POINT;
-  wire second = stage_valid[2];
 
   // CORNER HEIGHTS
   // A = H10 - H00, B = H01 - H00 and C = H00 - H10 - H01 + H11
@@ -176,16 +175,21 @@ module hfm_quad_solver (
   wire [10:0] height_01 = height(corner_q[47:32]);
   wire [10:0] height_11 = height(corner_q[63:48]);
 
+  wire [11:0] slope_x = {1'b0, height_10} - {1'b0, height_00};
+  wire [11:0] slope_y = {1'b0, height_01} - {1'b0, height_00};
+  wire [12:0] twist = {2'b00, height_00} - {2'b00, height_10} - {2'b00, height_01} + {2'b00, height_11};
+
+  // The operand registers hold the corners through cycle 2, so these stay for cycles 2 and 3.
+  // The base height carries the 1024 of -(z0 << 10) = (~z0 << 10) + 1024.
   reg [11:0] slope_x_q;
   reg [11:0] slope_y_q;
   reg [12:0] twist_q;
   reg [11:0] base_q;
 
-  // The base height carries the 1024 of -(z0 << 10) = (~z0 << 10) + 1024.
   always @(posedge clk) begin
-    slope_x_q <= {1'b0, height_10} - {1'b0, height_00};
-    slope_y_q <= {1'b0, height_01} - {1'b0, height_00};
-    twist_q <= {2'b00, height_00} - {2'b00, height_10} - {2'b00, height_01} + {2'b00, height_11};
+    slope_x_q <= slope_x;
+    slope_y_q <= slope_y;
+    twist_q <= twist;
     base_q <= {1'b0, height_00} + 12'd1;
   end
 
@@ -230,72 +234,96 @@ module hfm_quad_solver (
 
   // FIRST MULTIPLIERS
   // First cycle dx * t0, dy * t0, dz * t0 (slab x entry, x exit, y entry)
-  // Second cycle C * dx, C * dy (slab y exit, oz * k, dz * k)
-  wire [16:0] scale_operand = {1'b0, scale_q};
-  wire [16:0] t_operand = {t_cur_q[15], t_cur_q};
-  wire [16:0] twist_operand = {{4{twist_q[12]}}, twist_q};
+  // Second cycle A * dx, B * dy (slab y exit, oz * k, dz * k)
+  // A product leaves as two halves, split at bit 9 of the y operand, and its user joins them.
+  // The one-hot operand selects are set at issue, one copy per operand, to keep their fan-out short.
+  reg [2:0] x_first_slab_q;
+  reg [2:0] x_first_other_q;
+  reg [2:0] x_second_slab_q;
+  reg [1:0] x_second_other_q;
+  reg [2:0] y_first_slab_q;
+  reg [2:0] y_first_other_q;
+  reg [2:0] y_second_slab_q;
+  reg [1:0] y_second_other_q;
 
-  reg [16:0] first_x [0:2];
-  reg [16:0] first_y [0:2];
-  reg [11:0] first_z [0:2];
-
-  always @* begin
-    if (second) begin
-      first_x[0] = op_slab ? y_exit : twist_operand;
-      first_y[0] = op_slab ? {5'd0, significand_y} : {dir_x_q[15], dir_x_q};
-      first_z[0] = op_slab ? significand_y : 12'd0;
-      first_x[1] = op_slab ? {org_z_q[15], org_z_q} : twist_operand;
-      first_y[1] = op_slab ? scale_operand : {dir_y_q[15], dir_y_q};
-      first_z[1] = 12'd0;
-      first_x[2] = {dir_z_q[15], dir_z_q};
-      first_y[2] = scale_operand;
-      first_z[2] = 12'd0;
-    end else if (op_slab) begin
-      first_x[0] = x_entry;
-      first_y[0] = {5'd0, significand_x};
-      first_z[0] = significand_x;
-      first_x[1] = x_exit;
-      first_y[1] = {5'd0, significand_x};
-      first_z[1] = significand_x;
-      first_x[2] = y_entry;
-      first_y[2] = {5'd0, significand_y};
-      first_z[2] = significand_y;
-    end else begin
-      first_x[0] = {dir_x_q[15], dir_x_q};
-      first_y[0] = t_operand;
-      first_z[0] = 12'd0;
-      first_x[1] = {dir_y_q[15], dir_y_q};
-      first_y[1] = t_operand;
-      first_z[1] = 12'd0;
-      first_x[2] = {dir_z_q[15], dir_z_q};
-      first_y[2] = t_operand;
-      first_z[2] = 12'd0;
-    end
+  always @(posedge clk) begin
+    x_first_slab_q <= {3{issue_valid && issue_op == OP_SLAB}};
+    x_first_other_q <= {3{issue_valid && issue_op != OP_SLAB}};
+    x_second_slab_q <= x_first_slab_q;
+    x_second_other_q <= x_first_other_q[1:0];
+    y_first_slab_q <= {3{issue_valid && issue_op == OP_SLAB}};
+    y_first_other_q <= {3{issue_valid && issue_op != OP_SLAB}};
+    y_second_slab_q <= y_first_slab_q;
+    y_second_other_q <= y_first_other_q[1:0];
   end
 
+  wire [16:0] scale_operand = {1'b0, scale_q};
+  wire [16:0] t_operand = {t_cur_q[15], t_cur_q};
+  wire [16:0] a_operand = {{5{slope_x_q[11]}}, slope_x_q};
+  wire [16:0] b_operand = {{5{slope_y_q[11]}}, slope_y_q};
+  wire [16:0] dir_x_operand = {dir_x_q[15], dir_x_q};
+  wire [16:0] dir_y_operand = {dir_y_q[15], dir_y_q};
+  wire [16:0] dir_z_operand = {dir_z_q[15], dir_z_q};
+  wire [16:0] significand_x_operand = {5'd0, significand_x};
+  wire [16:0] significand_y_operand = {5'd0, significand_y};
+
+  wire [16:0] first_x [0:2];
+  wire [16:0] first_y [0:2];
+  wire [11:0] first_z [0:2];
+
+  assign first_x[0] = ({17{x_first_slab_q[0]}} & x_entry) | ({17{x_first_other_q[0]}} & dir_x_operand) | ({17{x_second_slab_q[0]}} & y_exit) | ({17{x_second_other_q[0]}} & a_operand);
+  assign first_y[0] = ({17{y_first_slab_q[0]}} & significand_x_operand) | ({17{y_first_other_q[0]}} & t_operand) | ({17{y_second_slab_q[0]}} & significand_y_operand) | ({17{y_second_other_q[0]}} & dir_x_operand);
+  assign first_z[0] = ({12{y_first_slab_q[0]}} & significand_x) | ({12{y_second_slab_q[0]}} & significand_y);
+  assign first_x[1] = ({17{x_first_slab_q[1]}} & x_exit) | ({17{x_first_other_q[1]}} & dir_y_operand) | ({17{x_second_slab_q[1]}} & {org_z_q[15], org_z_q}) | ({17{x_second_other_q[1]}} & b_operand);
+  assign first_y[1] = ({17{y_first_slab_q[1]}} & significand_x_operand) | ({17{y_first_other_q[1]}} & t_operand) | ({17{y_second_slab_q[1]}} & scale_operand) | ({17{y_second_other_q[1]}} & dir_y_operand);
+  assign first_z[1] = {12{y_first_slab_q[1]}} & significand_x;
+  assign first_x[2] = ({17{x_first_slab_q[2]}} & y_entry) | ({17{x_first_other_q[2]}} & dir_z_operand) | ({17{x_second_slab_q[2]}} & dir_z_operand);
+  assign first_y[2] = ({17{y_first_slab_q[2]}} & significand_y_operand) | ({17{y_first_other_q[2]}} & t_operand) | ({17{y_second_slab_q[2]}} & scale_operand);
+  assign first_z[2] = {12{y_first_slab_q[2]}} & significand_y;
+
+  wire [27:0] first_low [0:2];
+  wire [24:0] first_high [0:2];
+  reg  [27:0] first_low_q [0:2];
+  reg  [24:0] first_high_q [0:2];
   wire [31:0] first_product [0:2];
-  reg  [31:0] first_product_q [0:2];
 
   genvar unit;
   generate
     for (unit = 0; unit < 3; unit = unit + 1) begin : g_first
       hfm_multiplier #(
         .X_WIDTH (17),
-        .Y_WIDTH (17),
+        .Y_WIDTH (10),
         .Z_WIDTH (13),
         .W_WIDTH (1),
-        .P_WIDTH (32)
-      ) u_multiplier (
+        .P_WIDTH (28)
+      ) u_low (
         .x (first_x[unit]),
-        .y (first_y[unit]),
+        .y ({1'b0, first_y[unit][8:0]}),
         .z ({1'b0, first_z[unit]}),
         .w (1'b0),
-        .p (first_product[unit])
+        .p (first_low[unit])
+      );
+
+      hfm_multiplier #(
+        .X_WIDTH (17),
+        .Y_WIDTH (8),
+        .Z_WIDTH (1),
+        .W_WIDTH (1),
+        .P_WIDTH (25)
+      ) u_high (
+        .x (first_x[unit]),
+        .y (first_y[unit][16:9]),
+        .z (1'b0),
+        .w (1'b0),
+        .p (first_high[unit])
       );
 
       always @(posedge clk) begin
-        first_product_q[unit] <= first_product[unit];
+        first_low_q[unit] <= first_low[unit];
+        first_high_q[unit] <= first_high[unit];
       end
+
+      assign first_product[unit] = {{4{first_low_q[unit][27]}}, first_low_q[unit]} + {first_high_q[unit][22:0], 9'd0};
     end
   endgenerate
 
@@ -303,9 +331,9 @@ module hfm_quad_solver (
   // Cell-local u0, v0, z0 of a solve, or the hit point of a point pass
   wire [4:0]  local_x = op_point ? 5'd0 : cell_x_q;
   wire [4:0]  local_y = op_point ? 5'd0 : cell_y_q;
-  wire [15:0] position_x = position(first_product_q[0], org_x_q, local_x);
-  wire [15:0] position_y = position(first_product_q[1], org_y_q, local_y);
-  wire [15:0] position_z = position(first_product_q[2], org_z_q, 5'd0);
+  wire [15:0] position_x = position(first_product[0], org_x_q, local_x);
+  wire [15:0] position_y = position(first_product[1], org_y_q, local_y);
+  wire [15:0] position_z = position(first_product[2], org_z_q, 5'd0);
 
   // SLAB TIMES
   // The x entry unit rounds the y exit product in the next cycle.
@@ -316,7 +344,7 @@ module hfm_quad_solver (
   wire [27:0] slab_time [0:2];
 
   hfm_solver_slab_time u_time_first (
-    .product       (first_product_q[0][27:0]),
+    .product       (first_product[0][27:0]),
     .reciprocal    (exit_y_cycle ? slab3_rec_y_q : rec_x_q),
     .origin_inside (exit_y_cycle ? slab3_inside_y_q : ~org_x_q[15]),
     .upper         (exit_y_cycle),
@@ -324,7 +352,7 @@ module hfm_quad_solver (
   );
 
   hfm_solver_slab_time u_time_exit_x (
-    .product       (first_product_q[1][27:0]),
+    .product       (first_product[1][27:0]),
     .reciprocal    (rec_x_q),
     .origin_inside (~org_x_q[15]),
     .upper         (1'b1),
@@ -332,7 +360,7 @@ module hfm_quad_solver (
   );
 
   hfm_solver_slab_time u_time_entry_y (
-    .product       (first_product_q[2][27:0]),
+    .product       (first_product[2][27:0]),
     .reciprocal    (rec_y_q),
     .origin_inside (~org_y_q[15]),
     .upper         (1'b0),
@@ -348,10 +376,6 @@ module hfm_quad_solver (
   reg [1:0]  stage3_op_q;
   reg [3:0]  stage3_entry_q;
   reg [27:0] stage3_value_q [0:2];
-  reg [11:0] stage3_slope_x_q;
-  reg [11:0] stage3_slope_y_q;
-  reg [12:0] stage3_twist_q;
-  reg [11:0] stage3_base_q;
   reg [15:0] stage3_t0_q;
   reg [15:0] stage3_span_q;
   reg [15:0] stage3_dir_y_q;
@@ -367,10 +391,6 @@ module hfm_quad_solver (
       stage3_value_q[0] <= op_slab ? slab_time[0] : {{12{position_x[15]}}, position_x};
       stage3_value_q[1] <= op_slab ? slab_time[1] : {{12{position_y[15]}}, position_y};
       stage3_value_q[2] <= op_slab ? slab_time[2] : {{12{position_z[15]}}, position_z};
-      stage3_slope_x_q <= slope_x_q;
-      stage3_slope_y_q <= slope_y_q;
-      stage3_twist_q <= twist_q;
-      stage3_base_q <= base_q;
       stage3_t0_q <= t_cur_q;
       stage3_span_q <= span_clamped;
       stage3_dir_y_q <= dir_y_q;
@@ -390,21 +410,29 @@ module hfm_quad_solver (
   wire [15:0] z0 = stage3_value_q[2][15:0];
 
   // SLOPE MULTIPLIERS
-  // Cycle 2 A * dx and B * dy
+  // Cycle 2 C * dx and C * dy
   // Cycle 3 M = B * v0 + ((H00 - z0) << 10) and K = C * v0 + (A << 10)
-  wire        slope_late = stage_valid[3];
+  // The operands that change between the two cycles have their own registers, loaded a cycle ahead.
+  reg  [1:0]  slope_late_q;
+  reg  [12:0] slope_x_operand_q;          // C, then B
+  reg  [15:0] slope_y_operand_q [0:1];    // dx and dy, then v0
+
+  always @(posedge clk) begin
+    slope_late_q <= {2{stage_valid[2]}};
+    slope_x_operand_q <= stage_valid[2] ? {slope_y[11], slope_y} : twist;
+    slope_y_operand_q[0] <= stage_valid[2] ? position_y : dir_x_q;
+    slope_y_operand_q[1] <= stage_valid[2] ? position_y : dir_y_q;
+  end
+
   wire [12:0] slope_x_operand [0:1];
-  wire [15:0] slope_y_operand [0:1];
   wire [21:0] slope_z_operand [0:1];
   wire [25:0] slope_w_operand [0:1];
 
-  assign slope_x_operand[0] = slope_late ? {stage3_slope_y_q[11], stage3_slope_y_q} : {slope_x_q[11], slope_x_q};
-  assign slope_y_operand[0] = slope_late ? v0 : dir_x_q;
-  assign slope_z_operand[0] = slope_late ? {stage3_base_q, 10'd0} : 22'd0;
-  assign slope_w_operand[0] = slope_late ? {~z0, 10'd0} : 26'd0;
-  assign slope_x_operand[1] = slope_late ? stage3_twist_q : {slope_y_q[11], slope_y_q};
-  assign slope_y_operand[1] = slope_late ? v0 : dir_y_q;
-  assign slope_z_operand[1] = slope_late ? {stage3_slope_x_q, 10'd0} : 22'd0;
+  assign slope_x_operand[0] = slope_x_operand_q;
+  assign slope_z_operand[0] = slope_late_q[0] ? {base_q, 10'd0} : 22'd0;
+  assign slope_w_operand[0] = slope_late_q[0] ? {~z0, 10'd0} : 26'd0;
+  assign slope_x_operand[1] = twist_q;
+  assign slope_z_operand[1] = slope_late_q[1] ? {slope_x_q, 10'd0} : 22'd0;
   assign slope_w_operand[1] = 26'd0;
 
   wire [27:0] slope_product [0:1];
@@ -420,7 +448,7 @@ module hfm_quad_solver (
         .P_WIDTH (28)
       ) u_multiplier (
         .x (slope_x_operand[unit]),
-        .y (slope_y_operand[unit]),
+        .y (slope_y_operand_q[unit]),
         .z (slope_z_operand[unit]),
         .w (slope_w_operand[unit]),
         .p (slope_product[unit])
@@ -448,15 +476,15 @@ module hfm_quad_solver (
   always @(posedge clk) begin
     slab4_t_in_q <= entry_later[27] ? 27'd0 : entry_later[26:0];
     slab4_exit_x_q <= ($signed(exit_x) < $signed(limit_wide)) ? exit_x : limit_wide;
-    slab4_oz_h_q <= scaled(first_product_q[1]);
-    slab4_dz_h_q <= scaled(first_product_q[2]);
+    slab4_oz_h_q <= scaled(first_product[1]);
+    slab4_dz_h_q <= scaled(first_product[2]);
   end
 
   // C * dx for cycle 4, or the y exit time of a slab
   reg [27:0] stage4_first_q;
 
   always @(posedge clk) begin
-    stage4_first_q <= stage3_slab ? slab_time[0] : first_product_q[0][27:0];
+    stage4_first_q <= stage3_slab ? slab_time[0] : slope_product_q[0];
   end
 
   // SLAB, CYCLE 4
@@ -465,50 +493,79 @@ module hfm_quad_solver (
   wire        slab_misses = ($signed({1'b0, slab4_t_in_q}) >= $signed(slab4_exit_x_q)) || ($signed({1'b0, slab4_t_in_q}) >= $signed(exit_y));
 
   // CROSS MULTIPLIERS
-  // Cycle 3 u0 * (C dy) + (A dx << 10) + (B dy << 10) and v0 * (C dx), the parts of b
+  // Cycle 3 u0 * (C dy) + (A dx << 10) and v0 * (C dx) + (B dy << 10), the parts of b
   // Cycle 4 u0 * K + (M << 10) and (C dx) * dy, which are -c and -a before narrowing
-  wire        cross_late = stage_valid[4];
+  // Split at bit 8 of the 16-bit operand. A dx and B dy enter as the halves of the first units.
+  reg [1:0]  cross_late_q;
+  reg [15:0] cross_operand_q;
+
+  // The second unit's 16-bit operand, v0 in cycle 3 and dy in cycle 4, has its own register.
+  always @(posedge clk) begin
+    cross_late_q <= {2{stage_valid[3]}};
+    cross_operand_q <= stage_valid[3] ? stage3_dir_y_q : position_y;
+  end
+
   wire [27:0] cross_x_operand [0:1];
   wire [15:0] cross_y_operand [0:1];
-  wire [37:0] cross_z_operand [0:1];
-  wire [37:0] cross_w_operand [0:1];
+  wire [37:0] cross_low_addend [0:1];
+  wire [35:0] cross_high_addend [0:1];
 
-  assign cross_x_operand[0] = cross_late ? slope_product_q[1] : first_product_q[1][27:0];
+  assign cross_x_operand[0] = slope_product_q[1];
   assign cross_y_operand[0] = u0;
-  assign cross_z_operand[0] = {slope_product_q[0], 10'd0};
-  assign cross_w_operand[0] = cross_late ? 38'd0 : {slope_product_q[1], 10'd0};
-  assign cross_x_operand[1] = cross_late ? stage4_first_q : first_product_q[0][27:0];
-  assign cross_y_operand[1] = cross_late ? stage3_dir_y_q : v0;
-  assign cross_z_operand[1] = 38'd0;
-  assign cross_w_operand[1] = 38'd0;
+  assign cross_low_addend[0] = cross_late_q[0] ? {slope_product_q[0], 10'd0} : {first_low_q[0], 10'd0};
+  assign cross_high_addend[0] = cross_late_q[0] ? 36'd0 : {first_high_q[0], 11'd0};
+  assign cross_x_operand[1] = cross_late_q[1] ? stage4_first_q : slope_product_q[0];
+  assign cross_y_operand[1] = cross_operand_q;
+  assign cross_low_addend[1] = cross_late_q[1] ? 38'd0 : {first_low_q[1], 10'd0};
+  assign cross_high_addend[1] = cross_late_q[1] ? 36'd0 : {first_high_q[1], 11'd0};
 
+  wire [38:0] cross_low [0:1];
+  wire [36:0] cross_high [0:1];
+  reg  [38:0] cross_low_q [0:1];
+  reg  [36:0] cross_high_q [0:1];
   wire [43:0] cross_product [0:1];
-  reg  [43:0] cross_product_q [0:1];
 
   generate
     for (unit = 0; unit < 2; unit = unit + 1) begin : g_cross
       hfm_multiplier #(
         .X_WIDTH (28),
-        .Y_WIDTH (16),
+        .Y_WIDTH (9),
         .Z_WIDTH (38),
-        .W_WIDTH (38),
-        .P_WIDTH (44)
-      ) u_multiplier (
+        .W_WIDTH (1),
+        .P_WIDTH (39)
+      ) u_low (
         .x (cross_x_operand[unit]),
-        .y (cross_y_operand[unit]),
-        .z (cross_z_operand[unit]),
-        .w (cross_w_operand[unit]),
-        .p (cross_product[unit])
+        .y ({1'b0, cross_y_operand[unit][7:0]}),
+        .z (cross_low_addend[unit]),
+        .w (1'b0),
+        .p (cross_low[unit])
+      );
+
+      hfm_multiplier #(
+        .X_WIDTH (28),
+        .Y_WIDTH (8),
+        .Z_WIDTH (36),
+        .W_WIDTH (1),
+        .P_WIDTH (37)
+      ) u_high (
+        .x (cross_x_operand[unit]),
+        .y (cross_y_operand[unit][15:8]),
+        .z (cross_high_addend[unit]),
+        .w (1'b0),
+        .p (cross_high[unit])
       );
 
       always @(posedge clk) begin
-        cross_product_q[unit] <= cross_product[unit];
+        cross_low_q[unit] <= cross_low[unit];
+        cross_high_q[unit] <= cross_high[unit];
       end
+
+      assign cross_product[unit] = {{5{cross_low_q[unit][38]}}, cross_low_q[unit]} + {cross_high_q[unit][35:0], 8'd0};
     end
   endgenerate
 
   // B COEFFICIENT, CYCLE 4
-  wire [43:0] b_half_added = {{8{stage3_dir_z_q[15]}}, stage3_dir_z_q, 20'd0} - cross_product_q[0] - cross_product_q[1] + 44'd524288;
+  wire [43:0] b_half_added = {{8{stage3_dir_z_q[15]}}, stage3_dir_z_q, 20'd0} - cross_product[0] - cross_product[1] + 44'd524288;
   wire [23:0] b_coefficient = narrow(b_half_added);
 
   // LATE CONTEXT
@@ -531,63 +588,81 @@ module hfm_quad_solver (
   end
 
   // A AND C COEFFICIENTS, CYCLE 5
-  wire [43:0] c_half_added = 44'd524288 - cross_product_q[0];
-  wire [43:0] a_half_added = 44'd524288 - cross_product_q[1];
+  // Rounding half to even is symmetric, so -a is narrowed straight from (C dx) * dy.
+  wire [43:0] c_half_added = 44'd524288 - cross_product[0];
+  wire [43:0] a_negated_half_added = cross_product[1] + 44'd524288;
   wire [23:0] c_coefficient = narrow(c_half_added);
-  wire [23:0] a_coefficient = narrow(a_half_added);
+  wire [23:0] a_negated = narrow(a_negated_half_added);
 
   // DISCRIMINANT
-  // Cycle 5 squares b. Cycle 6 adds (~a) * 4c + 4c, which is -4ac, to b squared.
+  // Cycle 5 squares b, and cycle 6 adds -a * 4c. Only a positive c matters, and then c < 2^22.
   reg [23:0] square_x_q;
-  reg [25:0] square_y_q;
-  reg [25:0] square_w_q;
+  reg [24:0] square_y_q;
+  reg        c_not_positive_q;
 
   always @(posedge clk) begin
     if (stage_valid[5]) begin
-      square_x_q <= ~a_coefficient;
-      square_y_q <= {c_coefficient, 2'b00};
-      square_w_q <= {c_coefficient, 2'b00};
+      square_x_q <= a_negated;
+      square_y_q <= {1'b0, c_coefficient[21:0], 2'b00};
     end else begin
       square_x_q <= b_coefficient;
-      square_y_q <= {{2{b_coefficient[23]}}, b_coefficient};
-      square_w_q <= 26'd0;
+      square_y_q <= {b_coefficient[23], b_coefficient};
     end
+    c_not_positive_q <= c_coefficient[23] || (c_coefficient == 24'd0);
   end
 
-  wire [46:0] discriminant;
-  reg  [46:0] discriminant_q;
-  wire [46:0] square_z = stage_valid[6] ? discriminant_q : 47'd0;
+  // The product is split at bit 13 of the second operand, so that the two halves are joined in cycle 7.
+  wire [13:0] square_low_operand = {1'b0, square_y_q[12:0]};
+  wire [11:0] square_high_operand = square_y_q[24:13];
+  wire [37:0] square_low;
+  wire [36:0] square_high;
+  reg  [37:0] square_low_q;
+  reg  [36:0] square_high_q;
+  wire [37:0] square_low_addend = stage_valid[6] ? square_low_q : 38'd0;
+  wire [36:0] square_high_addend = stage_valid[6] ? square_high_q : 37'd0;
 
   hfm_multiplier #(
     .X_WIDTH (24),
-    .Y_WIDTH (26),
-    .Z_WIDTH (47),
-    .W_WIDTH (26),
-    .P_WIDTH (47)
-  ) u_square (
+    .Y_WIDTH (14),
+    .Z_WIDTH (38),
+    .W_WIDTH (1),
+    .P_WIDTH (38)
+  ) u_square_low (
     .x (square_x_q),
-    .y (square_y_q),
-    .z (square_z),
-    .w (square_w_q),
-    .p (discriminant)
+    .y (square_low_operand),
+    .z (square_low_addend),
+    .w (1'b0),
+    .p (square_low)
+  );
+
+  hfm_multiplier #(
+    .X_WIDTH (24),
+    .Y_WIDTH (12),
+    .Z_WIDTH (37),
+    .W_WIDTH (1),
+    .P_WIDTH (37)
+  ) u_square_high (
+    .x (square_x_q),
+    .y (square_high_operand),
+    .z (square_high_addend),
+    .w (1'b0),
+    .p (square_high)
   );
 
   always @(posedge clk) begin
-    discriminant_q <= discriminant;
+    square_low_q <= square_low;
+    square_high_q <= square_high;
   end
 
   // LATE CONTEXT, CYCLE 6
-  // a and c sit in the squaring operands during cycle 6. Only c > 0 reaches the roots, and then c < 2^22.
+  // -a and 4c sit in the squaring operands during cycle 6.
   wire [LATE_WIDTH-1:0] late2 = late_q[2];
   wire [23:0]           late2_b = late2[55:32];
   wire [23:0]           b_magnitude = late2_b[23] ? (24'd0 - late2_b) : late2_b;
-  wire [23:0]           a_value = ~square_x_q;
-  wire [23:0]           c_value = square_y_q[25:2];
-  wire [23:0]           a_magnitude = a_value[23] ? (24'd0 - a_value) : a_value;
-  wire                  a_nonzero = a_value != 24'd0;
-  wire                  a_positive = !a_value[23] && a_nonzero;
-  wire                  c_not_positive = c_value[23] || (c_value == 24'd0);
-  wire [LATE_WIDTH-1:0] late3_solve = {late2[130:103], a_nonzero, a_positive, a_magnitude[21:0], c_not_positive, c_value[21:0], late2_b[23], b_magnitude[22:0], late2[31:0]};
+  wire [23:0]           a_magnitude = square_x_q[23] ? (24'd0 - square_x_q) : square_x_q;
+  wire                  a_nonzero = square_x_q != 24'd0;
+  wire                  a_positive = square_x_q[23];
+  wire [LATE_WIDTH-1:0] late3_solve = {late2[130:103], a_nonzero, a_positive, a_magnitude[21:0], c_not_positive_q, square_y_q[23:2], late2_b[23], b_magnitude[22:0], late2[31:0]};
 
   always @(posedge clk) begin
     if (stage_valid[6]) begin
@@ -599,7 +674,8 @@ module hfm_quad_solver (
 
   // SQUARE ROOT, CYCLE 7
   // r = floor(sqrt(D)) by radix-4 digits. D < 2^46 when it is not negative, so the radicand is D padded to 48 bits.
-  wire [47:0] radicand = {2'b00, discriminant_q[45:0]};
+  wire [46:0] discriminant = {{9{square_low_q[37]}}, square_low_q} + {square_high_q[33:0], 13'd0};
+  wire [47:0] radicand = {2'b00, discriminant[45:0]};
 
   wire [2:0]  root_1;
   wire [3:0]  remainder_1;
@@ -639,7 +715,7 @@ module hfm_quad_solver (
     root8_root_q <= root_2;
     root8_triple_q <= triple_2;
     root8_radicand_q <= radicand[39:0];
-    root8_negative_q <= discriminant_q[46];
+    root8_negative_q <= discriminant[46];
   end
 
   // SQUARE ROOT, CYCLE 8
