@@ -142,26 +142,48 @@ module hfm_quad_solver (
   reg [63:0] corner_q;
 
   always @(posedge clk) begin
-    if (issue_valid) begin
-      op_q <= issue_op;
-      entry_q <= issue_entry;
-      org_x_q <= org_x;
-      org_y_q <= org_y;
-      org_z_q <= org_z;
-      dir_x_q <= dir_x;
-      dir_y_q <= dir_y;
-      dir_z_q <= dir_z;
-      rec_x_q <= rec_x;
-      rec_y_q <= rec_y;
-      scale_q <= scale;
-      limit_q <= t_limit;
-      t_cur_q <= t_cur;
-      t_end_q <= t_end;
-      bound_x_q <= bound_x;
-      bound_y_q <= bound_y;
-      cell_x_q <= cell_x;
-      cell_y_q <= cell_y;
-      corner_q <= corner;
+    if (!rst_n) begin
+      op_q <= 2'd0;
+      entry_q <= 4'd0;
+      org_x_q <= 16'd0;
+      org_y_q <= 16'd0;
+      org_z_q <= 16'd0;
+      dir_x_q <= 16'd0;
+      dir_y_q <= 16'd0;
+      dir_z_q <= 16'd0;
+      rec_x_q <= 16'd0;
+      rec_y_q <= 16'd0;
+      scale_q <= 16'd0;
+      limit_q <= 16'd0;
+      t_cur_q <= 16'd0;
+      t_end_q <= 16'd0;
+      bound_x_q <= 28'd0;
+      bound_y_q <= 28'd0;
+      cell_x_q <= 5'd0;
+      cell_y_q <= 5'd0;
+      corner_q <= 64'd0;
+    end else begin
+      if (issue_valid) begin
+        op_q <= issue_op;
+        entry_q <= issue_entry;
+        org_x_q <= org_x;
+        org_y_q <= org_y;
+        org_z_q <= org_z;
+        dir_x_q <= dir_x;
+        dir_y_q <= dir_y;
+        dir_z_q <= dir_z;
+        rec_x_q <= rec_x;
+        rec_y_q <= rec_y;
+        scale_q <= scale;
+        limit_q <= t_limit;
+        t_cur_q <= t_cur;
+        t_end_q <= t_end;
+        bound_x_q <= bound_x;
+        bound_y_q <= bound_y;
+        cell_x_q <= cell_x;
+        cell_y_q <= cell_y;
+        corner_q <= corner;
+      end
     end
   end
 
@@ -187,10 +209,17 @@ module hfm_quad_solver (
   reg [11:0] base_q;
 
   always @(posedge clk) begin
-    slope_x_q <= slope_x;
-    slope_y_q <= slope_y;
-    twist_q <= twist;
-    base_q <= {1'b0, height_00} + 12'd1;
+    if (!rst_n) begin
+      slope_x_q <= 12'd0;
+      slope_y_q <= 12'd0;
+      twist_q <= 13'd0;
+      base_q <= 12'd0;
+    end else begin
+      slope_x_q <= slope_x;
+      slope_y_q <= slope_y;
+      twist_q <= twist;
+      base_q <= {1'b0, height_00} + 12'd1;
+    end
   end
 
   // CELL SPAN
@@ -247,14 +276,25 @@ module hfm_quad_solver (
   reg [1:0] y_second_other_q;
 
   always @(posedge clk) begin
-    x_first_slab_q <= {3{issue_valid && issue_op == OP_SLAB}};
-    x_first_other_q <= {3{issue_valid && issue_op != OP_SLAB}};
-    x_second_slab_q <= x_first_slab_q;
-    x_second_other_q <= x_first_other_q[1:0];
-    y_first_slab_q <= {3{issue_valid && issue_op == OP_SLAB}};
-    y_first_other_q <= {3{issue_valid && issue_op != OP_SLAB}};
-    y_second_slab_q <= y_first_slab_q;
-    y_second_other_q <= y_first_other_q[1:0];
+    if (!rst_n) begin
+      x_first_slab_q <= 3'd0;
+      x_first_other_q <= 3'd0;
+      x_second_slab_q <= 3'd0;
+      x_second_other_q <= 2'd0;
+      y_first_slab_q <= 3'd0;
+      y_first_other_q <= 3'd0;
+      y_second_slab_q <= 3'd0;
+      y_second_other_q <= 2'd0;
+    end else begin
+      x_first_slab_q <= {3{issue_valid && issue_op == OP_SLAB}};
+      x_first_other_q <= {3{issue_valid && issue_op != OP_SLAB}};
+      x_second_slab_q <= x_first_slab_q;
+      x_second_other_q <= x_first_other_q[1:0];
+      y_first_slab_q <= {3{issue_valid && issue_op == OP_SLAB}};
+      y_first_other_q <= {3{issue_valid && issue_op != OP_SLAB}};
+      y_second_slab_q <= y_first_slab_q;
+      y_second_other_q <= y_first_other_q[1:0];
+    end
   end
 
   wire [16:0] scale_operand = {1'b0, scale_q};
@@ -319,8 +359,13 @@ module hfm_quad_solver (
       );
 
       always @(posedge clk) begin
-        first_low_q[unit] <= first_low[unit];
-        first_high_q[unit] <= first_high[unit];
+        if (!rst_n) begin
+          first_low_q[unit] <= 28'd0;
+          first_high_q[unit] <= 25'd0;
+        end else begin
+          first_low_q[unit] <= first_low[unit];
+          first_high_q[unit] <= first_high[unit];
+        end
       end
 
       assign first_product[unit] = {{4{first_low_q[unit][27]}}, first_low_q[unit]} + {first_high_q[unit][22:0], 9'd0};
@@ -385,21 +430,38 @@ module hfm_quad_solver (
   reg [4:0]  slab3_cell_y_q;
 
   always @(posedge clk) begin
-    if (stage_valid[2]) begin
-      stage3_op_q <= op_q;
-      stage3_entry_q <= entry_q;
-      stage3_value_q[0] <= op_slab ? slab_time[0] : {{12{position_x[15]}}, position_x};
-      stage3_value_q[1] <= op_slab ? slab_time[1] : {{12{position_y[15]}}, position_y};
-      stage3_value_q[2] <= op_slab ? slab_time[2] : {{12{position_z[15]}}, position_z};
-      stage3_t0_q <= t_cur_q;
-      stage3_span_q <= span_clamped;
-      stage3_dir_y_q <= dir_y_q;
-      stage3_dir_z_q <= dir_z_q;
-      slab3_limit_q <= limit_q;
-      slab3_rec_y_q <= rec_y_q;
-      slab3_inside_y_q <= ~org_y_q[15];
-      slab3_cell_x_q <= start_x;
-      slab3_cell_y_q <= start_y;
+    if (!rst_n) begin
+      stage3_op_q <= 2'd0;
+      stage3_entry_q <= 4'd0;
+      stage3_value_q[0] <= 28'd0;
+      stage3_value_q[1] <= 28'd0;
+      stage3_value_q[2] <= 28'd0;
+      stage3_t0_q <= 16'd0;
+      stage3_span_q <= 16'd0;
+      stage3_dir_y_q <= 16'd0;
+      stage3_dir_z_q <= 16'd0;
+      slab3_limit_q <= 16'd0;
+      slab3_rec_y_q <= 16'd0;
+      slab3_inside_y_q <= 1'b0;
+      slab3_cell_x_q <= 5'd0;
+      slab3_cell_y_q <= 5'd0;
+    end else begin
+      if (stage_valid[2]) begin
+        stage3_op_q <= op_q;
+        stage3_entry_q <= entry_q;
+        stage3_value_q[0] <= op_slab ? slab_time[0] : {{12{position_x[15]}}, position_x};
+        stage3_value_q[1] <= op_slab ? slab_time[1] : {{12{position_y[15]}}, position_y};
+        stage3_value_q[2] <= op_slab ? slab_time[2] : {{12{position_z[15]}}, position_z};
+        stage3_t0_q <= t_cur_q;
+        stage3_span_q <= span_clamped;
+        stage3_dir_y_q <= dir_y_q;
+        stage3_dir_z_q <= dir_z_q;
+        slab3_limit_q <= limit_q;
+        slab3_rec_y_q <= rec_y_q;
+        slab3_inside_y_q <= ~org_y_q[15];
+        slab3_cell_x_q <= start_x;
+        slab3_cell_y_q <= start_y;
+      end
     end
   end
 
@@ -418,10 +480,17 @@ module hfm_quad_solver (
   reg  [15:0] slope_y_operand_q [0:1];    // dx and dy, then v0
 
   always @(posedge clk) begin
-    slope_late_q <= {2{stage_valid[2]}};
-    slope_x_operand_q <= stage_valid[2] ? {slope_y[11], slope_y} : twist;
-    slope_y_operand_q[0] <= stage_valid[2] ? position_y : dir_x_q;
-    slope_y_operand_q[1] <= stage_valid[2] ? position_y : dir_y_q;
+    if (!rst_n) begin
+      slope_late_q <= 2'd0;
+      slope_x_operand_q <= 13'd0;
+      slope_y_operand_q[0] <= 16'd0;
+      slope_y_operand_q[1] <= 16'd0;
+    end else begin
+      slope_late_q <= {2{stage_valid[2]}};
+      slope_x_operand_q <= stage_valid[2] ? {slope_y[11], slope_y} : twist;
+      slope_y_operand_q[0] <= stage_valid[2] ? position_y : dir_x_q;
+      slope_y_operand_q[1] <= stage_valid[2] ? position_y : dir_y_q;
+    end
   end
 
   wire [12:0] slope_x_operand [0:1];
@@ -455,7 +524,11 @@ module hfm_quad_solver (
       );
 
       always @(posedge clk) begin
-        slope_product_q[unit] <= slope_product[unit];
+        if (!rst_n) begin
+          slope_product_q[unit] <= 28'd0;
+        end else begin
+          slope_product_q[unit] <= slope_product[unit];
+        end
       end
     end
   endgenerate
@@ -474,17 +547,28 @@ module hfm_quad_solver (
   reg  [15:0] slab4_dz_h_q;
 
   always @(posedge clk) begin
-    slab4_t_in_q <= entry_later[27] ? 27'd0 : entry_later[26:0];
-    slab4_exit_x_q <= ($signed(exit_x) < $signed(limit_wide)) ? exit_x : limit_wide;
-    slab4_oz_h_q <= scaled(first_product[1]);
-    slab4_dz_h_q <= scaled(first_product[2]);
+    if (!rst_n) begin
+      slab4_t_in_q <= 27'd0;
+      slab4_exit_x_q <= 28'd0;
+      slab4_oz_h_q <= 16'd0;
+      slab4_dz_h_q <= 16'd0;
+    end else begin
+      slab4_t_in_q <= entry_later[27] ? 27'd0 : entry_later[26:0];
+      slab4_exit_x_q <= ($signed(exit_x) < $signed(limit_wide)) ? exit_x : limit_wide;
+      slab4_oz_h_q <= scaled(first_product[1]);
+      slab4_dz_h_q <= scaled(first_product[2]);
+    end
   end
 
   // C * dx for cycle 4, or the y exit time of a slab
   reg [27:0] stage4_first_q;
 
   always @(posedge clk) begin
-    stage4_first_q <= stage3_slab ? slab_time[0] : slope_product_q[0];
+    if (!rst_n) begin
+      stage4_first_q <= 28'd0;
+    end else begin
+      stage4_first_q <= stage3_slab ? slab_time[0] : slope_product_q[0];
+    end
   end
 
   // SLAB, CYCLE 4
@@ -501,8 +585,13 @@ module hfm_quad_solver (
 
   // The second unit's 16-bit operand, v0 in cycle 3 and dy in cycle 4, has its own register.
   always @(posedge clk) begin
-    cross_late_q <= {2{stage_valid[3]}};
-    cross_operand_q <= stage_valid[3] ? stage3_dir_y_q : position_y;
+    if (!rst_n) begin
+      cross_late_q <= 2'd0;
+      cross_operand_q <= 16'd0;
+    end else begin
+      cross_late_q <= {2{stage_valid[3]}};
+      cross_operand_q <= stage_valid[3] ? stage3_dir_y_q : position_y;
+    end
   end
 
   wire [27:0] cross_x_operand [0:1];
@@ -556,8 +645,13 @@ module hfm_quad_solver (
       );
 
       always @(posedge clk) begin
-        cross_low_q[unit] <= cross_low[unit];
-        cross_high_q[unit] <= cross_high[unit];
+        if (!rst_n) begin
+          cross_low_q[unit] <= 39'd0;
+          cross_high_q[unit] <= 37'd0;
+        end else begin
+          cross_low_q[unit] <= cross_low[unit];
+          cross_high_q[unit] <= cross_high[unit];
+        end
       end
 
       assign cross_product[unit] = {{5{cross_low_q[unit][38]}}, cross_low_q[unit]} + {cross_high_q[unit][35:0], 8'd0};
@@ -580,10 +674,16 @@ module hfm_quad_solver (
   wire [LATE_WIDTH-1:0] late2_point = {83'd0, z0, v0, u0};
 
   always @(posedge clk) begin
-    if (stage_valid[4]) begin
-      late_op_q[2] <= stage3_op_q;
-      late_entry_q[2] <= stage3_entry_q;
-      late_q[2] <= stage3_slab ? late2_slab : stage3_solve ? late2_solve : late2_point;
+    if (!rst_n) begin
+      late_op_q[2] <= 2'd0;
+      late_entry_q[2] <= 4'd0;
+      late_q[2] <= {LATE_WIDTH{1'b0}};
+    end else begin
+      if (stage_valid[4]) begin
+        late_op_q[2] <= stage3_op_q;
+        late_entry_q[2] <= stage3_entry_q;
+        late_q[2] <= stage3_slab ? late2_slab : stage3_solve ? late2_solve : late2_point;
+      end
     end
   end
 
@@ -601,14 +701,20 @@ module hfm_quad_solver (
   reg        c_not_positive_q;
 
   always @(posedge clk) begin
-    if (stage_valid[5]) begin
-      square_x_q <= a_negated;
-      square_y_q <= {1'b0, c_coefficient[21:0], 2'b00};
+    if (!rst_n) begin
+      square_x_q <= 24'd0;
+      square_y_q <= 25'd0;
+      c_not_positive_q <= 1'b0;
     end else begin
-      square_x_q <= b_coefficient;
-      square_y_q <= {b_coefficient[23], b_coefficient};
+      if (stage_valid[5]) begin
+        square_x_q <= a_negated;
+        square_y_q <= {1'b0, c_coefficient[21:0], 2'b00};
+      end else begin
+        square_x_q <= b_coefficient;
+        square_y_q <= {b_coefficient[23], b_coefficient};
+      end
+      c_not_positive_q <= c_coefficient[23] || (c_coefficient == 24'd0);
     end
-    c_not_positive_q <= c_coefficient[23] || (c_coefficient == 24'd0);
   end
 
   // The product is split at bit 13 of the second operand, so that the two halves are joined in cycle 7.
@@ -650,8 +756,13 @@ module hfm_quad_solver (
   );
 
   always @(posedge clk) begin
-    square_low_q <= square_low;
-    square_high_q <= square_high;
+    if (!rst_n) begin
+      square_low_q <= 38'd0;
+      square_high_q <= 37'd0;
+    end else begin
+      square_low_q <= square_low;
+      square_high_q <= square_high;
+    end
   end
 
   // LATE CONTEXT, CYCLE 6
@@ -665,10 +776,16 @@ module hfm_quad_solver (
   wire [LATE_WIDTH-1:0] late3_solve = {late2[130:103], a_nonzero, a_positive, a_magnitude[21:0], c_not_positive_q, square_y_q[23:2], late2_b[23], b_magnitude[22:0], late2[31:0]};
 
   always @(posedge clk) begin
-    if (stage_valid[6]) begin
-      late_op_q[3] <= late_op_q[2];
-      late_entry_q[3] <= late_entry_q[2];
-      late_q[3] <= (late_op_q[2] == OP_SOLVE) ? late3_solve : late2;
+    if (!rst_n) begin
+      late_op_q[3] <= 2'd0;
+      late_entry_q[3] <= 4'd0;
+      late_q[3] <= {LATE_WIDTH{1'b0}};
+    end else begin
+      if (stage_valid[6]) begin
+        late_op_q[3] <= late_op_q[2];
+        late_entry_q[3] <= late_entry_q[2];
+        late_q[3] <= (late_op_q[2] == OP_SOLVE) ? late3_solve : late2;
+      end
     end
   end
 
@@ -711,11 +828,19 @@ module hfm_quad_solver (
   reg        root8_negative_q;
 
   always @(posedge clk) begin
-    root8_remainder_q <= remainder_2;
-    root8_root_q <= root_2;
-    root8_triple_q <= triple_2;
-    root8_radicand_q <= radicand[39:0];
-    root8_negative_q <= discriminant[46];
+    if (!rst_n) begin
+      root8_remainder_q <= 6'd0;
+      root8_root_q <= 5'd0;
+      root8_triple_q <= 7'd0;
+      root8_radicand_q <= 40'd0;
+      root8_negative_q <= 1'b0;
+    end else begin
+      root8_remainder_q <= remainder_2;
+      root8_root_q <= root_2;
+      root8_triple_q <= triple_2;
+      root8_radicand_q <= radicand[39:0];
+      root8_negative_q <= discriminant[46];
+    end
   end
 
   // SQUARE ROOT, CYCLE 8
@@ -751,10 +876,16 @@ module hfm_quad_solver (
   wire [LATE_WIDTH-1:0] late4_solve = {late3[130:104], root8_negative_q, late3[102:0]};
 
   always @(posedge clk) begin
-    if (stage_valid[8]) begin
-      late_op_q[4] <= late_op_q[3];
-      late_entry_q[4] <= late_entry_q[3];
-      late_q[4] <= (late_op_q[3] == OP_SOLVE) ? late4_solve : late3;
+    if (!rst_n) begin
+      late_op_q[4] <= 2'd0;
+      late_entry_q[4] <= 4'd0;
+      late_q[4] <= {LATE_WIDTH{1'b0}};
+    end else begin
+      if (stage_valid[8]) begin
+        late_op_q[4] <= late_op_q[3];
+        late_entry_q[4] <= late_entry_q[3];
+        late_q[4] <= (late_op_q[3] == OP_SOLVE) ? late4_solve : late3;
+      end
     end
   end
 
@@ -793,16 +924,23 @@ module hfm_quad_solver (
   );
 
   always @(posedge clk) begin
-    if (stage_valid[9]) begin
-      root9_remainder_q <= remainder_9b[13:0];
-      root9_root_q <= root_9b[12:0];
-      root9_triple_q <= triple_9b[14:0];
-      root9_radicand_q <= {root9_radicand_q[23:0], 8'd0};
+    if (!rst_n) begin
+      root9_remainder_q <= 14'd0;
+      root9_root_q <= 13'd0;
+      root9_triple_q <= 15'd0;
+      root9_radicand_q <= 32'd0;
     end else begin
-      root9_remainder_q <= {4'd0, remainder_4};
-      root9_root_q <= {4'd0, root_4};
-      root9_triple_q <= {4'd0, triple_4};
-      root9_radicand_q <= root8_radicand_q[31:0];
+      if (stage_valid[9]) begin
+        root9_remainder_q <= remainder_9b[13:0];
+        root9_root_q <= root_9b[12:0];
+        root9_triple_q <= triple_9b[14:0];
+        root9_radicand_q <= {root9_radicand_q[23:0], 8'd0};
+      end else begin
+        root9_remainder_q <= {4'd0, remainder_4};
+        root9_root_q <= {4'd0, root_4};
+        root9_triple_q <= {4'd0, triple_4};
+        root9_radicand_q <= root8_radicand_q[31:0];
+      end
     end
   end
 
@@ -841,16 +979,23 @@ module hfm_quad_solver (
   );
 
   always @(posedge clk) begin
-    if (stage_valid[11]) begin
-      root11_remainder_q <= remainder_11b[21:0];
-      root11_root_q <= root_11b[20:0];
-      root11_triple_q <= triple_11b[22:0];
-      root11_radicand_q <= {root11_radicand_q[7:0], 8'd0};
+    if (!rst_n) begin
+      root11_remainder_q <= 22'd0;
+      root11_root_q <= 21'd0;
+      root11_triple_q <= 23'd0;
+      root11_radicand_q <= 16'd0;
     end else begin
-      root11_remainder_q <= {4'd0, remainder_9b};
-      root11_root_q <= {4'd0, root_9b};
-      root11_triple_q <= {4'd0, triple_9b};
-      root11_radicand_q <= root9_radicand_q[23:8];
+      if (stage_valid[11]) begin
+        root11_remainder_q <= remainder_11b[21:0];
+        root11_root_q <= root_11b[20:0];
+        root11_triple_q <= triple_11b[22:0];
+        root11_radicand_q <= {root11_radicand_q[7:0], 8'd0};
+      end else begin
+        root11_remainder_q <= {4'd0, remainder_9b};
+        root11_root_q <= {4'd0, root_9b};
+        root11_triple_q <= {4'd0, triple_9b};
+        root11_radicand_q <= root9_radicand_q[23:8];
+      end
     end
   end
 
@@ -858,30 +1003,49 @@ module hfm_quad_solver (
   reg [22:0] root_q;
 
   always @(posedge clk) begin
-    root_q <= root_11b[22:0];
+    if (!rst_n) begin
+      root_q <= 23'd0;
+    end else begin
+      root_q <= root_11b[22:0];
+    end
   end
 
   // LATE CONTEXT, CYCLES 10 TO 16
   always @(posedge clk) begin
-    if (stage_valid[10]) begin
-      late_op_q[5] <= late_op_q[4];
-      late_entry_q[5] <= late_entry_q[4];
-      late_q[5] <= late_q[4];
-    end
-    if (stage_valid[12]) begin
-      late_op_q[6] <= late_op_q[5];
-      late_entry_q[6] <= late_entry_q[5];
-      late_q[6] <= late_q[5];
-    end
-    if (stage_valid[14]) begin
-      late_op_q[7] <= late_op_q[6];
-      late_entry_q[7] <= late_entry_q[6];
-      late_q[7] <= late_q[6];
-    end
-    if (stage_valid[16]) begin
-      late_op_q[8] <= late_op_q[7];
-      late_entry_q[8] <= late_entry_q[7];
-      late_q[8] <= late_q[7];
+    if (!rst_n) begin
+      late_op_q[5] <= 2'd0;
+      late_entry_q[5] <= 4'd0;
+      late_q[5] <= {LATE_WIDTH{1'b0}};
+      late_op_q[6] <= 2'd0;
+      late_entry_q[6] <= 4'd0;
+      late_q[6] <= {LATE_WIDTH{1'b0}};
+      late_op_q[7] <= 2'd0;
+      late_entry_q[7] <= 4'd0;
+      late_q[7] <= {LATE_WIDTH{1'b0}};
+      late_op_q[8] <= 2'd0;
+      late_entry_q[8] <= 4'd0;
+      late_q[8] <= {LATE_WIDTH{1'b0}};
+    end else begin
+      if (stage_valid[10]) begin
+        late_op_q[5] <= late_op_q[4];
+        late_entry_q[5] <= late_entry_q[4];
+        late_q[5] <= late_q[4];
+      end
+      if (stage_valid[12]) begin
+        late_op_q[6] <= late_op_q[5];
+        late_entry_q[6] <= late_entry_q[5];
+        late_q[6] <= late_q[5];
+      end
+      if (stage_valid[14]) begin
+        late_op_q[7] <= late_op_q[6];
+        late_entry_q[7] <= late_entry_q[6];
+        late_q[7] <= late_q[6];
+      end
+      if (stage_valid[16]) begin
+        late_op_q[8] <= late_op_q[7];
+        late_entry_q[8] <= late_entry_q[7];
+        late_q[8] <= late_q[7];
+      end
     end
   end
 
@@ -965,18 +1129,28 @@ module hfm_quad_solver (
   );
 
   always @(posedge clk) begin
-    if (stage_valid[14]) begin
-      quotient14_remainder_q <= remainder_14b;
-      quotient14_digits_q <= {quotient14_digits_q[0], digit_14a, digit_14b};
+    if (!rst_n) begin
+      quotient14_remainder_q <= 24'd0;
+      quotient14_digits_q <= 5'd0;
       quotient14_tail_q <= 4'd0;
+      quotient14_divisor_q <= 24'd0;
+      quotient14_triple_q <= 26'd0;
+      quotient14_zero_hit_q <= 1'b0;
+      quotient14_used_q <= 1'b0;
     end else begin
-      quotient14_remainder_q <= first_remainder;
-      quotient14_digits_q <= {4'd0, first_bit};
-      quotient14_tail_q <= dividend_tail;
-      quotient14_divisor_q <= divisor;
-      quotient14_triple_q <= divisor_triple;
-      quotient14_zero_hit_q <= zero_hit;
-      quotient14_used_q <= quotient_used;
+      if (stage_valid[14]) begin
+        quotient14_remainder_q <= remainder_14b;
+        quotient14_digits_q <= {quotient14_digits_q[0], digit_14a, digit_14b};
+        quotient14_tail_q <= 4'd0;
+      end else begin
+        quotient14_remainder_q <= first_remainder;
+        quotient14_digits_q <= {4'd0, first_bit};
+        quotient14_tail_q <= dividend_tail;
+        quotient14_divisor_q <= divisor;
+        quotient14_triple_q <= divisor_triple;
+        quotient14_zero_hit_q <= zero_hit;
+        quotient14_used_q <= quotient_used;
+      end
     end
   end
 
@@ -1013,16 +1187,25 @@ module hfm_quad_solver (
   );
 
   always @(posedge clk) begin
-    if (stage_valid[16]) begin
-      quotient16_remainder_q <= remainder_16b;
-      quotient16_digits_q <= {quotient16_digits_q[8:0], digit_16a, digit_16b};
+    if (!rst_n) begin
+      quotient16_remainder_q <= 24'd0;
+      quotient16_digits_q <= 13'd0;
+      quotient16_divisor_q <= 24'd0;
+      quotient16_triple_q <= 26'd0;
+      quotient16_zero_hit_q <= 1'b0;
+      quotient16_used_q <= 1'b0;
     end else begin
-      quotient16_remainder_q <= remainder_14b;
-      quotient16_digits_q <= {4'd0, quotient14_digits_q, digit_14a, digit_14b};
-      quotient16_divisor_q <= quotient14_divisor_q;
-      quotient16_triple_q <= quotient14_triple_q;
-      quotient16_zero_hit_q <= quotient14_zero_hit_q;
-      quotient16_used_q <= quotient14_used_q;
+      if (stage_valid[16]) begin
+        quotient16_remainder_q <= remainder_16b;
+        quotient16_digits_q <= {quotient16_digits_q[8:0], digit_16a, digit_16b};
+      end else begin
+        quotient16_remainder_q <= remainder_14b;
+        quotient16_digits_q <= {4'd0, quotient14_digits_q, digit_14a, digit_14b};
+        quotient16_divisor_q <= quotient14_divisor_q;
+        quotient16_triple_q <= quotient14_triple_q;
+        quotient16_zero_hit_q <= quotient14_zero_hit_q;
+        quotient16_used_q <= quotient14_used_q;
+      end
     end
   end
 
@@ -1047,8 +1230,13 @@ module hfm_quad_solver (
   reg [15:0] t_hit_q;
 
   always @(posedge clk) begin
-    hit_q <= quotient16_zero_hit_q || (quotient16_used_q && quotient_fits);
-    t_hit_q <= quotient16_zero_hit_q ? late8_t0 : quotient_sum;
+    if (!rst_n) begin
+      hit_q <= 1'b0;
+      t_hit_q <= 16'd0;
+    end else begin
+      hit_q <= quotient16_zero_hit_q || (quotient16_used_q && quotient_fits);
+      t_hit_q <= quotient16_zero_hit_q ? late8_t0 : quotient_sum;
+    end
   end
 
   // OUTPUTS
