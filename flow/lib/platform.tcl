@@ -27,10 +27,19 @@ proc read_platform {flavours macros} {
   }
 }
 
+# Cells that repair may not choose: the weak xp/x1p sizes, which crowd the pins, and what the scan flow excludes.
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
+}
+
 # RC of the platform, with M8 and M9 given the extraction rules' resistance for the top's mesh.
 proc set_platform_rc {} {
   global platform
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc print_slack {label} {
+  puts [format "%s: WNS %.1f ps, TNS %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }

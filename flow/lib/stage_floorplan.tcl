@@ -9,6 +9,7 @@ read_verilog $build/synth.v
 link_design $design
 read_constraints constraints/$design.func.sdc
 set_platform_rc
+set_flow_dont_use
 
 # Cell area of the netlist as synthesized, before taps, scan and repair, for the utilization check.
 set synth_area 0.0

@@ -7,10 +7,13 @@ read_platform $flavours $macros
 read_db $build/floorplan.odb
 read_constraints constraints/$design.func.sdc
 set_platform_rc
+set_flow_dont_use
 set_routing_layers -signal $min_layer-$max_layer
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+print_slack "global placement"
 
 # SCAN CHAINS
 # Stitched by location once the flops have their places, ahead of the repair that buffers the long chain ends.
@@ -19,6 +22,7 @@ puts "scan: chains of [stitch_scan_chains $scan_chains scan_in scan_out 5.4] fli
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # LEGAL PLACES
 global_connect
@@ -28,7 +32,7 @@ check_placement
 # TIMING AT 909 PS
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/place_paths.rpt
-puts [format "place: WNS %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+print_slack "place"
 set cells 0
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
