@@ -162,28 +162,26 @@ module hfm_quad_solver (
       cell_x_q <= 5'd0;
       cell_y_q <= 5'd0;
       corner_q <= 64'd0;
-    end else begin
-      if (issue_valid) begin
-        op_q <= issue_op;
-        entry_q <= issue_entry;
-        org_x_q <= org_x;
-        org_y_q <= org_y;
-        org_z_q <= org_z;
-        dir_x_q <= dir_x;
-        dir_y_q <= dir_y;
-        dir_z_q <= dir_z;
-        rec_x_q <= rec_x;
-        rec_y_q <= rec_y;
-        scale_q <= scale;
-        limit_q <= t_limit;
-        t_cur_q <= t_cur;
-        t_end_q <= t_end;
-        bound_x_q <= bound_x;
-        bound_y_q <= bound_y;
-        cell_x_q <= cell_x;
-        cell_y_q <= cell_y;
-        corner_q <= corner;
-      end
+    end else if (issue_valid) begin
+      op_q <= issue_op;
+      entry_q <= issue_entry;
+      org_x_q <= org_x;
+      org_y_q <= org_y;
+      org_z_q <= org_z;
+      dir_x_q <= dir_x;
+      dir_y_q <= dir_y;
+      dir_z_q <= dir_z;
+      rec_x_q <= rec_x;
+      rec_y_q <= rec_y;
+      scale_q <= scale;
+      limit_q <= t_limit;
+      t_cur_q <= t_cur;
+      t_end_q <= t_end;
+      bound_x_q <= bound_x;
+      bound_y_q <= bound_y;
+      cell_x_q <= cell_x;
+      cell_y_q <= cell_y;
+      corner_q <= corner;
     end
   end
 
@@ -445,23 +443,21 @@ module hfm_quad_solver (
       slab3_inside_y_q <= 1'b0;
       slab3_cell_x_q <= 5'd0;
       slab3_cell_y_q <= 5'd0;
-    end else begin
-      if (stage_valid[2]) begin
-        stage3_op_q <= op_q;
-        stage3_entry_q <= entry_q;
-        stage3_value_q[0] <= op_slab ? slab_time[0] : {{12{position_x[15]}}, position_x};
-        stage3_value_q[1] <= op_slab ? slab_time[1] : {{12{position_y[15]}}, position_y};
-        stage3_value_q[2] <= op_slab ? slab_time[2] : {{12{position_z[15]}}, position_z};
-        stage3_t0_q <= t_cur_q;
-        stage3_span_q <= span_clamped;
-        stage3_dir_y_q <= dir_y_q;
-        stage3_dir_z_q <= dir_z_q;
-        slab3_limit_q <= limit_q;
-        slab3_rec_y_q <= rec_y_q;
-        slab3_inside_y_q <= ~org_y_q[15];
-        slab3_cell_x_q <= start_x;
-        slab3_cell_y_q <= start_y;
-      end
+    end else if (stage_valid[2]) begin
+      stage3_op_q <= op_q;
+      stage3_entry_q <= entry_q;
+      stage3_value_q[0] <= op_slab ? slab_time[0] : {{12{position_x[15]}}, position_x};
+      stage3_value_q[1] <= op_slab ? slab_time[1] : {{12{position_y[15]}}, position_y};
+      stage3_value_q[2] <= op_slab ? slab_time[2] : {{12{position_z[15]}}, position_z};
+      stage3_t0_q <= t_cur_q;
+      stage3_span_q <= span_clamped;
+      stage3_dir_y_q <= dir_y_q;
+      stage3_dir_z_q <= dir_z_q;
+      slab3_limit_q <= limit_q;
+      slab3_rec_y_q <= rec_y_q;
+      slab3_inside_y_q <= ~org_y_q[15];
+      slab3_cell_x_q <= start_x;
+      slab3_cell_y_q <= start_y;
     end
   end
 
@@ -678,12 +674,10 @@ module hfm_quad_solver (
       late_op_q[2] <= 2'd0;
       late_entry_q[2] <= 4'd0;
       late_q[2] <= {LATE_WIDTH{1'b0}};
-    end else begin
-      if (stage_valid[4]) begin
-        late_op_q[2] <= stage3_op_q;
-        late_entry_q[2] <= stage3_entry_q;
-        late_q[2] <= stage3_slab ? late2_slab : stage3_solve ? late2_solve : late2_point;
-      end
+    end else if (stage_valid[4]) begin
+      late_op_q[2] <= stage3_op_q;
+      late_entry_q[2] <= stage3_entry_q;
+      late_q[2] <= stage3_slab ? late2_slab : stage3_solve ? late2_solve : late2_point;
     end
   end
 
@@ -780,12 +774,10 @@ module hfm_quad_solver (
       late_op_q[3] <= 2'd0;
       late_entry_q[3] <= 4'd0;
       late_q[3] <= {LATE_WIDTH{1'b0}};
-    end else begin
-      if (stage_valid[6]) begin
-        late_op_q[3] <= late_op_q[2];
-        late_entry_q[3] <= late_entry_q[2];
-        late_q[3] <= (late_op_q[2] == OP_SOLVE) ? late3_solve : late2;
-      end
+    end else if (stage_valid[6]) begin
+      late_op_q[3] <= late_op_q[2];
+      late_entry_q[3] <= late_entry_q[2];
+      late_q[3] <= (late_op_q[2] == OP_SOLVE) ? late3_solve : late2;
     end
   end
 
@@ -880,12 +872,10 @@ module hfm_quad_solver (
       late_op_q[4] <= 2'd0;
       late_entry_q[4] <= 4'd0;
       late_q[4] <= {LATE_WIDTH{1'b0}};
-    end else begin
-      if (stage_valid[8]) begin
-        late_op_q[4] <= late_op_q[3];
-        late_entry_q[4] <= late_entry_q[3];
-        late_q[4] <= (late_op_q[3] == OP_SOLVE) ? late4_solve : late3;
-      end
+    end else if (stage_valid[8]) begin
+      late_op_q[4] <= late_op_q[3];
+      late_entry_q[4] <= late_entry_q[3];
+      late_q[4] <= (late_op_q[3] == OP_SOLVE) ? late4_solve : late3;
     end
   end
 
