@@ -1,6 +1,4 @@
 #!/bin/bash
-# Proves a placed netlist equal to its RTL, in functional mode (scan_en held at 0, scan outputs left out).
-# The RTL reads some arrays past their end (x in the reference), so an x of the reference may take any value.
 # Usage: tools/equiv.sh LEVEL NETLIST STAGES RTL_FILES...
 set -euo pipefail
 level=$1 netlist=$2 stages=$3
@@ -9,7 +7,7 @@ platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 threads=${EQUIV_THREADS:-4}
 
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder, inputs one below.
-work=$(realpath -m build/$level/${EQUIV_DIR:-equiv})
+work=$(realpath -m build/$level/equiv)
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
@@ -35,6 +33,8 @@ text = re.sub(r'\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;', lambda m: 'wire ' + (m
 open(target, 'w').write(text)
 PY
 
+# Functional mode: scan_en held at 0. The RTL reads some arrays past their end, which the reference holds as x,
+# so an x of the reference may take any value.
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
