@@ -426,9 +426,9 @@ the tile's own input register (and a third top register for the top's logic). Th
 
 * The minimum reset is one cycle of ``rst_n`` low at a rising edge. Every register is cleared synchronously in the same cycle, so a longer
   reset clears nothing more. SRAM contents are kept.
-* ``ray_ready``, ``fill_ready`` and ``hit_valid`` are each their own register ANDed with the stage A register at their port. From the edge
-  that samples ``rst_n`` low, no transfer completes on any port until the logic behind it is out of reset and has set the port's register
-  again.
+* ``ray_ready``, ``fill_ready`` and ``hit_valid`` are each their own register ANDed with the three reset stages at their port. From the
+  edge that samples ``rst_n`` low, no transfer completes on any port until the logic behind it is out of reset and has set the port's
+  register again. Stage A alone would not do: after a one-cycle reset it rises two cycles before the logic is cleared.
 * A ray accepted at the edge that samples the reset is dropped with all rays in flight, and so are their hits. A fill word accepted at or
   before that edge is written, because the fill writer writes one cycle after acceptance.
 * After reset all slots are invalid. The host sends a configuration packet before its rays.
