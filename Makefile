@@ -40,24 +40,24 @@ place-top: $(TOP)/place.odb
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # TILE
-$(TILE)/synth.inputs: INPUTS = $(RTL) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc tools/synth.tcl tools/tools.mk
-$(TILE)/synth.inputs: SETTINGS = LVT RVT
+$(TILE)/synth.inputs: private INPUTS = $(RTL) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc tools/synth.tcl tools/tools.mk
+$(TILE)/synth.inputs: private SETTINGS = LVT RVT
 $(TILE)/synth.v: $(TILE)/synth.inputs
 	SYNTH_TOP=hfm_tile SYNTH_OUT=$(TILE) SYNTH_VT="LVT RVT" SYNTH_MACRO_LIBS="" SYNTH_KEEP="$(TILE_KEEP)" \
 	SYNTH_FILES="$(RTL)" SYNTH_SDC=constraints/hfm_tile.func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTHESIZE) 2>&1 | tee $(TILE)/synth.log
 
-$(TILE)/floorplan.inputs: INPUTS = $(TILE)/synth.v $(FLOW_LIB) $(wildcard flow/hfm_tile/*.tcl) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/floorplan.inputs: private INPUTS = $(TILE)/synth.v $(FLOW_LIB) $(wildcard flow/hfm_tile/*.tcl) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
 $(TILE)/floorplan.inputs: $(TILE)/synth.v
 $(TILE)/floorplan.odb: $(TILE)/floorplan.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_floorplan.tcl 2>&1 | tee $(TILE)/floorplan.log
 
-$(TILE)/place.inputs: INPUTS = $(TILE)/floorplan.def $(FLOW_LIB) $(wildcard flow/hfm_tile/*.tcl) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/place.inputs: private INPUTS = $(TILE)/floorplan.def $(FLOW_LIB) $(wildcard flow/hfm_tile/*.tcl) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
 $(TILE)/place.inputs: $(TILE)/floorplan.odb
 $(TILE)/place.odb: $(TILE)/place.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_place.tcl 2>&1 | tee $(TILE)/place.log
 
-$(TILE)/views.inputs: INPUTS = $(TILE)/place.def flow/lib/stage_views.tcl flow/lib/platform.tcl constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/views.inputs: private INPUTS = $(TILE)/place.def flow/lib/stage_views.tcl flow/lib/platform.tcl constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
 $(TILE)/views.inputs: $(TILE)/place.odb
 $(TILE)/hfm_tile_%.lib: $(TILE)/views.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) FLOW_CORNER=$* $(PLACE_AND_ROUTE) flow/lib/stage_views.tcl 2>&1 | tee $(TILE)/views_$*.log
@@ -66,8 +66,8 @@ $(TILE)/hfm_tile.lef: $(TILE)/hfm_tile_SS.lib
 # TOP
 # The tile stands in the top as a hardened macro, by its placed views.
 TOP_MACRO_LIBS := $(SRAM_LIBS) $(TILE)/hfm_tile_SS.lib
-$(TOP)/synth.inputs: INPUTS = $(RTL) $(TOP_MACRO_LIBS) constraints/hfm_top.func.sdc constraints/hfm_common.sdc tools/synth.tcl tools/tools.mk
-$(TOP)/synth.inputs: SETTINGS = LVT RVT
+$(TOP)/synth.inputs: private INPUTS = $(RTL) $(TOP_MACRO_LIBS) constraints/hfm_top.func.sdc constraints/hfm_common.sdc tools/synth.tcl tools/tools.mk
+$(TOP)/synth.inputs: private SETTINGS = LVT RVT
 $(TOP)/synth.inputs: $(TILE)/hfm_tile_SS.lib
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	SYNTH_TOP=hfm_top SYNTH_OUT=$(TOP) SYNTH_VT="LVT RVT" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_KEEP="" \
@@ -75,12 +75,12 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(SYNTHESIZE) 2>&1 | tee $(TOP)/synth.log
 
 TOP_VIEWS := $(TILE)/hfm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/hfm_tile_$(corner).lib)
-$(TOP)/floorplan.inputs: INPUTS = $(TOP)/synth.v $(TOP_VIEWS) $(FLOW_LIB) $(wildcard flow/hfm_top/*.tcl) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
+$(TOP)/floorplan.inputs: private INPUTS = $(TOP)/synth.v $(TOP_VIEWS) $(FLOW_LIB) $(wildcard flow/hfm_top/*.tcl) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(TOP_VIEWS)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
 
-$(TOP)/place.inputs: INPUTS = $(TOP)/floorplan.def $(FLOW_LIB) $(wildcard flow/hfm_top/*.tcl) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
+$(TOP)/place.inputs: private INPUTS = $(TOP)/floorplan.def $(FLOW_LIB) $(wildcard flow/hfm_top/*.tcl) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
 $(TOP)/place.inputs: $(TOP)/floorplan.odb
 $(TOP)/place.odb: $(TOP)/place.inputs
 	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_place.tcl 2>&1 | tee $(TOP)/place.log
