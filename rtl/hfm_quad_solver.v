@@ -765,9 +765,7 @@ module hfm_quad_solver (
   wire [23:0]           late2_b = late2[55:32];
   wire [23:0]           b_magnitude = late2_b[23] ? (24'd0 - late2_b) : late2_b;
   wire [23:0]           a_magnitude = square_x_q[23] ? (24'd0 - square_x_q) : square_x_q;
-  wire                  a_nonzero = square_x_q != 24'd0;
-  wire                  a_positive = square_x_q[23];
-  wire [LATE_WIDTH-1:0] late3_solve = {late2[130:103], a_nonzero, a_positive, a_magnitude[21:0], c_not_positive_q, square_y_q[23:2], late2_b[23], b_magnitude[22:0], late2[31:0]};
+  wire [LATE_WIDTH-1:0] late3_solve = {late2[130:102], !square_x_q[23], a_magnitude[21:0], c_not_positive_q, square_y_q[23:2], late2_b[23], b_magnitude[22:0], late2[31:0]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -865,7 +863,7 @@ module hfm_quad_solver (
 
   // LATE CONTEXT, CYCLE 8
   wire [LATE_WIDTH-1:0] late3 = late_q[3];
-  wire [LATE_WIDTH-1:0] late4_solve = {late3[130:104], root8_negative_q, late3[102:0]};
+  wire [LATE_WIDTH-1:0] late4_solve = {late3[130:103], root8_negative_q, late3[101:0]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -1051,27 +1049,21 @@ module hfm_quad_solver (
   wire [21:0]           late6_c = late6[77:56];
   wire                  late6_c_not_positive = late6[78];
   wire [21:0]           late6_a = late6[100:79];
-  wire                  late6_a_positive = late6[101];
-  wire                  late6_a_nonzero = late6[102];
-  wire                  late6_discriminant_negative = late6[103];
-  wire                  late6_a_negative = late6_a_nonzero && !late6_a_positive;
+  wire                  late6_a_not_positive = late6[101];
+  wire                  late6_discriminant_negative = late6[102];
 
   wire [23:0] q2_magnitude = {1'b0, late6_b} + {1'b0, root_q};
   wire [25:0] q2_triple = {2'b00, late6_b, 1'b0} + {3'b000, late6_b} + {2'b00, root_q, 1'b0} + {3'b000, root_q};
-  wire        q2_nonzero = (late6_b != 23'd0) || (root_q != 23'd0);
 
   // Dropped roots, 2c >= 32 |Q2| for s_a and |Q2| >= 64 |a| for s_b
   wire [28:0] near_room = {7'd0, late6_c} - {2'b00, late6_b, 4'd0} - {2'b00, root_q, 4'd0};
   wire [28:0] far_room = {6'd0, late6_b} + {6'd0, root_q} - {1'b0, late6_a, 6'd0};
 
-  // Zero quotients, 2048c < |Q2| for s_a and 512 |Q2| < |a| for s_b
+  // s_a is 0 (or -0 for b >= 0) when 2048c < |Q2|. A zero s_b needs no test of its own, because it comes with this
+  // for b >= 0 (4ac <= Q2 * Q2) and with qa = 0 for b < 0 (|Q2| >= 2 sqrt(|a|c) when a < 0).
   wire [34:0] near_zero_room = {2'b00, late6_c, 11'd0} - {12'd0, late6_b} - {12'd0, root_q};
-  wire [34:0] far_zero_room = {3'b000, late6_b, 9'd0} + {3'b000, root_q, 9'd0} - {13'd0, late6_a};
-
-  wire near_zero = !late6_b_negative && q2_nonzero && near_zero_room[34];
-  wire far_zero = late6_a_nonzero && (late6_b_negative ? late6_a_negative : late6_a_positive) && far_zero_room[34];
-  wire zero_hit = late6_c_not_positive || (!late6_discriminant_negative && (near_zero || far_zero) && !late6_span[15]);
-  wire quotient_used = !late6_discriminant_negative && (late6_b_negative ? near_room[28] : (late6_a_negative && far_room[28]));
+  wire        zero_hit = late6_c_not_positive || (!late6_discriminant_negative && near_zero_room[34] && !late6_span[15]);
+  wire        quotient_used = !late6_discriminant_negative && (late6_b_negative ? near_room[28] : (late6_a_not_positive && far_room[28]));
 
   // First quotient bit, the dividend over 2^4 against the divisor
   wire [22:0] near_head = {4'd0, late6_c[21:3]};
