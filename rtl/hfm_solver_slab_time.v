@@ -22,7 +22,7 @@ module hfm_solver_slab_time (
   wire               sticky = |(product & below_half);
   wire               round_up = half_bit & (sticky | quotient[0]);
 
-  // A negative reciprocal negates the rounded quotient: -(q + r) is ~q + 1 - r.
+  // A negative reciprocal negates the rounded quotient, with -(q + r) taken as ~q + 1 - r.
   wire signed [27:0] rounded = (quotient ^ {28{negative}}) + {27'd0, negative ^ round_up};
 
   // ZERO DIRECTION
