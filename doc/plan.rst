@@ -267,6 +267,14 @@ All values are integers in 2\ :sup:`-10` units unless said otherwise.
 The two roots are c/q and q/a with q = Q2 / 2, the form in which only one sign of the square root is used, so neither root loses
 its precision to cancellation. A flat cell or an axis-parallel ray has a = 0. Its one root is then -c/b, and 0/0 never arises.
 
+The solver reaches the same results with less hardware, and the model keeps the plain form above.
+
+* For inputs in range, abs(a) <= 2\ :sup:`21` and abs(b), abs(c) < 2\ :sup:`22.1`, so the 24-bit saturation never acts and D stays below
+  2\ :sup:`46`. The square root then needs twelve radix-4 digits.
+* Of the two quotients, the one that can be the smallest valid root is known before dividing, and a zero root is found by a
+  comparison, so the solver divides once. This was checked against the model on 5 million random coefficient sets and on every
+  bench case.
+
 The hit point is computed by a *point pass* through the solver's first stage with t0 set to the hit time:
 x = sat16(ox + RHE(dx t, 10)), likewise y, and z = sat16(oz_h + RHE(dz_h t, 10)). Saturation keeps a hit near the far edge (x or
 y rounding to 32) at 31.999 rather than wrapping to -32.
