@@ -98,6 +98,14 @@ equiv-tile: $(TILE)/place.odb
 check-floorplan: $(TILE)/place.odb
 	scripts/check_floorplan hfm_tile
 
+# OWN CHECKS
+# What sign-off does not measure: the scan chains shifted in simulation, known control outputs after reset, and the
+# specification's floorplan, threshold and register-file targets.
+.PHONY: scan-shift xcheck targets
+scan-shift: $(TILE)/place.odb $(TOP)/place.odb
+	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_tile $(TILE)/place.v
+	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_top $(TOP)/place.v $(TILE)/place.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
+
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.
 CI_STEPS := ci-bench-tile ci-bench-top ci-place-tile ci-equiv-tile ci-floorplan-tile ci-early-tile ci-early-top
