@@ -15,7 +15,7 @@ DRAW = QT_QPA_PLATFORM=offscreen openroad -exit
 # gatesyn's reference of the RTL and eqcheck's proof: LEVEL NETLIST STAGES RTL...
 EQUIVALENCE = tools/equiv.sh
 
-# poppy in four states: TOP FILE_LIST [gates]
+# poppy in four states: TOP FILE_LIST [gates] [+PLUSARG...]
 SIMULATE = tools/simulate.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
