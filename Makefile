@@ -105,6 +105,8 @@ check-floorplan: $(TILE)/place.odb
 scan-shift: $(TILE)/place.odb $(TOP)/place.odb
 	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_tile $(TILE)/place.v
 	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_top $(TOP)/place.v $(TILE)/place.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
+xcheck:
+	SIMULATE=$(SIMULATE) scripts/xcheck
 
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.
