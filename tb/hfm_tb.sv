@@ -91,6 +91,7 @@ module hfm_tb;
   int fill_gap_percent;
   int hit_stall_percent;
   bit long_stalls;
+  bit phased;
   bit throughput_run;
   bit burst_run;
 
@@ -156,6 +157,11 @@ module hfm_tb;
   // HIT READY PATTERN
   int stall_count;
   bit stall_low;
+
+  // TRAFFIC PHASES
+  int phase_count;
+  bit phase_busy;
+  bit phase_stall;
 
   // END
   bit draining;
@@ -259,6 +265,7 @@ module hfm_tb;
     fill_gap_percent = 0;
     hit_stall_percent = 0;
     long_stalls = 1'b0;
+    phased = 1'b0;
     throughput_run = 1'b0;
     burst_run = 1'b0;
     case (test_name)
@@ -271,6 +278,7 @@ module hfm_tb;
         ray_gap_percent = 40;
         fill_gap_percent = 20;
         hit_stall_percent = 30;
+        phased = 1'b1;
       end
       "workload", "coherent": throughput_run = 1'b1;
       "burst": burst_run = 1'b1;
@@ -278,6 +286,7 @@ module hfm_tb;
         ray_gap_percent = 25;
         fill_gap_percent = 20;
         hit_stall_percent = 20;
+        phased = 1'b1;
       end
       "conflict": hit_stall_percent = 5;
       "config", "shallow": begin
@@ -515,6 +524,20 @@ module hfm_tb;
       endcase
     end
 
+    // TRAFFIC PHASES
+    // Phased runs switch between back-to-back rays and sparse ones, and between a free and a mostly stalled hit port,
+    // so that the tiles' entries and the collector's buffers are filled as well as drained.
+    if (phased) begin
+      if (phase_count == 0) begin
+        phase_busy = $urandom_range(1, 0) == 1;
+        phase_stall = $urandom_range(3, 0) == 0;
+        phase_count = $urandom_range(400, 100);
+        ray_gap_percent = phase_busy ? 0 : 60;
+        hit_stall_percent = phase_stall ? 90 : 10;
+      end
+      phase_count--;
+    end
+
     // RESET AND PROBES
     // Rays offered around a reset carry a tag that no case uses. Any the block takes must be dropped, because it
     // can take them only at or before the edge that samples rst_n low.
@@ -739,6 +762,9 @@ module hfm_tb;
     capacity = -1;
     stall_count = 0;
     stall_low = 1'b1;
+    phase_count = 0;
+    phase_busy = 1'b0;
+    phase_stall = 1'b0;
     draining = 1'b0;
     drain_count = 0;
     idle_cycles = 0;
