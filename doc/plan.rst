@@ -275,9 +275,10 @@ The solver reaches the same results with less hardware, and the model keeps the 
   comparison, so the solver divides once. This was checked against the model on 5 million random coefficient sets and on every
   bench case.
 
-The hit point is computed by a *point pass* through the solver's first stage with t0 set to the hit time:
-x = sat16(ox + RHE(dx t, 10)), likewise y, and z = sat16(oz_h + RHE(dz_h t, 10)). Saturation keeps a hit near the far edge (x or
-y rounding to 32) at 31.999 rather than wrapping to -32.
+A ray with a hit goes from its solve straight to retirement. The hit unit computes the hit point from the hit time t that the
+solve writes back, one axis per cycle on multipliers of its own: x = sat16(ox + RHE(dx t, 10)), likewise y, and
+z = sat16(oz_h + RHE(dz_h t, 10)). Saturation keeps a hit near the far edge (x or y rounding to 32) at 31.999 rather than wrapping
+to -32.
 
 Memories
 --------

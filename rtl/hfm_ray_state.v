@@ -37,16 +37,14 @@ module hfm_ray_state #(
   input  wire [9:0]  stepper_steps,
 
   // SOLVER WRITE
-  // A write of the time or the point also loads the march fields, which are dead once a hit is found.
+  // A write of the hit time also loads the march fields, which are dead once a hit is found.
   input  wire        solver_write_slab,   // scaled z, t_end, t_cur and the march fields
   input  wire        solver_write_time,   // t_cur
-  input  wire        solver_write_point,  // the point in bound_x, bound_y and t_test
   input  wire [3:0]  solver_entry,
   input  wire [15:0] solver_org_z,
   input  wire [15:0] solver_dir_z,
   input  wire [15:0] solver_t_end,
   input  wire [15:0] solver_t_cur,
-  input  wire [15:0] solver_t_test,
   input  wire [27:0] solver_bound_x,
   input  wire [27:0] solver_bound_y,
   input  wire [4:0]  solver_cell_x,
@@ -92,12 +90,14 @@ module hfm_ray_state #(
   output reg  [4:0]  read_solve_cell_y,
 
   // HIT READ
-  input  wire [3:0]  read_hit_entry,
   input  wire [ENTRIES-1:0] read_hit_select,
   output reg  [15:0] read_hit_t,
-  output reg  [15:0] read_hit_x,
-  output reg  [15:0] read_hit_y,
-  output reg  [15:0] read_hit_z
+  output reg  [15:0] read_hit_org_x,
+  output reg  [15:0] read_hit_org_y,
+  output reg  [15:0] read_hit_org_z,
+  output reg  [15:0] read_hit_dir_x,
+  output reg  [15:0] read_hit_dir_y,
+  output reg  [15:0] read_hit_dir_z
 );
 
   // WRITE DATA
@@ -131,14 +131,13 @@ module hfm_ray_state #(
   wire [15:0] solver_dir_z_in = rst_n ? solver_dir_z : 16'd0;
   wire [15:0] solver_t_end_in = rst_n ? solver_t_end : 16'd0;
   wire [15:0] solver_t_cur_in = rst_n ? solver_t_cur : 16'd0;
-  wire [15:0] solver_t_test_in = rst_n ? solver_t_test : 16'd0;
   wire [27:0] solver_bound_x_in = rst_n ? solver_bound_x : 28'd0;
   wire [27:0] solver_bound_y_in = rst_n ? solver_bound_y : 28'd0;
   wire [4:0]  solver_cell_x_in = rst_n ? solver_cell_x : 5'd0;
   wire [4:0]  solver_cell_y_in = rst_n ? solver_cell_y : 5'd0;
   wire [2:0]  solver_level_in = rst_n ? 3'd5 : 3'd0;
 
-  wire solver_write = solver_write_slab || solver_write_time || solver_write_point;
+  wire solver_write = solver_write_slab || solver_write_time;
 
   // ENTRIES
   wire [ENTRIES*16-1:0] org_x_all;
@@ -176,6 +175,7 @@ module hfm_ray_state #(
       wire clock_scaled;
       wire clock_steps;
       wire clock_time;
+      wire clock_test;
       wire clock_march;
 
       hfm_clock_gate u_gate_fields (
@@ -204,6 +204,13 @@ module hfm_ray_state #(
         .enable      (write_stepper | write_slab | write_time | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (clock_time)
+      );
+
+      hfm_clock_gate u_gate_test (
+        .clk         (clk),
+        .enable      (write_stepper | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_test)
       );
 
       hfm_clock_gate u_gate_march (
@@ -263,8 +270,14 @@ module hfm_ray_state #(
         t_cur <= write_stepper ? stepper_t_cur_in : solver_t_cur_in;
       end
 
-      // march state
+      // time of the next mip test
       reg [15:0] t_test;
+
+      always @(posedge clock_test) begin
+        t_test <= stepper_t_test_in;
+      end
+
+      // march state
       reg [27:0] bound_x;
       reg [27:0] bound_y;
       reg [4:0]  cell_x;
@@ -272,7 +285,6 @@ module hfm_ray_state #(
       reg [2:0]  level;
 
       always @(posedge clock_march) begin
-        t_test <= write_stepper ? stepper_t_test_in : solver_t_test_in;
         bound_x <= write_stepper ? stepper_bound_x_in : solver_bound_x_in;
         bound_y <= write_stepper ? stepper_bound_y_in : solver_bound_y_in;
         cell_x <= write_stepper ? stepper_cell_x_in : solver_cell_x_in;
@@ -319,9 +331,6 @@ module hfm_ray_state #(
   wire solve_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_solve_entry;
   wire solve_from_solver = solver_write && solver_entry == read_solve_entry;
 
-  wire hit_from_stepper = stepper_write && stepper_entry == read_hit_entry;
-  wire hit_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_hit_entry;
-  wire hit_from_solver = solver_write && solver_entry == read_hit_entry;
 
   // STEPPER PORT
   // The port reads zeros in reset, which clears the stepper's operand registers.
@@ -389,7 +398,6 @@ module hfm_ray_state #(
     end
 
     if (step_from_solver) begin
-      read_step_t_test = solver_t_test_in;
       read_step_bound_x = solver_bound_x_in;
       read_step_bound_y = solver_bound_y_in;
       read_step_cell_x = solver_cell_x_in;
@@ -487,36 +495,26 @@ module hfm_ray_state #(
   end
 
   // HIT PORT
+  // A retiring entry has no write in flight, so this port needs no bypass.
   always @(*) begin
     read_hit_t = 16'd0;
-    read_hit_x = 16'd0;
-    read_hit_y = 16'd0;
-    read_hit_z = 16'd0;
+    read_hit_org_x = 16'd0;
+    read_hit_org_y = 16'd0;
+    read_hit_org_z = 16'd0;
+    read_hit_dir_x = 16'd0;
+    read_hit_dir_y = 16'd0;
+    read_hit_dir_z = 16'd0;
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
       if (read_hit_select[i]) begin
         read_hit_t = t_cur_all[i*16 +: 16];
-        read_hit_x = bound_x_all[i*28 +: 16];
-        read_hit_y = bound_y_all[i*28 +: 16];
-        read_hit_z = t_test_all[i*16 +: 16];
+        read_hit_org_x = org_x_all[i*16 +: 16];
+        read_hit_org_y = org_y_all[i*16 +: 16];
+        read_hit_org_z = org_z_all[i*16 +: 16];
+        read_hit_dir_x = dir_x_all[i*16 +: 16];
+        read_hit_dir_y = dir_y_all[i*16 +: 16];
+        read_hit_dir_z = dir_z_all[i*16 +: 16];
       end
-    end
-
-    if (hit_from_time) begin
-      read_hit_t = solver_t_cur_in;
-    end
-
-    if (hit_from_solver) begin
-      read_hit_x = solver_bound_x_in[15:0];
-      read_hit_y = solver_bound_y_in[15:0];
-      read_hit_z = solver_t_test_in;
-    end
-
-    if (hit_from_stepper) begin
-      read_hit_t = stepper_t_cur_in;
-      read_hit_x = stepper_bound_x_in[15:0];
-      read_hit_y = stepper_bound_y_in[15:0];
-      read_hit_z = stepper_t_test_in;
     end
   end
 
@@ -537,8 +535,6 @@ module hfm_ray_state #(
         else $error("ray state: solver read of entry %0d missed the write of the same cycle", read_solve_entry);
       assert (!(solve_from_dispatch && (read_solve_org_x != dispatch_org_x || read_solve_t_end != dispatch_t_limit)))
         else $error("ray state: solver read of entry %0d missed the dispatch of the same cycle", read_solve_entry);
-      assert (!(hit_from_solver && solver_write_point && read_hit_z != solver_t_test))
-        else $error("ray state: hit read of entry %0d missed the write of the same cycle", read_hit_entry);
     end
   end
 

@@ -29,8 +29,6 @@ module hfm_tile #(
 );
 
   localparam OP_SLAB = 2'd0;
-  localparam OP_SOLVE = 2'd1;
-  localparam OP_POINT = 2'd2;
 
   localparam ACTION_TEST = 3'd0;
   localparam ACTION_MIP = 3'd1;
@@ -115,7 +113,7 @@ module hfm_tile #(
   // SCHEDULER
   wire [3:0]  slot_loaded;
   wire        issue_valid;
-  wire [1:0]  issue_op;
+  wire        issue_solve;
   wire [3:0]  issue_entry;
   wire [RAY_ENTRIES-1:0] issue_select;
   wire [RAY_ENTRIES-1:0] step_select;
@@ -136,7 +134,7 @@ module hfm_tile #(
   wire        return_valid;
   wire [3:0]  return_entry;
   wire        return_corner;
-  wire        credit_available;
+  wire        retire_open;
   wire        retire_take;
   wire        retire_valid;
   wire [3:0]  retire_entry;
@@ -153,7 +151,7 @@ module hfm_tile #(
     .free_entry          (free_entry),
     .slot_loaded         (slot_loaded),
     .issue_valid         (issue_valid),
-    .issue_op            (issue_op),
+    .issue_solve         (issue_solve),
     .issue_entry         (issue_entry),
     .issue_select        (issue_select),
     .done_valid          (done_valid),
@@ -173,7 +171,7 @@ module hfm_tile #(
     .return_valid        (return_valid),
     .return_entry        (return_entry),
     .return_corner       (return_corner),
-    .credit_available    (credit_available),
+    .retire_open         (retire_open),
     .retire_take         (retire_take),
     .retire_valid        (retire_valid),
     .retire_entry        (retire_entry),
@@ -191,17 +189,11 @@ module hfm_tile #(
   wire [15:0] slab_oz_h;
   wire [15:0] slab_dz_h;
   wire [15:0] solve_t_hit;
-  wire [15:0] point_x;
-  wire [15:0] point_y;
-  wire [15:0] point_z;
 
   wire        done_slab = done_op == OP_SLAB;
   wire        solver_write_slab = done_valid && done_slab && !slab_miss;
-  wire        solver_write_time = done_valid && done_op == OP_SOLVE && solve_hit;
-  wire        solver_write_point = done_valid && done_op == OP_POINT;
+  wire        solver_write_time = done_valid && !done_slab && solve_hit;
   wire [15:0] solver_t_cur = done_slab ? slab_t_in : solve_t_hit;
-  wire [27:0] solver_bound_x = done_slab ? slab_bound_x : {12'd0, point_x};
-  wire [27:0] solver_bound_y = done_slab ? slab_bound_y : {12'd0, point_y};
 
   // RAY STATE
   wire [27:0] stepper_bound_x;
@@ -248,9 +240,12 @@ module hfm_tile #(
   wire [4:0]  solve_cell_y;
 
   wire [15:0] hit_t;
-  wire [15:0] hit_x;
-  wire [15:0] hit_y;
-  wire [15:0] hit_z;
+  wire [15:0] hit_org_x;
+  wire [15:0] hit_org_y;
+  wire [15:0] hit_org_z;
+  wire [15:0] hit_dir_x;
+  wire [15:0] hit_dir_y;
+  wire [15:0] hit_dir_z;
 
   hfm_ray_state #(.ENTRIES(RAY_ENTRIES)) u_ray_state (
     .clk                 (clk),
@@ -284,15 +279,13 @@ module hfm_tile #(
     .stepper_steps       (stepper_steps),
     .solver_write_slab   (solver_write_slab),
     .solver_write_time   (solver_write_time),
-    .solver_write_point  (solver_write_point),
     .solver_entry        (done_entry),
     .solver_org_z        (slab_oz_h),
     .solver_dir_z        (slab_dz_h),
     .solver_t_end        (slab_t_end),
     .solver_t_cur        (solver_t_cur),
-    .solver_t_test       (point_z),
-    .solver_bound_x      (solver_bound_x),
-    .solver_bound_y      (solver_bound_y),
+    .solver_bound_x      (slab_bound_x),
+    .solver_bound_y      (slab_bound_y),
     .solver_cell_x       (slab_cell_x),
     .solver_cell_y       (slab_cell_y),
     .read_step_entry     (step_entry),
@@ -330,12 +323,14 @@ module hfm_tile #(
     .read_solve_bound_y  (solve_bound_y),
     .read_solve_cell_x   (solve_cell_x),
     .read_solve_cell_y   (solve_cell_y),
-    .read_hit_entry      (retire_entry),
     .read_hit_select     (retire_select),
     .read_hit_t          (hit_t),
-    .read_hit_x          (hit_x),
-    .read_hit_y          (hit_y),
-    .read_hit_z          (hit_z)
+    .read_hit_org_x      (hit_org_x),
+    .read_hit_org_y      (hit_org_y),
+    .read_hit_org_z      (hit_org_z),
+    .read_hit_dir_x      (hit_dir_x),
+    .read_hit_dir_y      (hit_dir_y),
+    .read_hit_dir_z      (hit_dir_z)
   );
 
   // WORD BUFFERS
@@ -446,11 +441,12 @@ module hfm_tile #(
   );
 
   // QUADRATIC SOLVER
+  // The hit unit computes the hit point, so the point op (2) is never issued.
   hfm_quad_solver u_solver (
     .clk          (clk),
     .rst_n        (reset_solver),
     .issue_valid  (issue_valid),
-    .issue_op     (issue_op),
+    .issue_op     ({1'b0, issue_solve}),
     .issue_entry  (issue_entry),
     .org_x        (solve_org_x),
     .org_y        (solve_org_y),
@@ -483,9 +479,9 @@ module hfm_tile #(
     .slab_dz_h    (slab_dz_h),
     .solve_hit    (solve_hit),
     .solve_t_hit  (solve_t_hit),
-    .point_x      (point_x),
-    .point_y      (point_y),
-    .point_z      (point_z)
+    .point_x      (),
+    .point_y      (),
+    .point_z      ()
   );
 
   // BANK REQUESTS
@@ -530,7 +526,7 @@ module hfm_tile #(
     .return_group      (return_group),
     .return_slot       (return_slot),
     .return_data       (return_data),
-    .solve_issue       (issue_valid && issue_op == OP_SOLVE),
+    .solve_issue       (issue_valid && issue_solve),
     .solve_entry       (issue_entry),
     .solve_slot        (solve_slot)
   );
@@ -550,11 +546,14 @@ module hfm_tile #(
     .retire_entry     (retire_entry),
     .retire_status    (retire_status),
     .retire_take      (retire_take),
-    .credit_available (credit_available),
+    .retire_open      (retire_open),
     .read_t           (hit_t),
-    .read_x           (hit_x),
-    .read_y           (hit_y),
-    .read_z           (hit_z)
+    .read_org_x       (hit_org_x),
+    .read_org_y       (hit_org_y),
+    .read_org_z       (hit_org_z),
+    .read_dir_x       (hit_dir_x),
+    .read_dir_y       (hit_dir_y),
+    .read_dir_z       (hit_dir_z)
   );
 
 endmodule

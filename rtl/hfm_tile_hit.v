@@ -1,4 +1,4 @@
-// Hit packets of finished rays, the tag table, and the credits that free entries return to the intake.
+// Hit packets of finished rays with their hit points, the tag table, and the credits that free entries return to the intake.
 module hfm_tile_hit #(
   parameter ENTRIES = 8
 ) (
@@ -21,13 +21,16 @@ module hfm_tile_hit #(
   input  wire [3:0]  retire_entry,
   input  wire [1:0]  retire_status,
   input  wire        retire_take,
-  output wire        credit_available,
+  output wire        retire_open,       // a hit credit is held and the point unit can take a ray
 
-  // ray state of the retiring entry
+  // ray state of the retiring entry, z scaled by the slab pass
   input  wire [15:0] read_t,
-  input  wire [15:0] read_x,
-  input  wire [15:0] read_y,
-  input  wire [15:0] read_z
+  input  wire [15:0] read_org_x,
+  input  wire [15:0] read_org_y,
+  input  wire [15:0] read_org_z,
+  input  wire [15:0] read_dir_x,
+  input  wire [15:0] read_dir_y,
+  input  wire [15:0] read_dir_z
 );
 
   localparam STATUS_HIT = 2'd0;
@@ -67,30 +70,141 @@ module hfm_tile_hit #(
     end
   end
 
-  // HIT CREDITS
-  reg [4:0] hit_credits;
+  // POINT UNIT
+  // One ray at a time is taken, as soon as the packet before it is sent, and its point is computed one axis a cycle
+  // while that packet's credit comes back.
+  reg  [4:0] hit_credits;
+  reg        holding;          // a ray taken and not yet sent
+  reg        ready;            // its packet stands in hit_data
+  wire       send = ready && hit_credits != 5'd0;
 
-  assign credit_available = hit_credits != 5'd0;
+  assign retire_open = !holding || send;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       hit_credits <= 5'd0;
+      holding <= 1'b0;
     end else begin
-      hit_credits <= hit_credits + {4'd0, credit_in} - {4'd0, retire_take};
+      hit_credits <= hit_credits + {4'd0, credit_in} - {4'd0, send};
+      if (retire_take || send) begin
+        holding <= retire_take;
+      end
+    end
+  end
+
+  // OPERAND STAGE
+  // The entry is read in the cycle after the pick, so it can be handed out again at once.
+  reg        operand_valid;
+  reg [12:0] operand_tag;
+  reg [1:0]  operand_status;
+  reg [15:0] operand_t;
+  reg [15:0] operand_origin [0:2];
+  reg [15:0] operand_direction [0:2];
+  integer    a;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_tag <= 13'd0;
+      operand_status <= STATUS_HIT;
+      operand_t <= 16'd0;
+      for (a = 0; a < 3; a = a + 1) begin
+        operand_origin[a] <= 16'd0;
+        operand_direction[a] <= 16'd0;
+      end
+    end else begin
+      operand_valid <= retire_valid;
+      if (retire_valid) begin
+        operand_tag <= retire_tag;
+        operand_status <= retire_status;
+        operand_t <= read_t;
+        operand_origin[0] <= read_org_x;
+        operand_origin[1] <= read_org_y;
+        operand_origin[2] <= read_org_z;
+        operand_direction[0] <= read_dir_x;
+        operand_direction[1] <= read_dir_y;
+        operand_direction[2] <= read_dir_z;
+      end
+    end
+  end
+
+  // PRODUCT STAGE
+  // direction * t in three parts of five bits of t, which is below 2^15
+  reg  [2:0]  axis;            // one-hot, x first
+  wire [15:0] axis_origin = axis[1] ? operand_origin[1] : axis[2] ? operand_origin[2] : operand_origin[0];
+  wire [15:0] axis_direction = axis[1] ? operand_direction[1] : axis[2] ? operand_direction[2] : operand_direction[0];
+
+  reg  [2:0]  product_axis;
+  reg  [15:0] product_origin;
+  reg  [20:0] product_part [0:2];
+  integer     p;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      axis <= 3'd0;
+      product_axis <= 3'd0;
+      product_origin <= 16'd0;
+      for (p = 0; p < 3; p = p + 1) begin
+        product_part[p] <= 21'd0;
+      end
+    end else begin
+      axis <= {axis[1:0], operand_valid};
+      product_axis <= axis;
+      product_origin <= axis_origin;
+      for (p = 0; p < 3; p = p + 1) begin
+        product_part[p] <= $signed(axis_direction) * $signed({1'b0, operand_t[5*p +: 5]});
+      end
+    end
+  end
+
+  // HIT POINT
+  // sat16(origin + RHE(direction * t, 10)). Bits 9:0 of the product come from the two low parts alone and decide
+  // the rounding, with bit 10 for a tie.
+  wire [10:0] low_sum = {1'b0, product_part[0][9:0]} + {1'b0, product_part[1][4:0], 5'd0};
+  wire        product_odd = product_part[0][10] ^ product_part[1][5] ^ product_part[2][0] ^ low_sum[10];
+  wire        round_up = low_sum[9] && (product_odd || low_sum[8:0] != 9'd0);
+  wire [23:0] point_sum = {{8{product_origin[15]}}, product_origin}
+                          + {{13{product_part[0][20]}}, product_part[0][20:10]}
+                          + {{8{product_part[1][20]}}, product_part[1][20:5]}
+                          + {{3{product_part[2][20]}}, product_part[2]}
+                          + {23'd0, low_sum[10]} + {23'd0, round_up};
+  wire        point_fits = point_sum[23:15] == 9'h000 || point_sum[23:15] == 9'h1ff;
+  wire [15:0] point = point_fits ? point_sum[15:0] : point_sum[23] ? 16'h8000 : 16'h7fff;
+
+  reg [15:0] point_x;
+  reg [15:0] point_y;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      point_x <= 16'd0;
+      point_y <= 16'd0;
+    end else begin
+      if (product_axis[0]) begin
+        point_x <= point;
+      end
+      if (product_axis[1]) begin
+        point_y <= point;
+      end
     end
   end
 
   // HIT PACKET
-  // Statuses other than hit carry a zero time and point.
-  wire [63:0] result = (retire_status == STATUS_HIT) ? {read_t, read_x, read_y, read_z} : 64'd0;
+  // Statuses other than hit carry a zero time and point. The packet waits in hit_data for a credit.
+  wire [63:0] result = (operand_status == STATUS_HIT) ? {operand_t, point_x, point_y, point} : 64'd0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      ready <= 1'b0;
       hit_valid <= 1'b0;
       hit_data <= 80'd0;
     end else begin
-      hit_valid <= retire_valid;
-      hit_data <= {retire_tag, 1'b0, retire_status, result};
+      if (product_axis[2] || send) begin
+        ready <= product_axis[2];
+      end
+      hit_valid <= send;
+      if (product_axis[2]) begin
+        hit_data <= {operand_tag, 1'b0, operand_status, result};
+      end
     end
   end
 
@@ -112,8 +226,10 @@ module hfm_tile_hit #(
   // CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(retire_take && !credit_available))
-        else $error("hit: retirement without a hit credit");
+      assert (!(retire_take && !retire_open))
+        else $error("hit: retirement while the point unit holds a ray");
+      assert (!(product_axis[2] && ready))
+        else $error("hit: packet written over one not yet sent");
     end
   end
 

@@ -18,7 +18,7 @@ module hfm_tile_sched #(
 
   // solver
   output reg        issue_valid,
-  output reg  [1:0] issue_op,
+  output reg        issue_solve,    // a cell solve, else a slab pass
   output reg  [3:0] issue_entry,
   output reg  [ENTRIES-1:0] issue_select,   // the same entry, one-hot
   input  wire       done_valid,
@@ -44,7 +44,7 @@ module hfm_tile_sched #(
   input  wire       return_corner,
 
   // retirement
-  input  wire       credit_available,
+  input  wire       retire_open,
   output wire       retire_take,
   output reg        retire_valid,
   output reg  [3:0] retire_entry,
@@ -59,17 +59,14 @@ module hfm_tile_sched #(
   localparam STATE_STEPPER = 4'd4;  // in the stepper
   localparam STATE_FETCH = 4'd5;    // waits for a word from the banks
   localparam STATE_SOLVE = 4'd6;    // corner word in, waits for its solve
-  localparam STATE_POINT = 4'd7;    // hit found, waits for the point pass
-  localparam STATE_DONE = 4'd8;     // result known, waits for a hit credit
-  localparam STATE_RETIRE = 4'd9;   // hit packet being formed
+  localparam STATE_DONE = 4'd7;     // result known, waits for the hit unit
+  localparam STATE_RETIRE = 4'd8;   // hit packet being formed
 
   localparam KIND_TEST = 2'd0;
   localparam KIND_DESCEND = 2'd1;
   localparam KIND_ADVANCE = 2'd2;
 
   localparam OP_SLAB = 2'd0;
-  localparam OP_SOLVE = 2'd1;
-  localparam OP_POINT = 2'd2;
 
   localparam ACTION_MIP = 3'd1;
   localparam ACTION_CORNER = 3'd2;
@@ -118,14 +115,12 @@ module hfm_tile_sched #(
         end else if (done_op == OP_SLAB) begin
           event_state[e] = STATE_STEP;
           event_kind[e] = KIND_DESCEND;
-        end else if (done_op == OP_SOLVE && done_hit) begin
-          event_state[e] = STATE_POINT;
-        end else if (done_op == OP_SOLVE) begin
-          event_state[e] = STATE_STEP;
-          event_kind[e] = KIND_ADVANCE;
-        end else begin
+        end else if (done_hit) begin
           event_state[e] = STATE_DONE;
           event_status[e] = STATUS_HIT;
+        end else begin
+          event_state[e] = STATE_STEP;
+          event_kind[e] = KIND_ADVANCE;
         end
       end
 
@@ -149,8 +144,7 @@ module hfm_tile_sched #(
 
       free_next[e] = event_state[e] == STATE_FREE;
       step_ready[e] = event_state[e] == STATE_STEP;
-      solver_ready[e] = (event_state[e] == STATE_SLAB && slot_loaded[event_slot[e]])
-                        || event_state[e] == STATE_SOLVE || event_state[e] == STATE_POINT;
+      solver_ready[e] = (event_state[e] == STATE_SLAB && slot_loaded[event_slot[e]]) || event_state[e] == STATE_SOLVE;
       retire_ready[e] = event_state[e] == STATE_DONE;
     end
   end
@@ -186,7 +180,7 @@ module hfm_tile_sched #(
   hfm_tile_arbiter #(.WIDTH(ENTRIES)) u_retire_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (credit_available ? retire_ready : {ENTRIES{1'b0}}),
+    .request     (retire_open ? retire_ready : {ENTRIES{1'b0}}),
     .accept      (1'b1),
     .grant_valid (retire_grant_valid),
     .grant_index (retire_grant)
@@ -214,22 +208,19 @@ module hfm_tile_sched #(
   end
 
   // NEXT STATE
-  reg [1:0] solver_op;
+  reg       solver_solve;
   reg [1:0] step_grant_kind;
   reg [1:0] retire_grant_status;
   reg [3:0] free_first;
   integer   f;
 
   always @(*) begin
-    solver_op = OP_SLAB;
+    solver_solve = 1'b0;
     step_grant_kind = KIND_TEST;
     retire_grant_status = STATUS_HIT;
     for (f = 0; f < ENTRIES; f = f + 1) begin
       if (solver_grant == f && event_state[f] == STATE_SOLVE) begin
-        solver_op = OP_SOLVE;
-      end
-      if (solver_grant == f && event_state[f] == STATE_POINT) begin
-        solver_op = OP_POINT;
+        solver_solve = 1'b1;
       end
       if (step_grant == f) begin
         step_grant_kind = event_kind[f];
@@ -262,7 +253,7 @@ module hfm_tile_sched #(
       step_select <= {ENTRIES{1'b0}};
       step_kind <= KIND_TEST;
       issue_valid <= 1'b0;
-      issue_op <= OP_SLAB;
+      issue_solve <= 1'b0;
       issue_entry <= 4'd0;
       issue_select <= {ENTRIES{1'b0}};
       retire_valid <= 1'b0;
@@ -294,7 +285,7 @@ module hfm_tile_sched #(
       step_kind <= continue_valid ? KIND_TEST : step_grant_kind;
 
       issue_valid <= solver_grant_valid;
-      issue_op <= solver_op;
+      issue_solve <= solver_solve;
       issue_entry <= solver_grant;
       issue_select <= solver_grant_select;
 
