@@ -107,6 +107,11 @@ scan-shift: $(TILE)/place.odb $(TOP)/place.odb
 	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_top $(TOP)/place.v $(TILE)/place.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
 xcheck:
 	SIMULATE=$(SIMULATE) scripts/xcheck
+targets: $(TILE)/place.odb $(TOP)/place.odb
+	@status=0; for level in hfm_tile hfm_top; do \
+	  LEVEL=$$level BUILD_DIR=build/$$level $(PLACE_AND_ROUTE) scripts/targets.tcl > build/$$level/targets.log 2>&1 || status=1; \
+	  grep -v '^\(read \|generated-by\|\[INFO\)' build/$$level/targets.log; \
+	done; exit $$status
 
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.
