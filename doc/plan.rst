@@ -426,6 +426,9 @@ Cell fetch
 The latency is the same for every tile and bank, so at most one return reaches a tile in a cycle. A request is *without a bank
 conflict* when no other request or fill write took its bank, nor the bank of a request ahead of it in the same queue, while it waited.
 
+A queue is granted only at its head, so a tile's mip words return in the order of its requests, and so do its corner words. The
+tile reads the five coarse words of a slot back to back on ray 15 and matches their returns by this order.
+
 Reset
 -----
 

@@ -118,14 +118,18 @@ module hfm_tile_fetch #(
   end
 
   // COARSE LOADER
-  // Coarse words are read one at a time, because all of them return on ray 15 and could come back in any order.
-  reg [3:0] load_requests;
+  // The five words of a slot are read back to back, all on ray 15. Mip words return in request order, so each
+  // coarse return belongs to the oldest coarse read out. A slot is not read again while its words are out.
+  reg [3:0] load_requests;       // slots to read again
+  reg [3:0] load_out;            // slots with words out
   reg       loading;
   reg [1:0] load_slot;
   reg [2:0] load_word;
-  reg       load_waiting;
+  reg [1:0] flight_slot [0:3];   // slots with words out, oldest first
+  reg [2:0] flight_count;
+  reg [2:0] flight_word;         // next word to return of the oldest
 
-  wire coarse_ready = loading && !load_waiting && mip_open;
+  wire coarse_ready = loading && mip_open;
   wire early_ready = early_valid && (early_corner ? corner_open : mip_open);
 
   // ARBITRATION
@@ -205,9 +209,11 @@ module hfm_tile_fetch #(
   wire returned_entry = returned && returned_ray != COARSE_RAY;
 
   assign coarse_write = returned_coarse;
-  assign coarse_slot = load_slot;
-  assign coarse_word = load_word;
+  assign coarse_slot = flight_slot[0];
+  assign coarse_word = flight_word;
   assign coarse_data = returned_data;
+
+  wire flight_done = returned_coarse && flight_word == 3'd4;
 
   reg       returned_corner;
   reg       returned_level_2;
@@ -261,17 +267,22 @@ module hfm_tile_fetch #(
   assign return_data = returned_data;
 
   // STATE
-  reg [3:0] load_first;
+  reg       load_start;
+  reg [1:0] load_first;
   integer   s;
 
   always @(*) begin
-    load_first = 4'd0;
+    load_start = 1'b0;
+    load_first = 2'd0;
     for (s = 3; s >= 0; s = s - 1) begin
-      if (load_requests[s]) begin
-        load_first = s[3:0];
+      if (load_requests[s] && !load_out[s]) begin
+        load_start = !loading;
+        load_first = s[1:0];
       end
     end
   end
+
+  wire [2:0] flight_push = flight_count - {2'd0, flight_done};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -293,10 +304,15 @@ module hfm_tile_fetch #(
       end
       corner_free <= {CORNER_SLOTS{1'b1}};
       load_requests <= 4'd0;
+      load_out <= 4'd0;
       loading <= 1'b0;
       load_slot <= 2'd0;
       load_word <= 3'd0;
-      load_waiting <= 1'b0;
+      for (s = 0; s < 4; s = s + 1) begin
+        flight_slot[s] <= 2'd0;
+      end
+      flight_count <= 3'd0;
+      flight_word <= 3'd0;
       slot_loaded <= 4'd0;
     end else begin
       // request register
@@ -350,26 +366,44 @@ module hfm_tile_fetch #(
         end
       end
 
-      // coarse loads
-      if (!loading && load_requests != 4'd0) begin
-        loading <= 1'b1;
-        load_slot <= load_first[1:0];
-        load_word <= 3'd0;
-        load_requests[load_first[1:0]] <= 1'b0;
-      end
-
+      // coarse reads
       if (issue_coarse) begin
-        load_waiting <= 1'b1;
-      end
-
-      if (returned_coarse) begin
-        load_waiting <= 1'b0;
         load_word <= load_word + 3'd1;
         if (load_word == 3'd4) begin
           loading <= 1'b0;
-          slot_loaded[load_slot] <= !load_requests[load_slot];
         end
       end
+
+      if (load_start) begin
+        loading <= 1'b1;
+        load_slot <= load_first;
+        load_word <= 3'd0;
+        load_requests[load_first] <= 1'b0;
+        load_out[load_first] <= 1'b1;
+      end
+
+      // coarse returns
+      if (returned_coarse) begin
+        flight_word <= (flight_word == 3'd4) ? 3'd0 : flight_word + 3'd1;
+      end
+
+      if (flight_done) begin
+        load_out[flight_slot[0]] <= 1'b0;
+        slot_loaded[flight_slot[0]] <= !load_requests[flight_slot[0]];
+        for (s = 0; s < 3; s = s + 1) begin
+          flight_slot[s] <= flight_slot[s + 1];
+        end
+      end
+
+      if (load_start) begin
+        for (s = 0; s < 4; s = s + 1) begin
+          if (flight_push == s) begin
+            flight_slot[s] <= load_first;
+          end
+        end
+      end
+
+      flight_count <= flight_count + {2'd0, load_start} - {2'd0, flight_done};
 
       // A configuration packet always wins over the end of a load of the same slot.
       for (s = 0; s < 4; s = s + 1) begin
@@ -386,8 +420,8 @@ module hfm_tile_fetch #(
     if (rst_n) begin
       assert (!(returned_entry && !returned_waiting))
         else $error("fetch: return for entry %0d, which has no request out", returned_ray);
-      assert (!(returned_coarse && !load_waiting))
-        else $error("fetch: coarse return with no coarse request out");
+      assert (!(returned_coarse && flight_count == 3'd0))
+        else $error("fetch: coarse return with no coarse read out");
       assert (!(new_valid && (pending & ({{(ENTRIES-1){1'b0}}, 1'b1} << new_entry)) != {ENTRIES{1'b0}}))
         else $error("fetch: second request of entry %0d", new_entry);
       assert (!(early_valid && ((pending | waiting) & ({{(ENTRIES-1){1'b0}}, 1'b1} << early_entry)) != {ENTRIES{1'b0}}))
