@@ -105,8 +105,10 @@ check-floorplan: $(TILE)/place.odb
 scan-shift: $(TILE)/place.odb $(TOP)/place.odb
 	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_tile $(TILE)/place.v
 	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_top $(TOP)/place.v $(TILE)/place.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
+
 xcheck:
 	SIMULATE=$(SIMULATE) scripts/xcheck
+
 targets: $(TILE)/place.odb $(TOP)/place.odb
 	@status=0; for level in hfm_tile hfm_top; do \
 	  LEVEL=$$level BUILD_DIR=build/$$level $(PLACE_AND_ROUTE) scripts/targets.tcl > build/$$level/targets.log 2>&1 || status=1; \
