@@ -502,13 +502,14 @@ at RTL freeze. Rays enter on the west edge, hits leave on the east edge, and fil
     south: SM register file                clk, rst_n, scan
 
 * Tile: trial synthesis gives about 43,000 cells and 6,400 um\ :sup:`2` of cell area at eight entries, far above the first estimate of
-  28,000 cells and 4,600 um\ :sup:`2`, because the solver alone is about 23,000 cells. At 58% utilization the tile's core is about
-  116 x 95 um and its outline about 118 x 97 um. North-row tiles stand R0 with their pins on the south edge and south-row tiles MX with
-  their pins on the north edge, so every tile faces the spine.
-* Three tiles and two 12 um channels make a half row of 3 x 118 + 2 x 12 = 378 um. With the centre block of about 184 um the width is
-  940 um, and 976 um with the edge channels that hold the intake and the collector.
-* Two tile rows and a 46 um spine give 97 + 46 + 97 = 240 um, 244 um with margins. The outline is 976 x 244 um (4:1, 0.238 mm\ :sup:`2`).
-  The first estimate of 850 x 212 um leaves only 15 to 18 um of spine between tiles of the synthesized size.
+  28,000 cells and 4,600 um\ :sup:`2`, because the solver alone is about 23,000 cells. At 58% utilization the tile's outline is about
+  120 x 99 um. North-row tiles stand R0 with their pins on the south edge and south-row tiles MX with their pins on the north edge, so
+  every tile faces the spine.
+* Three tiles and two 12 um channels make a half row of about 3 x 120 + 2 x 12 = 384 um. With the centre block of about 190 um the width
+  is about 960 um, plus the edge channels that hold the intake and the collector.
+* Two tile rows and a 46 um spine give 99 + 46 + 99 = 244 um, plus margins. The outline is 1000 x 250 um (4:1, 0.25 mm\ :sup:`2`),
+  which leaves about 2 um of height and 20 um of width for the tile to grow before RTL freeze. The first estimate of 850 x 212 um leaves
+  only 15 to 18 um of spine between tiles of the synthesized size.
 * The spine is top logic, about 46 um high, carrying the dispatch bus, requests, returns, hits and credits on M4 and M6 with M2 for short
   hops. Each half of the centre block holds eight corner SRAMs in four pairs (left MY, right R0, pins facing a 10 um logic channel) and two
   mip SRAMs nearer the outline's edge. No SRAM is rotated. Over the SRAMs only M5 to M7 are free.
