@@ -275,10 +275,11 @@ The solver reaches the same results with less hardware, and the model keeps the 
   comparison, so the solver divides once. This was checked against the model on 5 million random coefficient sets and on every
   bench case.
 
-A ray with a hit goes from its solve straight to retirement. The hit unit computes the hit point from the hit time t that the
-solve writes back, one axis per cycle on multipliers of its own: x = sat16(ox + RHE(dx t, 10)), likewise y, and
-z = sat16(oz_h + RHE(dz_h t, 10)). Saturation keeps a hit near the far edge (x or y rounding to 32) at 31.999 rather than wrapping
-to -32.
+While a solve is in flight, the ray marches on as if the cell had no root: it advances, tests and fetches its next corner
+word. A hit makes that work void. The ray then stops at its next step, once any word that it asked for has returned, and goes to
+retirement. The hit unit computes the hit point from the hit time t that the solve writes back, one axis per cycle on multipliers of
+its own: x = sat16(ox + RHE(dx t, 10)), likewise y, and z = sat16(oz_h + RHE(dz_h t, 10)). Saturation keeps a hit near the far
+edge (x or y rounding to 32) at 31.999 rather than wrapping to -32.
 
 Memories
 --------

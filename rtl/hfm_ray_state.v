@@ -37,9 +37,10 @@ module hfm_ray_state #(
   input  wire [9:0]  stepper_steps,
 
   // SOLVER WRITE
-  // A write of the hit time also loads the march fields, which are dead once a hit is found.
+  // The hit time goes into t_end, which the march no longer needs and the stepper never writes. The march of a ray
+  // goes on while its solve is in flight.
   input  wire        solver_write_slab,   // scaled z, t_end, t_cur and the march fields
-  input  wire        solver_write_time,   // t_cur
+  input  wire        solver_write_time,   // the hit time in t_end
   input  wire [3:0]  solver_entry,
   input  wire [15:0] solver_org_z,
   input  wire [15:0] solver_dir_z,
@@ -169,10 +170,10 @@ module hfm_ray_state #(
       wire write_stepper = stepper_write && stepper_entry == e;
       wire write_slab = solver_write_slab && solver_entry == e;
       wire write_time = solver_write_time && solver_entry == e;
-      wire write_solver = solver_write && solver_entry == e;
 
       wire clock_fields;
       wire clock_scaled;
+      wire clock_end;
       wire clock_steps;
       wire clock_time;
       wire clock_test;
@@ -192,6 +193,13 @@ module hfm_ray_state #(
         .gated_clk   (clock_scaled)
       );
 
+      hfm_clock_gate u_gate_end (
+        .clk         (clk),
+        .enable      (write_dispatch | write_slab | write_time | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_end)
+      );
+
       hfm_clock_gate u_gate_steps (
         .clk         (clk),
         .enable      (write_dispatch | write_stepper | ~rst_n),
@@ -201,7 +209,7 @@ module hfm_ray_state #(
 
       hfm_clock_gate u_gate_time (
         .clk         (clk),
-        .enable      (write_stepper | write_slab | write_time | ~rst_n),
+        .enable      (write_stepper | write_slab | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (clock_time)
       );
@@ -215,7 +223,7 @@ module hfm_ray_state #(
 
       hfm_clock_gate u_gate_march (
         .clk         (clk),
-        .enable      (write_stepper | write_solver | ~rst_n),
+        .enable      (write_stepper | write_slab | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (clock_march)
       );
@@ -245,14 +253,19 @@ module hfm_ray_state #(
         slot <= dispatch_slot_in;
       end
 
-      // z origin and direction scaled by the slab pass, t limit then t_end
+      // z origin and direction scaled by the slab pass
       reg [15:0] org_z;
       reg [15:0] dir_z;
-      reg [15:0] t_end;
 
       always @(posedge clock_scaled) begin
         org_z <= write_dispatch ? dispatch_org_z_in : solver_org_z_in;
         dir_z <= write_dispatch ? dispatch_dir_z_in : solver_dir_z_in;
+      end
+
+      // t limit, then t_end from the slab pass, then the hit time
+      reg [15:0] t_end;
+
+      always @(posedge clock_end) begin
         t_end <= write_dispatch ? dispatch_t_limit_in : solver_t_end_in;
       end
 
@@ -322,14 +335,12 @@ module hfm_ray_state #(
   wire step_from_dispatch = dispatch_write && dispatch_entry == read_step_entry;
   wire step_from_stepper = stepper_write && stepper_entry == read_step_entry;
   wire step_from_slab = solver_write_slab && solver_entry == read_step_entry;
-  wire step_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_step_entry;
-  wire step_from_solver = solver_write && solver_entry == read_step_entry;
+  wire step_from_end = solver_write && solver_entry == read_step_entry;
 
   wire solve_from_dispatch = dispatch_write && dispatch_entry == read_solve_entry;
   wire solve_from_stepper = stepper_write && stepper_entry == read_solve_entry;
   wire solve_from_slab = solver_write_slab && solver_entry == read_solve_entry;
-  wire solve_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_solve_entry;
-  wire solve_from_solver = solver_write && solver_entry == read_solve_entry;
+  wire solve_from_end = solver_write && solver_entry == read_solve_entry;
 
 
   // STEPPER PORT
@@ -387,17 +398,14 @@ module hfm_ray_state #(
       read_step_slot = dispatch_slot_in;
     end
 
-    if (step_from_slab) begin
-      read_step_org_z = solver_org_z_in;
-      read_step_dir_z = solver_dir_z_in;
+    if (step_from_end) begin
       read_step_t_end = solver_t_end_in;
     end
 
-    if (step_from_time) begin
+    if (step_from_slab) begin
+      read_step_org_z = solver_org_z_in;
+      read_step_dir_z = solver_dir_z_in;
       read_step_t_cur = solver_t_cur_in;
-    end
-
-    if (step_from_solver) begin
       read_step_bound_x = solver_bound_x_in;
       read_step_bound_y = solver_bound_y_in;
       read_step_cell_x = solver_cell_x_in;
@@ -468,17 +476,14 @@ module hfm_ray_state #(
       read_solve_t_end = dispatch_t_limit_in;
     end
 
-    if (solve_from_slab) begin
-      read_solve_org_z = solver_org_z_in;
-      read_solve_dir_z = solver_dir_z_in;
+    if (solve_from_end) begin
       read_solve_t_end = solver_t_end_in;
     end
 
-    if (solve_from_time) begin
+    if (solve_from_slab) begin
+      read_solve_org_z = solver_org_z_in;
+      read_solve_dir_z = solver_dir_z_in;
       read_solve_t_cur = solver_t_cur_in;
-    end
-
-    if (solve_from_solver) begin
       read_solve_bound_x = solver_bound_x_in;
       read_solve_bound_y = solver_bound_y_in;
       read_solve_cell_x = solver_cell_x_in;
@@ -507,7 +512,7 @@ module hfm_ray_state #(
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
       if (read_hit_select[i]) begin
-        read_hit_t = t_cur_all[i*16 +: 16];
+        read_hit_t = t_end_all[i*16 +: 16];
         read_hit_org_x = org_x_all[i*16 +: 16];
         read_hit_org_y = org_y_all[i*16 +: 16];
         read_hit_org_z = org_z_all[i*16 +: 16];
@@ -525,7 +530,7 @@ module hfm_ray_state #(
         else $error("ray state: dispatch and stepper write entry %0d in one cycle", dispatch_entry);
       assert (!(dispatch_write && solver_write && dispatch_entry == solver_entry))
         else $error("ray state: dispatch and solver write entry %0d in one cycle", dispatch_entry);
-      assert (!(stepper_write && solver_write && stepper_entry == solver_entry))
+      assert (!(stepper_write && solver_write_slab && stepper_entry == solver_entry))
         else $error("ray state: stepper and solver write entry %0d in one cycle", stepper_entry);
       assert (!(step_from_stepper && (read_step_bound_x != stepper_bound_x || read_step_t_cur != stepper_t_cur
                                       || read_step_level != stepper_level || read_step_steps != stepper_steps)))

@@ -193,7 +193,7 @@ module hfm_tile #(
   wire        done_slab = done_op == OP_SLAB;
   wire        solver_write_slab = done_valid && done_slab && !slab_miss;
   wire        solver_write_time = done_valid && !done_slab && solve_hit;
-  wire [15:0] solver_t_cur = done_slab ? slab_t_in : solve_t_hit;
+  wire [15:0] solver_t_end = done_slab ? slab_t_end : solve_t_hit;
 
   // RAY STATE
   wire [27:0] stepper_bound_x;
@@ -282,8 +282,8 @@ module hfm_tile #(
     .solver_entry        (done_entry),
     .solver_org_z        (slab_oz_h),
     .solver_dir_z        (slab_dz_h),
-    .solver_t_end        (slab_t_end),
-    .solver_t_cur        (solver_t_cur),
+    .solver_t_end        (solver_t_end),
+    .solver_t_cur        (slab_t_in),
     .solver_bound_x      (slab_bound_x),
     .solver_bound_y      (slab_bound_y),
     .solver_cell_x       (slab_cell_x),
@@ -528,7 +528,11 @@ module hfm_tile #(
     .return_data       (return_data),
     .solve_issue       (issue_valid && issue_solve),
     .solve_entry       (issue_entry),
-    .solve_slot        (solve_slot)
+    .solve_slot        (solve_slot),
+    .solve_hit_valid   (solver_write_time),
+    .solve_hit_entry   (done_entry),
+    .clear_valid       (ray_valid),
+    .clear_entry       (ray_entry)
   );
 
   // HIT OUTPUT

@@ -55,7 +55,13 @@ module hfm_tile_fetch #(
   // corner pool slot of the ray issued to the solver, freed by a solve
   input  wire        solve_issue,
   input  wire [3:0]  solve_entry,
-  output reg  [1:0]  solve_slot
+  output reg  [1:0]  solve_slot,
+
+  // a solve that hit, and a new ray in its entry
+  input  wire        solve_hit_valid,
+  input  wire [3:0]  solve_hit_entry,
+  input  wire        clear_valid,
+  input  wire [3:0]  clear_entry
 );
 
   localparam COARSE_RAY = 4'd15;
@@ -221,9 +227,21 @@ module hfm_tile_fetch #(
   reg [4:0] returned_y;
   reg       returned_waiting;
   reg [1:0] returned_slot;
+  reg       returned_hit_found;
+
+  // RAYS WITH A HIT
+  // A ray whose solve hit marches no further, so the corner word that it fetched while the solve was in flight is
+  // not needed. Its pool slot is given back at once if the word is in, else when the word returns.
+  reg [ENTRIES-1:0] hit_found;
+  reg [ENTRIES-1:0] holding;       // corner word in the pool, not yet solved
+  reg               hit_holding;
+  reg [1:0]         hit_slot;
 
   always @(*) begin
     returned_slot = 2'd0;
+    returned_hit_found = 1'b0;
+    hit_holding = 1'b0;
+    hit_slot = 2'd0;
     solve_slot = 2'd0;
     returned_corner = 1'b0;
     returned_level_2 = 1'b0;
@@ -238,6 +256,11 @@ module hfm_tile_fetch #(
         returned_y = cell_y[e];
         returned_waiting = waiting[e];
         returned_slot = corner_slot[e];
+        returned_hit_found = hit_found[e] || (solve_hit_valid && solve_hit_entry == e);
+      end
+      if (solve_hit_entry == e) begin
+        hit_holding = holding[e];
+        hit_slot = corner_slot[e];
       end
       if (solve_entry == e) begin
         solve_slot = corner_slot[e];
@@ -257,6 +280,9 @@ module hfm_tile_fetch #(
       end
     end
   end
+
+  wire hit_release = solve_hit_valid && hit_holding;
+  wire return_release = returned_entry && returned_corner && returned_hit_found;
 
   assign return_valid = returned_entry;
   assign return_entry = returned_ray;
@@ -302,6 +328,8 @@ module hfm_tile_fetch #(
         cell_y[e] <= 5'd0;
         corner_slot[e] <= 2'd0;
       end
+      hit_found <= {ENTRIES{1'b0}};
+      holding <= {ENTRIES{1'b0}};
       corner_free <= {CORNER_SLOTS{1'b1}};
       load_requests <= 4'd0;
       load_out <= 4'd0;
@@ -354,6 +382,18 @@ module hfm_tile_fetch #(
         if (returned_entry && returned_ray == e) begin
           waiting[e] <= 1'b0;
         end
+
+        if (clear_valid && clear_entry == e) begin
+          hit_found[e] <= 1'b0;
+        end else if (solve_hit_valid && solve_hit_entry == e) begin
+          hit_found[e] <= 1'b1;
+        end
+
+        if (returned_entry && returned_corner && returned_ray == e && !return_release) begin
+          holding[e] <= 1'b1;
+        end else if ((solve_issue && solve_entry == e) || (hit_release && solve_hit_entry == e)) begin
+          holding[e] <= 1'b0;
+        end
       end
 
       // corner pool
@@ -361,7 +401,7 @@ module hfm_tile_fetch #(
         if (take_corner && free_slot == c) begin
           corner_free[c] <= 1'b0;
         end
-        if (solve_issue && solve_slot == c) begin
+        if ((solve_issue && solve_slot == c) || (hit_release && hit_slot == c) || (return_release && returned_slot == c)) begin
           corner_free[c] <= 1'b1;
         end
       end
@@ -428,7 +468,7 @@ module hfm_tile_fetch #(
         else $error("fetch: early request of entry %0d, which has one already", early_entry);
       assert (!(take_corner && !corner_open) && !(take_mip && !mip_open))
         else $error("fetch: request without a credit");
-      assert (!(solve_issue && corner_free[solve_slot]))
+      assert (!(solve_issue && (corner_free[solve_slot] || !holding[solve_entry])))
         else $error("fetch: solve of entry %0d with no corner word", solve_entry);
     end
   end

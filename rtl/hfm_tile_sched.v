@@ -54,7 +54,7 @@ module hfm_tile_sched #(
 
   localparam STATE_FREE = 4'd0;
   localparam STATE_SLAB = 4'd1;     // waits for its slab pass
-  localparam STATE_SOLVER = 4'd2;   // in the solver
+  localparam STATE_SOLVER = 4'd2;   // in the slab pass
   localparam STATE_STEP = 4'd3;     // waits for a stepper operation
   localparam STATE_STEPPER = 4'd4;  // in the stepper
   localparam STATE_FETCH = 4'd5;    // waits for a word from the banks
@@ -78,10 +78,14 @@ module hfm_tile_sched #(
   localparam STATUS_LIMIT = 2'd2;
   localparam STATUS_INVALID = 2'd3;
 
-  reg [3:0] state [0:ENTRIES-1];
-  reg [1:0] kind [0:ENTRIES-1];
-  reg [1:0] status [0:ENTRIES-1];
-  reg [1:0] slot [0:ENTRIES-1];
+  // A ray goes on marching while its cell solve is in flight, as if the solve missed. A hit makes that march void:
+  // the ray then ends at its next step, after any word it has asked for has returned, so no return outlives it.
+  reg [3:0]         state [0:ENTRIES-1];
+  reg [1:0]         kind [0:ENTRIES-1];
+  reg [1:0]         status [0:ENTRIES-1];
+  reg [1:0]         slot [0:ENTRIES-1];
+  reg [ENTRIES-1:0] solving;          // a cell solve in flight
+  reg [ENTRIES-1:0] hit_found;        // the solve hit, so the march goes no further
 
   // EVENTS
   // The state after this cycle's events, before this cycle's picks.
@@ -89,6 +93,8 @@ module hfm_tile_sched #(
   reg [1:0]         event_kind [0:ENTRIES-1];
   reg [1:0]         event_status [0:ENTRIES-1];
   reg [1:0]         event_slot [0:ENTRIES-1];
+  reg [ENTRIES-1:0] event_solving;
+  reg [ENTRIES-1:0] event_hit_found;
   reg [ENTRIES-1:0] free_next;
   reg [ENTRIES-1:0] step_ready;
   reg [ENTRIES-1:0] solver_ready;
@@ -101,13 +107,17 @@ module hfm_tile_sched #(
       event_kind[e] = kind[e];
       event_status[e] = status[e];
       event_slot[e] = slot[e];
+      event_solving[e] = solving[e];
+      event_hit_found[e] = hit_found[e];
 
       if (dispatch_valid && dispatch_entry == e) begin
         event_slot[e] = dispatch_slot;
         event_status[e] = STATUS_INVALID;
         event_state[e] = dispatch_slot_valid ? STATE_SLAB : STATE_DONE;
+        event_hit_found[e] = 1'b0;
       end
 
+      // solver results
       if (done_valid && done_entry == e) begin
         if (done_op == OP_SLAB && done_miss) begin
           event_state[e] = STATE_DONE;
@@ -115,27 +125,39 @@ module hfm_tile_sched #(
         end else if (done_op == OP_SLAB) begin
           event_state[e] = STATE_STEP;
           event_kind[e] = KIND_DESCEND;
-        end else if (done_hit) begin
-          event_state[e] = STATE_DONE;
-          event_status[e] = STATUS_HIT;
         end else begin
-          event_state[e] = STATE_STEP;
-          event_kind[e] = KIND_ADVANCE;
+          event_solving[e] = 1'b0;
+          if (done_hit) begin
+            event_hit_found[e] = 1'b1;
+            event_status[e] = STATUS_HIT;
+          end
         end
       end
 
+      // march results
       if (stepper_done_valid && stepper_done_entry == e) begin
         if (stepper_done_action == ACTION_MIP || stepper_done_action == ACTION_CORNER) begin
           event_state[e] = STATE_FETCH;
         end else begin
           event_state[e] = STATE_DONE;
-          event_status[e] = (stepper_done_action == ACTION_LIMIT) ? STATUS_LIMIT : STATUS_MISS;
+          if (!event_hit_found[e]) begin
+            event_status[e] = (stepper_done_action == ACTION_LIMIT) ? STATUS_LIMIT : STATUS_MISS;
+          end
         end
+      end
+
+      if (continue_valid && continue_entry == e && hit_found[e]) begin
+        event_state[e] = STATE_DONE;
       end
 
       if (return_valid && return_entry == e) begin
         event_state[e] = return_corner ? STATE_SOLVE : STATE_STEP;
         event_kind[e] = KIND_TEST;
+      end
+
+      // a ray with a hit ends where it would take its next step
+      if (event_hit_found[e] && (event_state[e] == STATE_STEP || event_state[e] == STATE_SOLVE)) begin
+        event_state[e] = STATE_DONE;
       end
 
       if (retire_valid && retire_entry == e) begin
@@ -144,8 +166,9 @@ module hfm_tile_sched #(
 
       free_next[e] = event_state[e] == STATE_FREE;
       step_ready[e] = event_state[e] == STATE_STEP;
-      solver_ready[e] = (event_state[e] == STATE_SLAB && slot_loaded[event_slot[e]]) || event_state[e] == STATE_SOLVE;
-      retire_ready[e] = event_state[e] == STATE_DONE;
+      solver_ready[e] = (event_state[e] == STATE_SLAB && slot_loaded[event_slot[e]])
+                        || (event_state[e] == STATE_SOLVE && !event_solving[e]);
+      retire_ready[e] = event_state[e] == STATE_DONE && !event_solving[e];
     end
   end
 
@@ -157,12 +180,26 @@ module hfm_tile_sched #(
   wire       retire_grant_valid;
   wire [3:0] retire_grant;
 
-  // A ray whose next test was decided this cycle goes ahead of the others.
+  // A ray whose next test was decided this cycle goes ahead of the others. A hit found in this same cycle stops
+  // the ray only at its next step, which keeps the solver out of this path.
+  reg continue_hit_found;
+
+  always @(*) begin
+    continue_hit_found = 1'b0;
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (continue_entry == e) begin
+        continue_hit_found = hit_found[e];
+      end
+    end
+  end
+
+  wire continue_pick = continue_valid && !continue_hit_found;
+
   hfm_tile_arbiter #(.WIDTH(ENTRIES)) u_step_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (step_ready),
-    .accept      (!continue_valid),
+    .accept      (!continue_pick),
     .grant_valid (step_grant_valid),
     .grant_index (step_grant)
   );
@@ -188,8 +225,8 @@ module hfm_tile_sched #(
 
   assign retire_take = retire_grant_valid;
 
-  wire       step_pick_valid = continue_valid || step_grant_valid;
-  wire [3:0] step_pick = continue_valid ? continue_entry : step_grant;
+  wire       step_pick_valid = continue_pick || step_grant_valid;
+  wire [3:0] step_pick = continue_pick ? continue_entry : step_grant;
 
   // one-hot copies of the picks, for the read ports
   reg [ENTRIES-1:0] continue_select;
@@ -246,6 +283,8 @@ module hfm_tile_sched #(
         status[e] <= STATUS_HIT;
         slot[e] <= 2'd0;
       end
+      solving <= {ENTRIES{1'b0}};
+      hit_found <= {ENTRIES{1'b0}};
       free_valid <= 1'b0;
       free_entry <= 4'd0;
       step_valid <= 1'b0;
@@ -262,13 +301,15 @@ module hfm_tile_sched #(
       retire_status <= STATUS_HIT;
     end else begin
       for (e = 0; e < ENTRIES; e = e + 1) begin
-        kind[e] <= event_kind[e];
         status[e] <= event_status[e];
         slot[e] <= event_slot[e];
+        hit_found[e] <= event_hit_found[e];
+        solving[e] <= event_solving[e] || (solver_grant_valid && solver_grant == e && solver_solve);
+        kind[e] <= (solver_grant_valid && solver_grant == e) ? KIND_ADVANCE : event_kind[e];
         if (step_pick_valid && step_pick == e) begin
           state[e] <= STATE_STEPPER;
         end else if (solver_grant_valid && solver_grant == e) begin
-          state[e] <= STATE_SOLVER;
+          state[e] <= solver_solve ? STATE_STEP : STATE_SOLVER;
         end else if (retire_grant_valid && retire_grant == e) begin
           state[e] <= STATE_RETIRE;
         end else begin
@@ -281,8 +322,8 @@ module hfm_tile_sched #(
 
       step_valid <= step_pick_valid;
       step_entry <= step_pick;
-      step_select <= continue_valid ? continue_select : step_grant_select;
-      step_kind <= continue_valid ? KIND_TEST : step_grant_kind;
+      step_select <= continue_pick ? continue_select : step_grant_select;
+      step_kind <= continue_pick ? KIND_TEST : step_grant_kind;
 
       issue_valid <= solver_grant_valid;
       issue_solve <= solver_solve;
@@ -297,12 +338,12 @@ module hfm_tile_sched #(
   end
 
   // CHECKS
-  // Every event finds its entry with the unit that sends it, so a ray belongs to one unit at a time.
+  // Every event finds its entry with the unit that sends it. A ray belongs to one unit at a time, but for its solve.
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(dispatch_valid && state[dispatch_entry] != STATE_FREE))
         else $error("scheduler: dispatch into entry %0d, which is not free", dispatch_entry);
-      assert (!(done_valid && state[done_entry] != STATE_SOLVER))
+      assert (!(done_valid && (done_op == OP_SLAB ? state[done_entry] != STATE_SOLVER : !solving[done_entry])))
         else $error("scheduler: solver result for entry %0d, which the solver does not own", done_entry);
       assert (!(stepper_done_valid && state[stepper_done_entry] != STATE_STEPPER))
         else $error("scheduler: stepper result for entry %0d, which the stepper does not own", stepper_done_entry);
