@@ -211,15 +211,16 @@ module hfm_tile_hit #(
   // ENTRY CREDITS
   // After reset every entry is announced once, then each entry as it is picked for retirement. The entry is
   // free a cycle later, well before a ray sent on that credit can reach the dispatch register.
-  reg [3:0] entry_credits;
+  reg  [3:0] entry_credits;    // announcements still owed
+  wire       announce = entry_credits != 4'd0 || retire_take;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       entry_credits <= ENTRIES;
       disp_credit <= 1'b0;
     end else begin
-      entry_credits <= entry_credits + {3'd0, retire_take} - {3'd0, entry_credits != 4'd0};
-      disp_credit <= entry_credits != 4'd0;
+      entry_credits <= entry_credits + {3'd0, retire_take} - {3'd0, announce};
+      disp_credit <= announce;
     end
   end
 
