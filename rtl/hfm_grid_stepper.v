@@ -8,6 +8,7 @@ module hfm_grid_stepper (
   input  wire        pick_valid,
   input  wire [3:0]  pick_entry,
   input  wire [1:0]  pick_kind,
+  input  wire        pick_stop,     // end the march here, with no fetch
 
   // ray state of the picked entry, read with bypass
   input  wire [27:0] read_bound_x,
@@ -88,6 +89,7 @@ module hfm_grid_stepper (
   reg        op_valid;
   reg [3:0]  op_entry;
   reg [1:0]  op_kind;
+  reg        op_stop;
   reg [27:0] op_bound_x;
   reg [27:0] op_bound_y;
   reg [15:0] op_t_cur;
@@ -117,10 +119,12 @@ module hfm_grid_stepper (
       op_valid <= 1'b0;
       op_entry <= 4'd0;
       op_kind <= 2'd0;
+      op_stop <= 1'b0;
     end else begin
       op_valid <= pick_valid;
       op_entry <= pick_entry;
       op_kind <= pick_kind;
+      op_stop <= pick_stop;
     end
   end
 
@@ -272,6 +276,7 @@ module hfm_grid_stepper (
   reg [15:0]        s1_t_end;
   reg               s1_test_at_exit;
   reg               s1_steps_out;
+  reg               s1_stop;
   reg [9:0]         s1_steps_next;
   reg [1:0]         s1_slot;
 
@@ -303,6 +308,7 @@ module hfm_grid_stepper (
       s1_t_end <= 16'd0;
       s1_test_at_exit <= 1'b0;
       s1_steps_out <= 1'b0;
+      s1_stop <= 1'b0;
       s1_steps_next <= 10'd0;
       s1_slot <= 2'd0;
     end else begin
@@ -332,6 +338,7 @@ module hfm_grid_stepper (
       s1_t_end <= op_t_end;
       s1_test_at_exit <= op_dir_z[15];
       s1_steps_out <= op_steps == 10'd0;
+      s1_stop <= op_stop;
       s1_steps_next <= op_steps - 10'd1;
       s1_slot <= op_slot;
     end
@@ -364,11 +371,12 @@ module hfm_grid_stepper (
   wire [15:0] descend_t_test = s1_test_at_exit ? descend_exit : s1_t_cur;
 
   // next action of each outcome
+  // A stopped ray reports a miss, whose status the scheduler does not take.
   reg [2:0] advance_action;
   reg [2:0] descend_action;
 
   always @(*) begin
-    if (s1_advance_miss) begin
+    if (s1_advance_miss || s1_stop) begin
       advance_action = ACTION_MISS;
     end else if (s1_steps_out) begin
       advance_action = ACTION_LIMIT;
@@ -380,7 +388,9 @@ module hfm_grid_stepper (
       advance_action = ACTION_TEST;
     end
 
-    if (s1_steps_out) begin
+    if (s1_stop) begin
+      descend_action = ACTION_MISS;
+    end else if (s1_steps_out) begin
       descend_action = ACTION_LIMIT;
     end else if (s1_descend_level == 3'd0) begin
       descend_action = ACTION_CORNER;

@@ -126,6 +126,7 @@ module hfm_tile #(
   wire        step_valid;
   wire [3:0]  step_entry;
   wire [1:0]  step_kind;
+  wire        step_stop;
   wire        continue_valid;
   wire [3:0]  continue_entry;
   wire        stepper_write;
@@ -163,6 +164,7 @@ module hfm_tile #(
     .step_entry          (step_entry),
     .step_select         (step_select),
     .step_kind           (step_kind),
+    .step_stop           (step_stop),
     .continue_valid      (continue_valid),
     .continue_entry      (continue_entry),
     .stepper_done_valid  (stepper_write && stepper_action != ACTION_TEST),
@@ -391,6 +393,7 @@ module hfm_tile #(
     .pick_valid         (step_valid),
     .pick_entry         (step_entry),
     .pick_kind          (step_kind),
+    .pick_stop          (step_stop),
     .read_bound_x       (step_bound_x),
     .read_bound_y       (step_bound_y),
     .read_t_cur         (step_t_cur),

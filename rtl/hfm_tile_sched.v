@@ -32,6 +32,7 @@ module hfm_tile_sched #(
   output reg  [3:0] step_entry,
   output reg  [ENTRIES-1:0] step_select,
   output reg  [1:0] step_kind,
+  output reg        step_stop,      // the ray's solve hit, so this operation ends its march
   input  wire       continue_valid,
   input  wire [3:0] continue_entry,
   input  wire       stepper_done_valid,
@@ -79,7 +80,8 @@ module hfm_tile_sched #(
   localparam STATUS_INVALID = 2'd3;
 
   // A ray goes on marching while its cell solve is in flight, as if the solve missed. A hit makes that march void:
-  // the ray then ends at its next step, after any word it has asked for has returned, so no return outlives it.
+  // the ray then ends at its next step, after any word it has asked for has returned, so no return outlives it. A ray
+  // in the stepper is stopped there, at its next operation.
   reg [3:0]         state [0:ENTRIES-1];
   reg [1:0]         kind [0:ENTRIES-1];
   reg [1:0]         status [0:ENTRIES-1];
@@ -146,10 +148,6 @@ module hfm_tile_sched #(
         end
       end
 
-      if (continue_valid && continue_entry == e && hit_found[e]) begin
-        event_state[e] = STATE_DONE;
-      end
-
       if (return_valid && return_entry == e) begin
         event_state[e] = return_corner ? STATE_SOLVE : STATE_STEP;
         event_kind[e] = KIND_TEST;
@@ -180,26 +178,12 @@ module hfm_tile_sched #(
   wire       retire_grant_valid;
   wire [3:0] retire_grant;
 
-  // A ray whose next test was decided this cycle goes ahead of the others. A hit found in this same cycle stops
-  // the ray only at its next step, which keeps the solver out of this path.
-  reg continue_hit_found;
-
-  always @(*) begin
-    continue_hit_found = 1'b0;
-    for (e = 0; e < ENTRIES; e = e + 1) begin
-      if (continue_entry == e) begin
-        continue_hit_found = hit_found[e];
-      end
-    end
-  end
-
-  wire continue_pick = continue_valid && !continue_hit_found;
-
+  // A ray whose next test was decided this cycle goes ahead of the others.
   hfm_tile_arbiter #(.WIDTH(ENTRIES)) u_step_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (step_ready),
-    .accept      (!continue_pick),
+    .accept      (!continue_valid),
     .grant_valid (step_grant_valid),
     .grant_index (step_grant)
   );
@@ -225,8 +209,8 @@ module hfm_tile_sched #(
 
   assign retire_take = retire_grant_valid;
 
-  wire       step_pick_valid = continue_pick || step_grant_valid;
-  wire [3:0] step_pick = continue_pick ? continue_entry : step_grant;
+  wire       step_pick_valid = continue_valid || step_grant_valid;
+  wire [3:0] step_pick = continue_valid ? continue_entry : step_grant;
 
   // one-hot copies of the picks, for the read ports
   reg [ENTRIES-1:0] continue_select;
@@ -245,6 +229,7 @@ module hfm_tile_sched #(
   end
 
   // NEXT STATE
+  reg       continue_hit_found;
   reg       solver_solve;
   reg [1:0] step_grant_kind;
   reg [1:0] retire_grant_status;
@@ -255,7 +240,11 @@ module hfm_tile_sched #(
     solver_solve = 1'b0;
     step_grant_kind = KIND_TEST;
     retire_grant_status = STATUS_HIT;
+    continue_hit_found = 1'b0;
     for (f = 0; f < ENTRIES; f = f + 1) begin
+      if (continue_entry == f) begin
+        continue_hit_found = event_hit_found[f];
+      end
       if (solver_grant == f && event_state[f] == STATE_SOLVE) begin
         solver_solve = 1'b1;
       end
@@ -291,6 +280,7 @@ module hfm_tile_sched #(
       step_entry <= 4'd0;
       step_select <= {ENTRIES{1'b0}};
       step_kind <= KIND_TEST;
+      step_stop <= 1'b0;
       issue_valid <= 1'b0;
       issue_solve <= 1'b0;
       issue_entry <= 4'd0;
@@ -322,8 +312,9 @@ module hfm_tile_sched #(
 
       step_valid <= step_pick_valid;
       step_entry <= step_pick;
-      step_select <= continue_pick ? continue_select : step_grant_select;
-      step_kind <= continue_pick ? KIND_TEST : step_grant_kind;
+      step_select <= continue_valid ? continue_select : step_grant_select;
+      step_kind <= continue_valid ? KIND_TEST : step_grant_kind;
+      step_stop <= continue_valid && continue_hit_found;
 
       issue_valid <= solver_grant_valid;
       issue_solve <= solver_solve;
