@@ -142,11 +142,12 @@ module hfm_tile_fetch #(
   wire       entry_grant_valid;
   wire [3:0] entry_grant;
 
+  // The early request, decided late in the cycle, only overrides the grant, so it stays out of the search.
   hfm_tile_arbiter #(.WIDTH(ENTRIES)) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     ((coarse_ready || early_ready) ? {ENTRIES{1'b0}} : candidates),
-    .accept      (1'b1),
+    .request     (coarse_ready ? {ENTRIES{1'b0}} : candidates),
+    .accept      (!early_ready),
     .grant_valid (entry_grant_valid),
     .grant_index (entry_grant)
   );
