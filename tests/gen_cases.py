@@ -143,6 +143,19 @@ def edge_ray(rng, slot, tag):
     return ray(slot, tag, (origin[0], origin[1], rng.uniform(0.5, 1.2)), (direction[0], direction[1], rng.uniform(-0.2, -0.02)))
 
 
+def wide_ray(rng, slot, tag):
+    """Components from 1/1024 to 30 in size, so the solver's coefficients, square root and quotients reach their ends."""
+    def component(low, high):
+        if rng.random() < 0.08:
+            return 0.0
+        return rng.choice((-1, 1)) * 2.0 ** rng.uniform(low, high)
+    direction = (component(-10, 4.9), component(-10, 4.9), -abs(component(-10, 4.9)))
+    if direction[0] == 0 and direction[1] == 0:
+        direction = (0.3, direction[1], direction[2])
+    origin = (rng.uniform(0, 32), rng.uniform(0, 32), 2.0 ** rng.uniform(-4, 4.9))
+    return ray(slot, tag, origin, direction, rng.uniform(0.5, 31.9))
+
+
 # CASE WRITER
 
 class Case:
@@ -331,7 +344,7 @@ def step_cases(case, grid_slot, seed, count, tag_base):
     return tag
 
 
-def case_random(seed=7, count=400):
+def case_random(seed=7, count=400, wide=300):
     case = Case("random")
     rng = random.Random(seed)
     grids = [terrain_rolling(seed + 1), terrain_bumps(seed + 2), terrain_noise(seed + 3), terrain_rolling(seed + 4, 0.5, 0.4)]
@@ -345,6 +358,8 @@ def case_random(seed=7, count=400):
         else:
             packet = edge_ray(rng, slot, tag)
         case.send(packet)
+    for tag in range(count + 1, count + wide + 1):
+        case.send(wide_ray(rng, rng.randrange(4), tag))
     return case
 
 
