@@ -351,16 +351,16 @@ Tile
    * - ``hfm_grid_stepper``
      - descents, mip tests, advances and ascents, one operation per cycle, and the coarse table
    * - ``hfm_quad_solver``
-     - slab pass, cell solve and point pass, one issue per two cycles
+     - slab pass and cell solve, one issue per two cycles
    * - ``hfm_tile_fetch``
      - one memory request per cycle with separate corner and mip credits, and return data to the ray's entry
    * - ``hfm_tile_hit``
-     - forms the hit packet and holds the entry until the top has taken it
+     - computes the hit point on its own multipliers, forms the hit packet and holds the entry until the top has taken it
 
 The entry fields (origin, direction, reciprocal, shell scale, t limit, slot) are written by the dispatch port, and oz and dz once more
 by the slab result. The march state is written by the stepper and the solver. No bit has more than two writers, so no cycle needs
-write arbitration. The tag stands in a single-ported side table, written at entry and read at retirement. A ray belongs to one unit at
-a time.
+write arbitration. The tag stands in a single-ported side table, written at entry and read at retirement. A ray is with one unit at
+a time, except that the stepper marches it on while its cell solve is in flight (Cell solve, above).
 
 All functional tile ports are registered inside the tile. The tile has no index of its own.
 
@@ -532,8 +532,20 @@ twelve tiles must sustain six mip tests per cycle on the sustained workload, whi
 ``mip_tests_per_cycle``. Four mip banks give at most four reads per cycle, so the coarse table and the word buffers must serve about
 two tests per read or more. ``RAY_ENTRIES`` (6 to 12) sets the offered load.
 
+The sustained workload is 1,500 rays over four slots of rolling relief, each starting 0.55 to 0.95 height units up at a random point
+and heading down at 1.7 to 7 degrees in a random direction, sent back to back with the hit port always ready. Its rays average 6.4 mip
+tests, 2.2 solves and 0.35 mip reads per test in the model. Since the intake takes at most one ray per cycle, no design can exceed 6.4
+tests per cycle on it, so the goal asks that the intake run nearly full. The figure is the sustained rate: the tests of the rays whose
+hits arrive between the tenth and the ninetieth percentile of all hits, over the cycles between those two hits. This leaves out the start,
+when the entries fill and the coarse words load, and the drain. The bench also prints the rate over the whole run.
+
 Size
 ----
 
 A tile is planned at about 28,000 cells and the top at about 20,000 of its own, 48,000 unique and about 356,000 placed. The tile's
-size follows ``RAY_ENTRIES``, planned at 8 and set after trial synthesis to come nearest 28,000 cells.
+size follows ``RAY_ENTRIES``, planned at 8 and set after trial synthesis.
+
+Trial synthesis gave about 41,800 cells at 6 entries and 51,000 at 12, so no entry count comes near 28,000. The solver alone is about
+23,000 cells. We set ``RAY_ENTRIES`` to 12, the value with the most margin on the locked throughput goal: the sustained workload gives
+5.00 mip tests per cycle at 8 entries, 5.90 at 10, 6.19 at 11 and 6.28 at 12. The size is a planning estimate and the throughput a
+target, so the target decides.

@@ -269,7 +269,7 @@ def slab(ray, scale):
 
 
 def hit_point(ray_h, t):
-    """The solver's point pass."""
+    """The hit point, as the hit unit computes it."""
     (ox, oy, oz_h), (dx, dy, dz_h) = ray_h["org_h"], ray_h["dir_h"]
     return (sat16(position(ox, dx, t)), sat16(position(oy, dy, t)), sat16(position(oz_h, dz_h, t)))
 

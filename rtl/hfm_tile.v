@@ -1,6 +1,6 @@
 // Marcher tile: ray-state file, scheduler, grid stepper, quadratic solver, bank requests and hit output.
 module hfm_tile #(
-  parameter RAY_ENTRIES = 8
+  parameter RAY_ENTRIES = 12
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -165,6 +165,7 @@ class Case:
         self.fills = []
         self.packets = []
         self.hits = []
+        self.ray_tests = []
         self.tests = 0
         self.reads = 0
         self.solves = 0
@@ -189,6 +190,7 @@ class Case:
         result = self.model.packet(packet)
         self.packets.append((len(self.fills), packet))
         self.hits.append((OPTIONAL if self.optional else 0, result.word()))
+        self.ray_tests.append(result.tests)
         if not self.optional:
             self.tests += result.tests
             self.reads += result.mip_reads
@@ -234,6 +236,10 @@ class Case:
             out.write(HEADER)
             for flag, word in self.hits:
                 out.write("%01x%020x\n" % (flag, word))
+        with open(os.path.join(folder, "tests.hex"), "w") as out:
+            out.write(HEADER)
+            for tests in self.ray_tests:
+                out.write("%04x\n" % min(tests, 0xFFFF))
         with open(os.path.join(folder, "counts.hex"), "w") as out:
             out.write(HEADER)
             for value in (len(self.fills), len(self.packets), len(self.hits), self.rays, self.tests, self.reads, self.solves):
