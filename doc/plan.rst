@@ -502,15 +502,14 @@ at RTL freeze. Rays enter on the west edge, hits leave on the east edge, and fil
     +------+------+------+--[mip][mip]---------+------+------+------+
     south: SM register file                clk, rst_n, scan
 
-* Tile: trial synthesis gives about 43,000 cells and 6,400 um\ :sup:`2` of cell area at eight entries, far above the first estimate of
-  28,000 cells and 4,600 um\ :sup:`2`, because the solver alone is about 23,000 cells. At 58% utilization the tile's outline is about
-  120 x 99 um. North-row tiles stand R0 with their pins on the south edge and south-row tiles MX with their pins on the north edge, so
-  every tile faces the spine.
-* Three tiles and two 12 um channels make a half row of about 3 x 120 + 2 x 12 = 384 um. With the centre block of about 190 um the width
-  is about 960 um, plus the edge channels that hold the intake and the collector.
-* Two tile rows and a 46 um spine give 99 + 46 + 99 = 244 um, plus margins. The outline is 1000 x 250 um (4:1, 0.25 mm\ :sup:`2`),
-  which leaves about 2 um of height and 20 um of width for the tile to grow before RTL freeze. The first estimate of 850 x 212 um leaves
-  only 15 to 18 um of spine between tiles of the synthesized size.
+* Tile: synthesis gives about 51,000 cells and 7,700 um\ :sup:`2` of cell area at twelve entries (Size, below), far above the first
+  estimate of 28,000 cells and 4,600 um\ :sup:`2`. At 58% utilization the tile's core is 127.3 x 104.2 um and its outline about
+  129.4 x 106.4 um. North-row tiles stand R0 with their pins on the south edge and south-row tiles MX with their pins on the north edge,
+  so every tile faces the spine.
+* Three tiles and two 12 um channels make a half row of about 3 x 129.4 + 2 x 12 = 412 um. With the centre block of about 190 um and the
+  edge channels that hold the intake and the collector, the width is about 1,052 um.
+* Two tile rows and a 46 um spine give 106.4 + 46 + 106.4 = 259 um, and 264 um with the core margins. The outline is 1056 x 264 um
+  (4:1, 0.279 mm\ :sup:`2`). The first estimate of 850 x 212 um leaves only 15 to 18 um of spine between tiles of the synthesized size.
 * The spine is top logic, about 46 um high, carrying the dispatch bus, requests, returns, hits and credits on M4 and M6 with M2 for short
   hops. Each half of the centre block holds eight corner SRAMs in four pairs (left MY, right R0, pins facing a 10 um logic channel) and two
   mip SRAMs nearer the outline's edge. No SRAM is rotated. Over the SRAMs only M5 to M7 are free.

@@ -10,8 +10,8 @@ set macros [list \
      lib [dict create SS $tile_views/hfm_tile_SS.lib TT $tile_views/hfm_tile_TT.lib FF $tile_views/hfm_tile_FF.lib]]]
 
 # FLOORPLAN
-set die_width 1000.0
-set die_height 250.0
+set die_width 1056.0
+set die_height 264.0
 set core_margin 1.08
 set spine_height 46.0             ;# least height between the tile rows
 set tile_channel 12.0             ;# plain channel between neighbouring tiles
