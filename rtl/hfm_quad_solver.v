@@ -1,10 +1,10 @@
-// Quadratic solver of the marcher tile, one slab test, cell solve or hit point every two cycles.
+// Quadratic solver of the marcher tile, one slab test or cell solve every two cycles.
 module hfm_quad_solver (
   input  wire        clk,
   input  wire        rst_n,
 
   input  wire        issue_valid,
-  input  wire [1:0]  issue_op,
+  input  wire        issue_solve,
   input  wire [3:0]  issue_entry,
   input  wire [15:0] org_x,
   input  wire [15:0] org_y,
@@ -25,7 +25,7 @@ module hfm_quad_solver (
   input  wire [63:0] corner,
 
   output wire        done_valid,
-  output wire [1:0]  done_op,
+  output wire        done_solve,
   output wire [3:0]  done_entry,
   output wire        slab_miss,
   output wire [15:0] slab_t_in,
@@ -37,17 +37,10 @@ module hfm_quad_solver (
   output wire [15:0] slab_oz_h,
   output wire [15:0] slab_dz_h,
   output wire        solve_hit,
-  output wire [15:0] solve_t_hit,
-  output wire [15:0] point_x,
-  output wire [15:0] point_y,
-  output wire [15:0] point_z
+  output wire [15:0] solve_t_hit
 );
 
   localparam LATENCY = 18;
-
-  localparam [1:0] OP_SLAB = 2'd0;
-  localparam [1:0] OP_SOLVE = 2'd1;
-  localparam [1:0] OP_POINT = 2'd2;
 
   // Fields carried from cycle 5 to the outputs
   localparam LATE_WIDTH = 131;
@@ -121,7 +114,7 @@ module hfm_quad_solver (
 
   // OPERAND REGISTERS
   // Loaded on issue and held for the operation's two cycles.
-  reg [1:0]  op_q;
+  reg        solve_q;
   reg [3:0]  entry_q;
   reg [15:0] org_x_q;
   reg [15:0] org_y_q;
@@ -143,7 +136,7 @@ module hfm_quad_solver (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      op_q <= 2'd0;
+      solve_q <= 1'b0;
       entry_q <= 4'd0;
       org_x_q <= 16'd0;
       org_y_q <= 16'd0;
@@ -163,7 +156,7 @@ module hfm_quad_solver (
       cell_y_q <= 5'd0;
       corner_q <= 64'd0;
     end else if (issue_valid) begin
-      op_q <= issue_op;
+      solve_q <= issue_solve;
       entry_q <= issue_entry;
       org_x_q <= org_x;
       org_y_q <= org_y;
@@ -184,9 +177,6 @@ module hfm_quad_solver (
       corner_q <= corner;
     end
   end
-
-  wire op_slab = op_q == OP_SLAB;
-  wire op_point = op_q == OP_POINT;
 
   // CORNER HEIGHTS
   // A = H10 - H00, B = H01 - H00 and C = H00 - H10 - H01 + H11
@@ -284,12 +274,12 @@ module hfm_quad_solver (
       y_second_slab_q <= 3'd0;
       y_second_other_q <= 2'd0;
     end else begin
-      x_first_slab_q <= {3{issue_valid && issue_op == OP_SLAB}};
-      x_first_other_q <= {3{issue_valid && issue_op != OP_SLAB}};
+      x_first_slab_q <= {3{issue_valid && !issue_solve}};
+      x_first_other_q <= {3{issue_valid && issue_solve}};
       x_second_slab_q <= x_first_slab_q;
       x_second_other_q <= x_first_other_q[1:0];
-      y_first_slab_q <= {3{issue_valid && issue_op == OP_SLAB}};
-      y_first_other_q <= {3{issue_valid && issue_op != OP_SLAB}};
+      y_first_slab_q <= {3{issue_valid && !issue_solve}};
+      y_first_other_q <= {3{issue_valid && issue_solve}};
       y_second_slab_q <= y_first_slab_q;
       y_second_other_q <= y_first_other_q[1:0];
     end
@@ -371,11 +361,9 @@ module hfm_quad_solver (
   endgenerate
 
   // POSITIONS
-  // Cell-local u0, v0, z0 of a solve, or the hit point of a point pass
-  wire [4:0]  local_x = op_point ? 5'd0 : cell_x_q;
-  wire [4:0]  local_y = op_point ? 5'd0 : cell_y_q;
-  wire [15:0] position_x = position(first_product[0], org_x_q, local_x);
-  wire [15:0] position_y = position(first_product[1], org_y_q, local_y);
+  // Cell-local u0, v0, z0 of a solve
+  wire [15:0] position_x = position(first_product[0], org_x_q, cell_x_q);
+  wire [15:0] position_y = position(first_product[1], org_y_q, cell_y_q);
   wire [15:0] position_z = position(first_product[2], org_z_q, 5'd0);
 
   // SLAB TIMES
@@ -415,8 +403,8 @@ module hfm_quad_solver (
   wire [4:0] start_y = (&rec_y_q[14:10] && !org_y_q[15]) ? org_y_q[14:10] : 5'd0;
 
   // STAGE 3 REGISTERS
-  // Held for cycles 3 and 4. The values are u0, v0, z0 (point x, y, z) or the x entry, x exit and y entry times.
-  reg [1:0]  stage3_op_q;
+  // Held for cycles 3 and 4. The values are u0, v0, z0 or the x entry, x exit and y entry times.
+  reg        stage3_solve_q;
   reg [3:0]  stage3_entry_q;
   reg [27:0] stage3_value_q [0:2];
   reg [15:0] stage3_t0_q;
@@ -429,7 +417,7 @@ module hfm_quad_solver (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      stage3_op_q <= 2'd0;
+      stage3_solve_q <= 1'b0;
       stage3_entry_q <= 4'd0;
       stage3_value_q[0] <= 28'd0;
       stage3_value_q[1] <= 28'd0;
@@ -444,11 +432,11 @@ module hfm_quad_solver (
       slab3_cell_x_q <= 5'd0;
       slab3_cell_y_q <= 5'd0;
     end else if (stage_valid[2]) begin
-      stage3_op_q <= op_q;
+      stage3_solve_q <= solve_q;
       stage3_entry_q <= entry_q;
-      stage3_value_q[0] <= op_slab ? slab_time[0] : {{12{position_x[15]}}, position_x};
-      stage3_value_q[1] <= op_slab ? slab_time[1] : {{12{position_y[15]}}, position_y};
-      stage3_value_q[2] <= op_slab ? slab_time[2] : {{12{position_z[15]}}, position_z};
+      stage3_value_q[0] <= solve_q ? {{12{position_x[15]}}, position_x} : slab_time[0];
+      stage3_value_q[1] <= solve_q ? {{12{position_y[15]}}, position_y} : slab_time[1];
+      stage3_value_q[2] <= solve_q ? {{12{position_z[15]}}, position_z} : slab_time[2];
       stage3_t0_q <= t_cur_q;
       stage3_span_q <= span_clamped;
       stage3_dir_y_q <= dir_y_q;
@@ -461,10 +449,7 @@ module hfm_quad_solver (
     end
   end
 
-  wire        stage3_slab = stage3_op_q == OP_SLAB;
-  wire        stage3_solve = stage3_op_q == OP_SOLVE;
   wire [15:0] u0 = stage3_value_q[0][15:0];
-  wire [15:0] v0 = stage3_value_q[1][15:0];
   wire [15:0] z0 = stage3_value_q[2][15:0];
 
   // SLOPE MULTIPLIERS
@@ -563,7 +548,7 @@ module hfm_quad_solver (
     if (!rst_n) begin
       stage4_first_q <= 28'd0;
     end else begin
-      stage4_first_q <= stage3_slab ? slab_time[0] : slope_product_q[0];
+      stage4_first_q <= stage3_solve_q ? slope_product_q[0] : slab_time[0];
     end
   end
 
@@ -659,25 +644,24 @@ module hfm_quad_solver (
   wire [23:0] b_coefficient = narrow(b_half_added);
 
   // LATE CONTEXT
-  // Bits 31:0 hold t0 and the clamped span of a solve, the scaled z of a slab or x and y of a point,
+  // Bits 31:0 hold t0 and the clamped span of a solve or the scaled z of a slab,
   // and keep their place to the outputs. A slab result fills all 131 bits.
-  reg [1:0]            late_op_q [2:8];
+  reg                  late_solve_q [2:8];
   reg [3:0]            late_entry_q [2:8];
   reg [LATE_WIDTH-1:0] late_q [2:8];
 
   wire [LATE_WIDTH-1:0] late2_solve = {75'd0, b_coefficient, stage3_span_q, stage3_t0_q};
   wire [LATE_WIDTH-1:0] late2_slab = {slab_misses, slab3_cell_y_q, slab3_cell_x_q, exit_y, exit_x, slab_t_end_full[15:0], slab4_t_in_q[15:0], slab4_dz_h_q, slab4_oz_h_q};
-  wire [LATE_WIDTH-1:0] late2_point = {83'd0, z0, v0, u0};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      late_op_q[2] <= 2'd0;
+      late_solve_q[2] <= 1'b0;
       late_entry_q[2] <= 4'd0;
       late_q[2] <= {LATE_WIDTH{1'b0}};
     end else if (stage_valid[4]) begin
-      late_op_q[2] <= stage3_op_q;
+      late_solve_q[2] <= stage3_solve_q;
       late_entry_q[2] <= stage3_entry_q;
-      late_q[2] <= stage3_slab ? late2_slab : stage3_solve ? late2_solve : late2_point;
+      late_q[2] <= stage3_solve_q ? late2_solve : late2_slab;
     end
   end
 
@@ -769,13 +753,13 @@ module hfm_quad_solver (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      late_op_q[3] <= 2'd0;
+      late_solve_q[3] <= 1'b0;
       late_entry_q[3] <= 4'd0;
       late_q[3] <= {LATE_WIDTH{1'b0}};
     end else if (stage_valid[6]) begin
-      late_op_q[3] <= late_op_q[2];
+      late_solve_q[3] <= late_solve_q[2];
       late_entry_q[3] <= late_entry_q[2];
-      late_q[3] <= (late_op_q[2] == OP_SOLVE) ? late3_solve : late2;
+      late_q[3] <= late_solve_q[2] ? late3_solve : late2;
     end
   end
 
@@ -867,13 +851,13 @@ module hfm_quad_solver (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      late_op_q[4] <= 2'd0;
+      late_solve_q[4] <= 1'b0;
       late_entry_q[4] <= 4'd0;
       late_q[4] <= {LATE_WIDTH{1'b0}};
     end else if (stage_valid[8]) begin
-      late_op_q[4] <= late_op_q[3];
+      late_solve_q[4] <= late_solve_q[3];
       late_entry_q[4] <= late_entry_q[3];
-      late_q[4] <= (late_op_q[3] == OP_SOLVE) ? late4_solve : late3;
+      late_q[4] <= late_solve_q[3] ? late4_solve : late3;
     end
   end
 
@@ -1001,36 +985,36 @@ module hfm_quad_solver (
   // LATE CONTEXT, CYCLES 10 TO 16
   always @(posedge clk) begin
     if (!rst_n) begin
-      late_op_q[5] <= 2'd0;
+      late_solve_q[5] <= 1'b0;
       late_entry_q[5] <= 4'd0;
       late_q[5] <= {LATE_WIDTH{1'b0}};
-      late_op_q[6] <= 2'd0;
+      late_solve_q[6] <= 1'b0;
       late_entry_q[6] <= 4'd0;
       late_q[6] <= {LATE_WIDTH{1'b0}};
-      late_op_q[7] <= 2'd0;
+      late_solve_q[7] <= 1'b0;
       late_entry_q[7] <= 4'd0;
       late_q[7] <= {LATE_WIDTH{1'b0}};
-      late_op_q[8] <= 2'd0;
+      late_solve_q[8] <= 1'b0;
       late_entry_q[8] <= 4'd0;
       late_q[8] <= {LATE_WIDTH{1'b0}};
     end else begin
       if (stage_valid[10]) begin
-        late_op_q[5] <= late_op_q[4];
+        late_solve_q[5] <= late_solve_q[4];
         late_entry_q[5] <= late_entry_q[4];
         late_q[5] <= late_q[4];
       end
       if (stage_valid[12]) begin
-        late_op_q[6] <= late_op_q[5];
+        late_solve_q[6] <= late_solve_q[5];
         late_entry_q[6] <= late_entry_q[5];
         late_q[6] <= late_q[5];
       end
       if (stage_valid[14]) begin
-        late_op_q[7] <= late_op_q[6];
+        late_solve_q[7] <= late_solve_q[6];
         late_entry_q[7] <= late_entry_q[6];
         late_q[7] <= late_q[6];
       end
       if (stage_valid[16]) begin
-        late_op_q[8] <= late_op_q[7];
+        late_solve_q[8] <= late_solve_q[7];
         late_entry_q[8] <= late_entry_q[7];
         late_q[8] <= late_q[7];
       end
@@ -1222,9 +1206,9 @@ module hfm_quad_solver (
   end
 
   // OUTPUTS
-  // Slab and point results leave from the last late context register, loaded a cycle ahead of done_valid.
+  // Slab results leave from the last late context register, loaded a cycle ahead of done_valid.
   assign done_valid = stage_valid[LATENCY];
-  assign done_op = late_op_q[8];
+  assign done_solve = late_solve_q[8];
   assign done_entry = late_entry_q[8];
   assign slab_oz_h = late8[15:0];
   assign slab_dz_h = late8[31:16];
@@ -1237,8 +1221,5 @@ module hfm_quad_solver (
   assign slab_miss = late8[130];
   assign solve_hit = hit_q;
   assign solve_t_hit = t_hit_q;
-  assign point_x = late8[15:0];
-  assign point_y = late8[31:16];
-  assign point_z = late8[47:32];
 
 endmodule

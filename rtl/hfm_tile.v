@@ -28,8 +28,6 @@ module hfm_tile #(
   input  wire         hit_credit
 );
 
-  localparam OP_SLAB = 2'd0;
-
   localparam ACTION_TEST = 3'd0;
   localparam ACTION_MIP = 3'd1;
   localparam ACTION_CORNER = 3'd2;
@@ -119,7 +117,7 @@ module hfm_tile #(
   wire [RAY_ENTRIES-1:0] step_select;
   wire [RAY_ENTRIES-1:0] retire_select;
   wire        done_valid;
-  wire [1:0]  done_op;
+  wire        done_solve;
   wire [3:0]  done_entry;
   wire        slab_miss;
   wire        solve_hit;
@@ -156,7 +154,7 @@ module hfm_tile #(
     .issue_entry         (issue_entry),
     .issue_select        (issue_select),
     .done_valid          (done_valid),
-    .done_op             (done_op),
+    .done_solve          (done_solve),
     .done_entry          (done_entry),
     .done_miss           (slab_miss),
     .done_hit            (solve_hit),
@@ -192,10 +190,9 @@ module hfm_tile #(
   wire [15:0] slab_dz_h;
   wire [15:0] solve_t_hit;
 
-  wire        done_slab = done_op == OP_SLAB;
-  wire        solver_write_slab = done_valid && done_slab && !slab_miss;
-  wire        solver_write_time = done_valid && !done_slab && solve_hit;
-  wire [15:0] solver_t_end = done_slab ? slab_t_end : solve_t_hit;
+  wire        solver_write_slab = done_valid && !done_solve && !slab_miss;
+  wire        solver_write_time = done_valid && done_solve && solve_hit;
+  wire [15:0] solver_t_end = done_solve ? solve_t_hit : slab_t_end;
 
   // RAY STATE
   wire [27:0] stepper_bound_x;
@@ -444,12 +441,11 @@ module hfm_tile #(
   );
 
   // QUADRATIC SOLVER
-  // The hit unit computes the hit point, so the point op (2) is never issued.
   hfm_quad_solver u_solver (
     .clk          (clk),
     .rst_n        (reset_solver),
     .issue_valid  (issue_valid),
-    .issue_op     ({1'b0, issue_solve}),
+    .issue_solve  (issue_solve),
     .issue_entry  (issue_entry),
     .org_x        (solve_org_x),
     .org_y        (solve_org_y),
@@ -469,7 +465,7 @@ module hfm_tile #(
     .cell_y       (solve_cell_y),
     .corner       (solve_corner),
     .done_valid   (done_valid),
-    .done_op      (done_op),
+    .done_solve   (done_solve),
     .done_entry   (done_entry),
     .slab_miss    (slab_miss),
     .slab_t_in    (slab_t_in),
@@ -481,10 +477,7 @@ module hfm_tile #(
     .slab_oz_h    (slab_oz_h),
     .slab_dz_h    (slab_dz_h),
     .solve_hit    (solve_hit),
-    .solve_t_hit  (solve_t_hit),
-    .point_x      (),
-    .point_y      (),
-    .point_z      ()
+    .solve_t_hit  (solve_t_hit)
   );
 
   // BANK REQUESTS

@@ -22,7 +22,7 @@ module hfm_tile_sched #(
   output reg  [3:0] issue_entry,
   output reg  [ENTRIES-1:0] issue_select,   // the same entry, one-hot
   input  wire       done_valid,
-  input  wire [1:0] done_op,
+  input  wire       done_solve,
   input  wire [3:0] done_entry,
   input  wire       done_miss,
   input  wire       done_hit,
@@ -66,8 +66,6 @@ module hfm_tile_sched #(
   localparam KIND_TEST = 2'd0;
   localparam KIND_DESCEND = 2'd1;
   localparam KIND_ADVANCE = 2'd2;
-
-  localparam OP_SLAB = 2'd0;
 
   localparam ACTION_MIP = 3'd1;
   localparam ACTION_CORNER = 3'd2;
@@ -121,10 +119,10 @@ module hfm_tile_sched #(
 
       // solver results
       if (done_valid && done_entry == e) begin
-        if (done_op == OP_SLAB && done_miss) begin
+        if (!done_solve && done_miss) begin
           event_state[e] = STATE_DONE;
           event_status[e] = STATUS_MISS;
-        end else if (done_op == OP_SLAB) begin
+        end else if (!done_solve) begin
           event_state[e] = STATE_STEP;
           event_kind[e] = KIND_DESCEND;
         end else begin
@@ -334,7 +332,7 @@ module hfm_tile_sched #(
     if (rst_n) begin
       assert (!(dispatch_valid && state[dispatch_entry] != STATE_FREE))
         else $error("scheduler: dispatch into entry %0d, which is not free", dispatch_entry);
-      assert (!(done_valid && (done_op == OP_SLAB ? state[done_entry] != STATE_SOLVER : !solving[done_entry])))
+      assert (!(done_valid && (done_solve ? !solving[done_entry] : state[done_entry] != STATE_SOLVER)))
         else $error("scheduler: solver result for entry %0d, which the solver does not own", done_entry);
       assert (!(stepper_done_valid && state[stepper_done_entry] != STATE_STEPPER))
         else $error("scheduler: stepper result for entry %0d, which the stepper does not own", stepper_done_entry);
