@@ -20,8 +20,15 @@ tiles at both ends of the east half, about 500 um of buffered wire. Placement re
     global placement        hfm_top   WNS -304.8 ps   TNS -16,553 ps
     placement + repair      hfm_top   WNS  +24.3 ps   TNS 0          65,291 cells
 
-Later tile changes made the tile 119.9 x 98.8 um, and 976 x 244 um left a 44 um spine (run T3, stopped at the floorplan). The outline
-is now 1000 x 250 um, with about 2 um of height and 20 um of width to spare before RTL freeze.
+Later tile changes made the tile 119.9 x 98.8 um, and 976 x 244 um left a 44 um spine (run T3, stopped at the floorplan). We first
+widened the outline to 1000 x 250 um, then set twelve ray entries per tile (Throughput and the number of ray entries), which makes the
+tile 129.4 x 106.4 um. The outline is now 1056 x 264 um, and the top places with a 48.9 um spine (run T5):
+
+.. code-block:: text
+
+    floorplan: tile 129.44 x 106.38 um, spine 48.87 um high
+    place: WNS 19.5 ps, TNS 0.0 ps
+    place: 64570 cells, 7954.1 um2, 2.9% of the core
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +52,11 @@ is now 1000 x 250 um, with about 2 um of height and 20 um of width to spare befo
    * - T4
      - 1000 x 250 um
      - 119.9 x 98.8 um
-     - not run yet
+     - not run; the tile grew to twelve entries first
+   * - T5
+     - 1056 x 264 um
+     - 129.4 x 106.4 um
+     - placed (commit 37cd440), WNS +19.5 ps after repair
 
 Not checked here: routing of the spine (global route congestion, R12), and whether one dispatch stage per tile pair is needed once the
 clock tree is in.

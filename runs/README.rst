@@ -1,0 +1,143 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at SS, 909 ps, with 5% derates and 27 ps of setup
+uncertainty. Placement figures use ideal clocks and placement parasitics. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - S1
+     - 215e460
+     - tile, 8 entries
+     - synthesis, 42,947 cells
+     - -8 ps (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 6,403 um2
+     - tile_placement.rst
+   * - P1
+     - 05c41ac
+     - tile, 8 entries
+     - global placement
+     - -106.3 ps
+     - -9,959 ps
+     - -
+     - -
+     - -
+     - 6,971 um2
+     - tile_placement.rst
+   * - P2
+     - 215e460
+     - tile, 8 entries
+     - placement and repair
+     - +29.4 ps
+     - 0
+     - -
+     - -
+     - -
+     - 7,417 um2
+     - tile_placement.rst
+   * - T1
+     - 215e460
+     - top, 850 x 212 um
+     - floorplan stops (spine 15 to 18 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_outline.rst
+   * - T2
+     - 215e460
+     - top, 976 x 244 um
+     - placement and repair
+     - +24.3 ps
+     - 0
+     - -
+     - -
+     - -
+     - 8,013 um2
+     - top_outline.rst
+   * - T3
+     - c89d4da
+     - top, 976 x 244 um
+     - floorplan stops (spine 44.0 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_outline.rst
+   * - B1
+     - 215e460
+     - top bench, 8 entries
+     - workload run
+     - 3.52 tests per cycle (whole run)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - throughput.rst
+   * - B2
+     - 6b090b0
+     - top bench, 8 entries
+     - workload run
+     - 4.54 tests per cycle (whole run)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - throughput.rst
+   * - B3
+     - 0acc1a1
+     - top bench, 12 entries
+     - workload run
+     - 6.28 sustained, 5.50 whole run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - throughput.rst
+   * - P3
+     - 0acc1a1
+     - tile, 12 entries
+     - placement and repair
+     - +31.0 ps
+     - 0
+     - -
+     - -
+     - -
+     - 8,856 um2
+     - tile_placement.rst
+   * - T5
+     - 37cd440
+     - top, 1056 x 264 um
+     - placement and repair
+     - +19.5 ps
+     - 0
+     - -
+     - -
+     - -
+     - 7,954 um2
+     - top_outline.rst
+
+The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5.
