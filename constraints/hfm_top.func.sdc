@@ -46,4 +46,5 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # SCAN INPUTS
 # Each scan input reaches only the scan input of a tile's first flip-flop, which the functional mode never selects,
 # since scan_en is held low. Its setup is therefore timed in the shift mode alone; hold stays timed here.
+# The tile's equivalence proof with scan_en held at 0 (make equiv-tile) shows that no functional register reads a scan input.
 set_false_path -setup -from [get_ports {scan_in[*]}]
