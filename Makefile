@@ -36,7 +36,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/as
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 MERGE_GDS = klayout -zz -r flow/lib/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: synth-tile place-tile cts-tile route-tile gds-tile views-tile synth-top place-top cts-top route-top gds-top \
+.PHONY: ci-mutants-tile ci-mutants-top synth-tile place-tile cts-tile route-tile gds-tile views-tile synth-top place-top cts-top route-top gds-top \
         signoff-tile signoff-top signoff equiv-tile check-floorplan images ci clean FORCE $(CI_STEPS)
 synth-tile: $(TILE)/synth.v
 place-tile: $(TILE)/place.odb
@@ -196,13 +196,25 @@ targets: $(TILE)/place.odb $(TOP)/place.odb
 
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.
+# The mutant runs take about half an hour each, so they run beside the other steps.
 CI_STEPS := ci-bench-tile ci-bench-top ci-place-tile ci-equiv-tile ci-floorplan-tile ci-early-tile ci-early-top
+CI_BACKGROUND := ci-mutants-tile ci-mutants-top
+MUTANT_THREADS ?= 4
 ci:
-	@mkdir -p build
+	@mkdir -p build/ci
 	@rm -f build/ci.results
-	@for step in $(CI_STEPS); do \
+	@for step in $(CI_BACKGROUND); do \
+	  ( if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then echo "PASS $$step" > build/ci/$$step.result; \
+	    else echo "FAIL $$step" > build/ci/$$step.result; fi ) & \
+	done; \
+	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> build/ci.results; \
 	  else echo "FAIL $$step" >> build/ci.results; fi; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  tail -n 30 build/ci/$$step.log; \
+	  cat build/ci/$$step.result >> build/ci.results 2> /dev/null || echo "FAIL $$step" >> build/ci.results; \
 	done
 	@cat build/ci.results
 	@echo "$$(grep -c ^PASS build/ci.results) passed, $$(grep -c ^FAIL build/ci.results) failed"
@@ -212,6 +224,10 @@ ci-bench-tile:
 	signoff run signoff/hfm_tile.toml --only lock,design,bench
 ci-bench-top:
 	signoff run signoff/hfm_top.toml --only lock,design,bench
+ci-mutants-tile:
+	signoff run signoff/hfm_tile.toml --only mutants -j $(MUTANT_THREADS) --out build/ci/mutants_tile
+ci-mutants-top:
+	signoff run signoff/hfm_top.toml --only mutants -j $(MUTANT_THREADS) --out build/ci/mutants_top
 ci-place-tile: $(TILE)/place.odb
 ci-equiv-tile: equiv-tile
 ci-floorplan-tile: check-floorplan
