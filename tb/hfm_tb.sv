@@ -75,6 +75,15 @@ module hfm_tb;
     end
   end
 
+  // ASSERTIONS
+  // The design's assertions hold only once a reset has acted: from a random start state they are off until the power-on
+  // reset has passed the three reset stages.
+  initial begin
+    $assertoff;
+    repeat (POWER_ON_RESET + 4) @(posedge clk);
+    $asserton;
+  end
+
   // CASE
   string test_name;
   logic [95:0] fill_lines [0:FILL_DEPTH-1];
