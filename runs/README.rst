@@ -140,4 +140,16 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - 7,954 um2
      - top_outline.rst
 
-The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5.
+   * - R1
+     - 215e460 RTL
+     - tile, 8 entries
+     - routed, GDS, whole sign-off (FAIL: 22 passed)
+     - +18.4 ps (sign-off, SS)
+     - 0
+     - +6.4 ps (FF)
+     - 0
+     - 0 router, 0 beyond stock
+     - 7,686 um2
+     - tile_signoff.rst
+
+The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` and ``hfm_top_route.png`` from the routed twelve-entry tile and the routed top on the 1056 x 264 um outline.
