@@ -151,5 +151,27 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - 0 router, 0 beyond stock
      - 7,686 um2
      - tile_signoff.rst
+   * - R2
+     - 45f70c2
+     - tile, 12 entries
+     - routed, GDS, whole sign-off (FAIL: 23 passed)
+     - +33.2 ps (sign-off, SS)
+     - 0
+     - +7.2 ps (FF)
+     - 0
+     - 0 router, 0 beyond stock
+     - -
+     - tile_signoff.rst
+   * - R3
+     - 45f70c2
+     - top, 1056 x 264 um
+     - routed, GDS, sign-off without drc (FAIL: 21 passed)
+     - +14.8 ps (sign-off, SS)
+     - 0
+     - +6.8 ps (FF)
+     - 0 (2,000 gcell edges over the derated capacity at the crossbar)
+     - 0 router; drc not run
+     - -
+     - tile_signoff.rst
 
 The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` and ``hfm_top_route.png`` from the routed twelve-entry tile and the routed top on the 1056 x 264 um outline.

@@ -50,3 +50,39 @@ Causes and fixes:
 * record: runs/signoff.csv is not written yet.
 
 Not run yet: a whole sign-off of the twelve-entry tile and of the top.
+
+Twelve-entry tile and the top
+-----------------------------
+
+Runs R2 and R3, on main's RTL of about 01:00 UTC (twelve entries, commit 45f70c2) with the flow of commit 49ea830's parents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile (R2, whole run)
+     - top (R3, all but drc)
+   * - verdict
+     - FAIL, 23 checks pass
+     - FAIL, 21 checks pass
+   * - setup slack, SS
+     - +33.2 ps
+     - +14.8 ps
+   * - hold slack, FF
+     - +7.2 ps
+     - +6.8 ps
+   * - static IR drop
+     - 0.35% (limit 1%)
+     - VDD 4.27%, VSS 4.63% (limit 2%)
+   * - power on the workload
+     - 12.75 mW
+     - 262 mW
+   * - failing checks
+     - structure (unread z reciprocal bits), gatesim (assertion before reset), mutants (83.3%)
+     - ir, clocks (61.4 ps clock slew at TT on three pins, limit 60), electrical (65 scan-enable pins up to 353 ps,
+       limit 320), crossings (scan inputs in the functional mode), gatesim, mutants (control 50%), levels
+
+The top's IR drop sits at the mip banks by the outline's edges: the M8 and M9 mesh fed from one point per bump is too thin there. The
+flow now feeds five points per bump and puts the M9 straps under the bump columns; that is not measured yet. The clock slew, scan-enable
+slew and crossing entries were fixed in the flow after R3 and are not rerun. The top's drc did not run: a fifth of its 10 um windows is
+about 560 runs of the deck, over an hour and a half. The open items stand in signoff/pending.

@@ -8,8 +8,9 @@ for the first hit. Twelve hardened marcher tiles (`hfm_tile`) sit under a top le
 ![Top level routed at 1056 x 264 um: twelve tiles facing the spine, the SRAM banks and crossbar in the centre](runs/hfm_top_route.png)
 
 **Not signed off.** No whole sign-off run has passed at either level. Both levels are placed at full size within the clock and have been
-routed. The first whole sign-off of the tile (run R1, eight entries) passed 22 checks, among them slack at every corner, DRC, LVS and IR,
-and failed gatesim, structure, electrical, mutants and record (runs/tile_signoff.rst). The top has no whole sign-off run yet.
+routed. The whole sign-off of the twelve-entry tile (run R2) passed 23 checks, among them slack at every corner, DRC, LVS and IR, and failed
+structure, gatesim and mutants. The top's run without drc (R3) passed 21 checks and failed IR (4.6% against 2%), clock and scan-enable
+slew, crossings, gatesim, mutants and levels (runs/tile_signoff.rst, signoff/pending).
 
 ## Targets and results
 
@@ -17,16 +18,16 @@ Figures name the run (records under `runs/`) and the commit that made them. Plac
 
 | target | specification | measured | run, commit | status |
 | --- | --- | --- | --- | --- |
-| clock, setup at SS | 909 ps | tile +31.0 ps, top +19.5 ps after placement | P3 0acc1a1, T5 37cd440 | met at placement; routed and signed-off slack open |
-| hold at FF | no violation | tile +6.4 ps at sign-off | R1 (8 entries) | met on the tile; top open |
+| clock, setup at SS | 909 ps | sign-off: tile +33.2 ps, top +14.8 ps | R2, R3 (45f70c2) | met; not signed off |
+| hold at FF | no violation | sign-off: tile +7.2 ps, top +6.8 ps | R2, R3 | met |
 | port budgets | ray 360, hit 410, fill 455 ps | constrained at both levels; the early sign-off holds the SDC to them | CI | slack at sign-off open |
 | register-file read with bypass | one cycle | by design into the operand registers; worst read port +246.9 ps | `make targets` on P3, 82020d6 | met at placement |
 | cell fetch without a bank conflict | at most 7 cycles | 7 cycles, asserted in the crossbar in every bench run | bench, 45f70c2 | met |
 | SLVT share of cells | at most 25% | 0% at both levels | `make targets` on P3 and T5 | met |
 | tile utilization | 58% | 58.0% of the core by synthesized cells, 66.4% placed | P3 | met as sized |
 | plain channels between tiles | at most 12 um | 12.00 um | `make targets` on T5 | met |
-| routing layers | tile M2 to M6, top M2 to M7 | tile routed on M2 to M6, no router violation | R1 (8 entries) | met on the tile; top open |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.22% | R1 (8 entries) | met on the tile; top open |
+| routing layers | tile M2 to M6, top M2 to M7 | both routed within their layers, no router violation | R2, R3 | met; top drc not run |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.35%, top 4.27% VDD and 4.63% VSS | R2, R3 | tile met; top missed, mesh being reworked |
 | mip tests per cycle, sustained workload | at least 6 | 6.28 sustained (5.50 over the whole run) | B3, 0acc1a1 | met |
 | requirement 13 report | per routed tile | file 25.8% of tile cell area; port slacks +246.9, +400.6, +450.5, +134.1, +317.8 ps | `make targets` on P3 | on the placed tile; routed report open |
 | tile size (estimate) | about 28,000 cells | 50,071 cells at 12 entries | 45f70c2 | above the estimate; see the specification's Size section |
