@@ -74,12 +74,12 @@ argument.
      - 1,280 bank data wires cross the centre and a 40 um spine carries about 860 wires, 84% of its M4 and M6 tracks.
      - moderate
      - Return select split into west and east halves ORed at the centre edge; spine about 46 um with M2 for short hops.
-     - Global route of the top with no overflow and its congestion map (not run yet).
+     - Global route of the top (run R3): no edge short of real tracks, about 2,000 gcell edges at the crossbar over the router's derated capacity; detailed route clean. The congestion map is not committed yet.
    * - R13
      - Port registers clocked late by a balanced tree would leave ``fill_ready`` 20 to 50 ps short of its budget.
      - not a fault
      - None: budgets count from the mean clock arrival at the level's registers, and the tree keeps port registers near that mean.
-     - Port budget and clock checks of the top's sign-off run (not run yet).
+     - Port budget and clock checks of the top's sign-off run R3: port budgets met; the clocks check failed on clock slew at three pins only.
    * - S1
      - For corners 0, 0, 0, 1 and a ray one LSB above the surface with direction (1, 1, 0.5), the root form with the wrong sign of the
        square root returns t = 0.667 for a true hit at 0.502.
