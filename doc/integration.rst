@@ -66,4 +66,4 @@ gives the arithmetic.
 Status
 ------
 
-The block is not signed off. What has passed and what is open stands in the README and in ``signoff/pending`` and ``tb/pending``.
+The block is not signed off. What has passed and what is open stands in the README and in ``signoff/pending``.

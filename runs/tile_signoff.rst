@@ -46,7 +46,7 @@ Causes and fixes:
 * electrical: 222 tile ports met logic directly. Placement now buffers every switching port (commit 8905237).
 * structure: the 16 unread inputs are the dispatch register's bits of the z reciprocal, which the block does not read
   (specification, Reciprocal format). They need an ``[[allow]]`` entry with that reason, or the bits left out of the port; open.
-* mutants: open, listed in tb/pending. The twelve-entry tile's own draw catches 25 of 30 and passes the control bar.
+* mutants: open, listed in signoff/pending. The twelve-entry tile's own draw catches 25 of 30 and passes the control bar.
 * record: runs/signoff.csv is not written yet.
 
 Not run yet: a whole sign-off of the twelve-entry tile and of the top.

@@ -33,7 +33,7 @@ Figures name the run (records under `runs/`) and the commit that made them. Plac
 | tile size (estimate) | about 28,000 cells | 50,071 cells at 12 entries | 45f70c2 | above the estimate; see the specification's Size section |
 | top size (estimate) | about 20,000 cells | 32,941 cells of its own | T2 | above the estimate |
 | bench | every hit equal to the model | 11 runs, all pass | 45f70c2 | met |
-| mutants | 85% of 30, 70% of 20 control | tile 25 of 30 (83%), control met; top 26 of 30, control 10 of 20 | 0acc1a1 and later | open, listed in tb/pending |
+| mutants | 85% of 30, 70% of 20 control | tile 25 of 30 (83%), control met; top 26 of 30, control 10 of 20 | 0acc1a1 and later | open, listed in signoff/pending |
 | coverage | 90% lines and branches | not in CI before RTL freeze | - | open |
 
 ## Test
