@@ -109,6 +109,9 @@ Ray packets and configuration packets share the ray port. Bit 175 tells them apa
    * - 47:32, 31:16, 15:0
      - origin x, y, z
 
+The z reciprocal is accepted and never read, because the march steps in x and y only and meets heights by the mip tests. The intake
+drops it, and the dispatch bus carries the other 160 bits in the same order.
+
 .. list-table:: Configuration packet (``ray_data[175]`` = 1)
    :header-rows: 1
 
@@ -373,7 +376,7 @@ Intake
    packet per cycle while any tile has a free entry.
 
 Dispatch bus
-   176 bits with a valid per tile along the spine, registered about every 250 um. Each tile sees the packets in acceptance order.
+   160 bits (the packet without its z reciprocal) with a valid per tile along the spine, registered about every 250 um. Each tile sees the packets in acceptance order.
 
 Crossbar
    In the centre. Each tile has a corner queue and a mip queue at the centre edge. Each bank has a round-robin arbiter over the queue

@@ -4,9 +4,9 @@ module hfm_dispatch_stage (
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire [5:0]   valid_in,
-  input  wire [175:0] packet_in,
+  input  wire [159:0] packet_in,
   output reg  [5:0]   valid_out,
-  output reg  [175:0] packet_out,
+  output reg  [159:0] packet_out,
   input  wire [5:0]   credit_in,
   output reg  [5:0]   credit_out
 );

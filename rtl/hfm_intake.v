@@ -9,7 +9,7 @@ module hfm_intake (
   input  wire [175:0] ray_data,
   input  wire [11:0]  credit,        // one entry freed, per tile
   output wire [11:0]  dispatch_valid,
-  output wire [175:0] packet
+  output wire [159:0] packet
 );
 
   reg [3:0]   free [0:11];     // entries announced and not yet promised
@@ -18,7 +18,7 @@ module hfm_intake (
   reg [11:0]  choice;          // one-hot tile for the next packet
   reg [11:0]  after_last;      // rotating pointer, tiles after the last one served
   reg         held;
-  reg [175:0] held_packet;
+  reg [159:0] held_packet;     // the ray packet without its z reciprocal
   reg [11:0]  held_tile;
   integer     t;
   integer     u;
@@ -45,14 +45,15 @@ module hfm_intake (
     .gated_clk   (packet_clk)
   );
 
+  // The march never reads the z reciprocal (bits 111:96), so it stops here and the bus carries 160 bits.
   always @(posedge packet_clk) begin
-    held_packet <= ray_data;
+    held_packet <= {ray_data[175:112], ray_data[95:0]};
     held_tile <= choice;
   end
 
   // DISPATCH
   // A configuration packet goes to every tile, a ray to the tile chosen when it was accepted.
-  wire held_config = held_packet[175];
+  wire held_config = held_packet[159];
   wire held_ray = held & ~held_config;
 
   assign dispatch_valid = {12{held}} & ({12{held_config}} | held_tile);

@@ -9,7 +9,7 @@ module hfm_tile #(
   output wire [3:0]   scan_out,
 
   input  wire         disp_valid,
-  input  wire [175:0] disp_packet,
+  input  wire [159:0] disp_packet,
   output wire         disp_credit,
 
   output wire         req_valid,

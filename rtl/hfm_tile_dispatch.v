@@ -5,7 +5,7 @@ module hfm_tile_dispatch (
 
   // tile ports
   input  wire         disp_valid,
-  input  wire [175:0] disp_packet,
+  input  wire [159:0] disp_packet,
 
   // entry chosen a cycle ahead
   input  wire         free_valid,
@@ -36,7 +36,7 @@ module hfm_tile_dispatch (
 );
 
   // PORT REGISTERS
-  // The z reciprocal (bits 111:96) is never read, so it is not registered.
+  // The bus leaves out the z reciprocal. Bits 111:96 of the ray packet stay zero here, so every field keeps its place.
   reg         packet_valid;
   reg [63:0]  packet_high;
   reg [95:0]  packet_low;
@@ -48,7 +48,7 @@ module hfm_tile_dispatch (
       packet_low <= 96'd0;
     end else begin
       packet_valid <= disp_valid;
-      packet_high <= disp_packet[175:112];
+      packet_high <= disp_packet[159:96];
       packet_low <= disp_packet[95:0];
     end
   end

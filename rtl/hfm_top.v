@@ -68,8 +68,8 @@ module hfm_top (
 
   // TILE NETS, TILE t IN BITS [w*t +: w]
   wire [11:0]  disp_valid;
-  wire [175:0] west_packet;
-  wire [175:0] east_packet;
+  wire [159:0] west_packet;
+  wire [159:0] east_packet;
   wire [11:0]  disp_credit;
   wire [11:0]  req_valid;
   wire [59:0]  req_bank;
@@ -91,7 +91,7 @@ module hfm_top (
   // credits come back through the same stages.
   wire [11:0]  intake_valid;
   wire [5:0]   middle_valid;
-  wire [175:0] middle_packet;
+  wire [159:0] middle_packet;
   wire [5:0]   middle_credit;
   wire [5:0]   east_credit;
 

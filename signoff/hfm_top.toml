@@ -253,3 +253,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into chains, through the tiles' chains, after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ray_data[111]", "ray_data[110]", "ray_data[109]", "ray_data[108]", "ray_data[107]", "ray_data[106]", "ray_data[105]", "ray_data[104]",
+         "ray_data[103]", "ray_data[102]", "ray_data[101]", "ray_data[100]", "ray_data[99]", "ray_data[98]", "ray_data[97]", "ray_data[96]"]
+reason = "the ray packet carries the z reciprocal, which the march never needs, since it steps in x and y only (specification, Ray packets); the intake drops it"
