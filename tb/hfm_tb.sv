@@ -20,6 +20,7 @@ module hfm_tb;
   localparam int WATCHDOG_CYCLES = 5000;
   localparam int CYCLE_LIMIT = 200000;
   localparam int ERROR_PRINTS = 20;
+  localparam real SUSTAINED_TESTS = 6.0;          // mip tests per cycle on the sustained workload
 
   // PORTS
   logic clk;
@@ -719,8 +720,9 @@ module hfm_tb;
       $display("FIGURE mip_reads_per_test %0.3f", $itor(counts[5]) / $itor(counts[4]));
       $display("FIGURE mip_bank_occupancy %0.3f", sustained * $itor(counts[5]) / $itor(counts[4]) / 4.0);
       $display("FIGURE cycles %0d", window);
-      if (sustained < 6.0)
-        $display("hfm_tb: mip_tests_per_cycle is below 6.0");
+      if (test_name == "workload" && sustained < SUSTAINED_TESTS)
+        error($sformatf("%0.3f mip tests per cycle sustained on the workload, at least %0.1f required", sustained,
+                        SUSTAINED_TESTS));
     end
 
     if (test_name == "reset" && capacity < 0)
