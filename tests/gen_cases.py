@@ -66,6 +66,11 @@ def terrain_bumps(seed, count=6, base=0.05):
     return grid
 
 
+def terrain_grain(seed, base, amplitude):
+    rng = random.Random(seed)
+    return [[unorm(base + rng.uniform(-amplitude, amplitude)) for _ in range(33)] for _ in range(33)]
+
+
 def terrain_noise(seed):
     rng = random.Random(seed)
     return [[rng.randint(0, 0xFFFF) for _ in range(33)] for _ in range(33)]
@@ -433,7 +438,7 @@ def case_fill_traffic(seed=51, count=300):
     return case
 
 
-def case_conflict(seed=61, count=500):
+def case_conflict(seed=61, count=500, rough=1600):
     case = Case("conflict")
     rng = random.Random(seed)
     case.fill_slot(terrain_flat(0.3), 0)
@@ -443,6 +448,24 @@ def case_conflict(seed=61, count=500):
         # rays along x from the same row of cells: every tile asks the same four banks
         row = 4 * rng.randrange(8) + 0.5
         case.send(ray(rng.randrange(2), tag, (0.3 + rng.randrange(4) * 0.01, row, 0.6), (1.0, 0.0, -0.02)))
+
+    # The same contention over rough relief, where a word fetched for the wrong cell, level or group changes the hit.
+    # Slot 3 is grain, a small noise on a flat level, for the conflict rows. Slot 2 is full noise, crossed by grazing
+    # rays and by rays over its first quadrant, whose level 3 maxima are one word.
+    case.fill_slot(terrain_noise(seed + 1), 2)
+    case.fill_slot(terrain_grain(seed + 2, 0.3, 0.05), 3)
+    case.configure(0x1000, 0xF, 1023)
+    for tag in range(count + 1, count + rough + 1):
+        kind = rng.random()
+        if kind < 0.45:
+            row = 4 * rng.randrange(8) + rng.choice((0.5, 3.5))
+            packet = ray(3, tag, (0.3 + rng.randrange(4) * 0.01, row, 0.6), (1.0, 0.0, -0.02))
+        elif kind < 0.75:
+            packet = ray(2, tag, (rng.uniform(0.5, 15.5), rng.uniform(0.5, 15.5), 1.05),
+                         (rng.uniform(-1, 1), rng.uniform(-1, 1), -0.03))
+        else:
+            packet = grazing_ray(rng, 2, tag, 0.6, 1.1)
+        case.send(packet)
     return case
 
 
