@@ -438,7 +438,7 @@ def case_fill_traffic(seed=51, count=300):
     return case
 
 
-def case_conflict(seed=61, count=500, rough=1600):
+def case_conflict(seed=61, count=500, rough=1600, held=300):
     case = Case("conflict")
     rng = random.Random(seed)
     case.fill_slot(terrain_flat(0.3), 0)
@@ -466,6 +466,26 @@ def case_conflict(seed=61, count=500, rough=1600):
         else:
             packet = grazing_ray(rng, 2, tag, 0.6, 1.1)
         case.send(packet)
+
+    # Fill writes that hold mip bank 16 while every tile reloads the coarse words of slots 0 to 2, so that the tiles'
+    # mip queues fill up to their credits and wait. Slot 3 is cleared first, since its level 1 word 0 is the one
+    # written again, with its own value.
+    tag = count + rough
+    case.configure(0x1000, 0x7, 1023)
+    address = (1 << 12) | (3 << 7)
+    word = case.model.memory.mip[(3, 0)]
+    for _ in range(16):
+        case.fill(address, word, tag)
+    case.configure(0x1000, 0x7, 1023)
+    for _ in range(held):
+        case.fill(address, word, tag)
+    for _ in range(100):
+        tag += 1
+        case.send(grazing_ray(rng, 2, tag, 0.6, 1.1))
+    case.configure(0x1000, 0xF, 1023)
+    for _ in range(50):
+        tag += 1
+        case.send(ray(3, tag, (0.3, 4 * rng.randrange(8) + 0.5, 0.6), (1.0, 0.0, -0.02)))
     return case
 
 
