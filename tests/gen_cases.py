@@ -468,8 +468,8 @@ def case_conflict(seed=61, count=500, rough=1600, held=300):
         case.send(packet)
 
     # Fill writes that hold mip bank 16 while every tile reloads the coarse words of slots 0 to 2, so that the tiles'
-    # mip queues fill up to their credits and wait. Slot 3 is cleared first, since its level 1 word 0 is the one
-    # written again, with its own value.
+    # mip queues fill up to their credits and wait. The word written again is slot 3's level 1 word 0, with its own
+    # value, so slot 3 is cleared first and the writes wait for every earlier hit.
     tag = count + rough
     case.configure(0x1000, 0x7, 1023)
     address = (1 << 12) | (3 << 7)
