@@ -197,7 +197,7 @@ targets: $(TILE)/place.odb $(TOP)/place.odb
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.
 # The mutant runs take about half an hour each, so they run beside the other steps.
-CI_STEPS := ci-bench-tile ci-bench-top ci-place-tile ci-equiv-tile ci-floorplan-tile ci-early-tile ci-early-top
+CI_STEPS := ci-bench-tile ci-bench-top ci-coverage-tile ci-coverage-top ci-place-tile ci-equiv-tile ci-floorplan-tile ci-early-tile ci-early-top
 CI_BACKGROUND := ci-mutants-tile ci-mutants-top
 MUTANT_THREADS ?= 4
 ci:
@@ -224,6 +224,10 @@ ci-bench-tile:
 	signoff run signoff/hfm_tile.toml --only lock,design,bench
 ci-bench-top:
 	signoff run signoff/hfm_top.toml --only lock,design,bench
+ci-coverage-tile:
+	signoff run signoff/hfm_tile.toml --only coverage --out build/ci/coverage_tile
+ci-coverage-top:
+	signoff run signoff/hfm_top.toml --only coverage --out build/ci/coverage_top
 ci-mutants-tile:
 	signoff run signoff/hfm_tile.toml --only mutants -j $(MUTANT_THREADS) --out build/ci/mutants_tile
 ci-mutants-top:
