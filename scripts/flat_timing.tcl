@@ -1,0 +1,256 @@
+set platform $::env(PLATFORM_DIR)
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 2}]
+
+# EXTRACTION
+# A level's layout, for a corner whose SPEF its sign-off run lacks, in a session of its own. The technology LEF has no
+# cut resistances, so they are taken from the platform's setRC.tcl (kilohms there).
+if {[info exists ::env(FLAT_EXTRACT)]} {
+  lassign $::env(FLAT_EXTRACT) def spef macro
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeram7_128x64.lef
+  if {$macro ne ""} { read_lef $macro }
+  read_def $def
+
+  set stream [open $platform/setRC.tcl]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> cut kilohms]} {
+      [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $stream
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+
+proc ps {value} { format %.2f $value }
+
+# Each line of a report must match one of the patterns, or the run stops.
+proc unparsed {file number line} {
+  error "unparsed line $number of $file: '$line'"
+}
+
+# LIBRARIES
+# The session only times, so the cells link from Liberty alone. The sequential views are the run-time copies whose
+# clock gates pass the clock whatever their enables hold, as at sign-off.
+foreach vt {LVT RVT} {
+  foreach group {SIMPLE INVBUF AO OA} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*.lib*] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $::env(FLAT_LIBERTY)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+# The SRAMs have a typical view only, which serves every corner.
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+
+# NETLISTS
+# No Liberty view of the tile is read, so each tile instance links to the tile's routed netlist. The router's own
+# netlists also list fill, decap and tap cells, which have no view and no pins and stay empty boxes; any other cell
+# without a view stops the run.
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier hfm_top
+set refs {}
+foreach cell [get_cells -hierarchical *] {
+  dict set refs [get_property $cell ref_name] $cell
+}
+set boxes {}
+dict for {ref cell} $refs {
+  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ni {"" NULL}} continue
+  if {[llength [get_pins -quiet -of_objects $cell]]} { error "$ref is in no netlist and no Liberty file" }
+  lappend boxes $ref
+}
+puts "empty boxes: [lsort $boxes]"
+set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == hfm_tile" *] { get_full_name $cell }]]
+if {![llength $tiles]} { error "no hfm_tile instance in $::env(FLAT_TOP_NETLIST)" }
+puts "flat tiles [llength $tiles] [join $tiles ,]"
+
+# PARASITICS
+read_spef $::env(FLAT_TOP_PARASITICS)
+foreach tile $tiles {
+  read_spef -path $tile $::env(FLAT_TILE_PARASITICS)
+}
+
+# CONSTRAINTS
+# The top's SDC as sign-off reads it, after the tree. Its port budgets count from the mean clock arrival of all
+# registers, here the tiles' registers too.
+set ::clock_tree_built 1
+read_sdc constraints/hfm_top.$mode.sdc
+set_propagated_clock [all_clocks]
+# The SDC sets the output loads after the parasitics were read; the top's port nets see them once read again.
+read_spef $::env(FLAT_TOP_PARASITICS)
+
+set reference [lindex [at_mean_arrival clk] end]
+puts "flat reference [get_full_name $reference] [ps [mean_clock_arrival clk]]"
+
+# ANNOTATION
+# A driver without parasitics counts only where its net has loads: the adders' unused carry outputs have no wire.
+set file $out/annotation.rpt
+report_parasitic_annotation -report_unannotated > $file
+set stream [open $file]
+set lines [split [read $stream] \n]
+close $stream
+set unloaded 0
+set loaded {}
+set partial 0
+set section ""
+set number 0
+foreach line $lines {
+  incr number
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section missing
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+    set section partial
+  } elseif {$section eq "missing" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [get_pins $name]
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne ""} {
+      set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+                       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    if {$loads} { lappend loaded $name } else { incr unloaded }
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line]} {
+  } elseif {$line ne ""} {
+    unparsed $file $number $line
+  }
+}
+if {$section ne "partial"} { error "$file has no count of partially annotated drivers" }
+if {$unloaded + [llength $loaded] != $count} { error "$file counts $count unannotated drivers and lists [expr {$unloaded + [llength $loaded]}]" }
+puts "flat annotation [llength $loaded] $unloaded $partial"
+foreach name [lrange $loaded 0 9] { puts "unannotated driver with loads: $name" }
+
+# WORST PATHS
+foreach {check side} {setup max hold min} {
+  report_checks -path_delay $side -format full_clock_expanded -digits 2 > $out/$check.rpt
+
+  with_output_to_variable text { report_worst_slack -$side -digits 4 }
+  if {![regexp "^worst slack $side (\\S+)\n*$" $text -> worst] || ![string is double $worst]} {
+    unparsed report_worst_slack 1 [string trim $text]
+  }
+  with_output_to_variable text { report_tns -$side -digits 4 }
+  if {![regexp "^tns $side (\\S+)\n*$" $text -> total] || ![string is double $total]} {
+    unparsed report_tns 1 [string trim $text]
+  }
+  puts "flat slack $check [ps $worst] [ps $total]"
+}
+
+# SPLIT BY LEVEL
+# A path lies inside a tile, runs from a tile to the top or from the top to a tile, joins two tiles, or stays in the
+# top, by the instances of its start and end point. Ports belong to the top. The scan chains leave a tile and come
+# back into the same or the next one, so a path that enters a tile through its ports joins two tiles even where it
+# starts in the tile it ends in.
+proc group {start end {entered 0}} {
+  set from [expr {[regexp {^(u_tile_\d+)/} $start -> tile] ? $tile : ""}]
+  set to [expr {[regexp {^(u_tile_\d+)/} $end -> tile] ? $tile : ""}]
+  if {$from ne "" && $from eq $to && !$entered} { return inside }
+  if {$from ne "" && $to ne ""} { return tile_to_tile }
+  if {$from ne ""} { return tile_to_top }
+  if {$to ne ""} { return top_to_tile }
+  return top_only
+}
+set groups {inside tile_to_top top_to_tile tile_to_tile top_only}
+
+# Start point, end point and slack of each endpoint's worst path, from a summary report.
+proc endpoints {file} {
+  set found {}
+  set stream [open $file]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {[regexp {^(\S+) +\(\S+\) +(\S+) +\(\S+\) +(-?\d+\.\d+)$} $line -> start end slack]} {
+      lappend found $start $end $slack
+    } elseif {![regexp {^(Startpoint +Endpoint +Slack|-+|)$} $line]} {
+      unparsed $file $number $line
+    }
+  }
+  close $stream
+  return $found
+}
+
+# The levels' own sign-off, per endpoint: slack, end point and start point, in ns. The tile's figure for paths inside
+# it leaves out its port paths, whose budgets flat timing replaces with the top's real paths. At the top, a path that
+# starts and ends at one tile's pins went out of it and back in.
+proc level_slacks {file side level} {
+  set found {}
+  set stream [open $file]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack"} continue
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} { unparsed $file $number $line }
+    lassign $fields - line_side - - slack end start
+    if {$line_side ne $side} continue
+    set slack [expr {$slack * 1000.0}]
+    if {![dict exists $found all] || $slack < [dict get $found all]} { dict set found all $slack }
+    if {$level eq "hfm_tile"} {
+      if {[string first / $start] < 0 || [string first / $end] < 0} continue
+      set name inside
+    } else {
+      set name [group $start $end 1]
+    }
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} { dict set found $name $slack }
+  }
+  close $stream
+  if {![dict size $found]} { error "$file has no $side slack" }
+  return $found
+}
+
+set tile_inputs [get_pins -of_objects [get_cells $tiles] -filter "direction == input && name != clk"]
+set limit 10000000
+foreach {check side} {setup max hold min} {
+  set file $out/${check}_ends.rpt
+  report_checks -path_delay $side -group_path_count $limit -endpoint_path_count 1 -format summary -digits 2 \
+    -no_line_splits > $file
+  set all [endpoints $file]
+  if {![llength $all]} { error "$file lists no endpoint" }
+  if {[llength $all] / 3 >= $limit} { error "$file stops at $limit endpoints" }
+
+  # Endpoints whose worst path enters a tile through its ports.
+  set file $out/${check}_into_tiles.rpt
+  report_checks -path_delay $side -through $tile_inputs -group_path_count $limit -endpoint_path_count 1 \
+    -format summary -digits 2 -no_line_splits > $file
+  set entering {}
+  foreach {start end slack} [endpoints $file] { dict set entering $end [list $start $slack] }
+
+  set count {}
+  set worst {}
+  foreach {start end slack} $all {
+    set entered [expr {[dict exists $entering $end] && [dict get $entering $end] eq [list $start $slack]}]
+    set name [group $start $end $entered]
+    dict incr count $name
+    if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+      dict set worst $name [list $slack $start $end]
+    }
+  }
+  set overall {}
+  dict for {name entry} $worst {
+    if {$overall eq "" || [lindex $entry 0] < [lindex $overall 0]} { set overall $entry }
+  }
+  puts "flat worst $check [join $overall { }]"
+
+  set tile [level_slacks $::env(FLAT_TILE_FIGURES) $side hfm_tile]
+  set top [level_slacks $::env(FLAT_TOP_FIGURES) $side hfm_top]
+  puts "flat level $check [ps [dict get $tile all]] [ps [dict get $top all]]"
+  foreach name $groups {
+    set flat [expr {[dict exists $worst $name] ? [lindex [dict get $worst $name] 0] : "-"}]
+    set level [expr {$name eq "inside" ? $tile : $top}]
+    set own [expr {[dict exists $level $name] ? [ps [dict get $level $name]] : "-"}]
+    set difference [expr {$flat ne "-" && $own ne "-" ? [ps [expr {$flat - $own}]] : "-"}]
+    set ends [expr {[dict exists $count $name] ? [dict get $count $name] : 0}]
+    set where [expr {[dict exists $worst $name] ? [join [lrange [dict get $worst $name] 1 2] { }] : "- -"}]
+    puts "flat split $check $name $ends $flat $own $difference $where"
+  }
+}
