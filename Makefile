@@ -194,6 +194,11 @@ targets: $(TILE)/place.odb $(TOP)/place.odb
 	  grep -v '^\(read \|generated-by\|\[INFO\)' build/$$level/targets.log; \
 	done; exit $$status
 
+# Flat timing of the routed top with the tiles' own netlists and parasitics, set against each level's sign-off slack.
+.PHONY: flat-timing
+flat-timing:
+	TIMER="$(PLACE_AND_ROUTE)" scripts/flat_timing
+
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.
 # The mutant runs take about half an hour each, so they run beside the other steps.
