@@ -1,0 +1,153 @@
+Flat timing of the top
+======================
+
+Sign-off times the top with each tile as a hardened block, by the tile's Liberty view, and the tile on its own with port
+budgets. ``make flat-timing`` (``scripts/flat_timing``) times the whole design at once: the top's routed netlist with the
+twelve tile instances linked to the tile's routed netlist, the SRAMs by their Liberty, the top's SPEF and the tile's SPEF read
+at each of ``u_tile_0`` to ``u_tile_11``. Each mode and corner gets a session of its own, as at sign-off, with the top's SDC
+of that mode and therefore the same derates (5%, 10% on the SRAMs) and uncertainty (27 ps setup, 8 ps hold).
+
+What was read
+-------------
+
+We timed the layouts of sign-off runs R2 (tile) and R3 (top), on the RTL of 45f70c2, before the dispatch port narrowed to
+160 bits. Each level gives the netlist that its sign-off run exported from its layout (``layout/final.v``), the run's SPEF of
+the corner and its own slack per endpoint, for the comparison. The routed builds had been rebuilt after these runs (the
+tile with 56,949 cells against 57,559), so their netlists no longer match the sign-off SPEFs.
+
+* cells: the platform's SS and FF Liberty of the LVT and RVT cells, with the clock gates' clock arc unconditional in a
+  run-time copy, as sign-off reads them (else the gated registers go untimed in the shift mode)
+* SRAMs: ``fakeram_256x64`` and ``fakeram7_128x64``, typical view at both corners
+* parasitics: every loaded driver annotated at every run. The 313 unannotated drivers are unused adder carry outputs
+  (``CON``, ``SN``) with no load and no wire.
+
+The four sessions took 58, 56, 57 and 62 s in the router's timer with 2 threads (233 s in all), at 5.6 GB each.
+
+Results
+-------
+
+Flat timing meets setup and hold in both modes at both corners. Slack is in ps, and "level" is the lower of the two levels' own
+sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (level)
+     - hold WNS (level)
+     - TNS
+     - worst setup path
+   * - func, SS
+     - +14.72 (+14.75)
+     - +15.59 (+15.66)
+     - 0, 0
+     - ``u_xbar.gen_tile[7].u_corner_queue.head_valid`` to ``u_corner_bank_4.u_macro/addr_in[1]``
+   * - func, FF
+     - +213.55 (+217.27)
+     - +6.83 (+6.83)
+     - 0, 0
+     - ``rst_n`` to ``port_open_east``
+   * - shift, SS
+     - +1,880.97 (+1,878.72)
+     - +15.59 (+15.66)
+     - 0, 0
+     - ``scan_in[1]`` to ``u_tile_0/u_ray_state/g_entry[11].t_cur[11]/SI``
+   * - shift, FF
+     - +2,432.28 (+2,435.87)
+     - +6.83 (+6.83)
+     - 0, 0
+     - ``scan_in[5]`` to ``u_tile_3/u_ray_state/g_entry[11].t_cur[11]/SI``
+
+The worst hold path is ``u_xbar.gen_tile[3].u_spine_stage.tile_credit_mip`` to ``tile_ret_data[33]/SI`` at SS and
+``u_xbar.gen_tile[7].u_corner_queue.head_valid`` to ``gen_tile[6].u_corner_queue.head_select[13]/SI`` at FF, both in the top.
+
+Flat against each level
+-----------------------
+
+Each endpoint's worst path falls in one group by the instances of its start and end point. A path that leaves a tile and
+comes back in, as the scan chains do, joins two tiles even within one tile. The level figure is the tile's own sign-off
+for paths inside it (register to register, without its port budgets) and the top's sign-off on the tile's Liberty for
+the rest. Each cell gives the flat worst slack and, in brackets, flat minus level, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - inside a tile
+     - tile to top
+     - top to tile
+     - tile to tile
+     - top only
+   * - func, SS, setup
+     - +32.19 (-1.01)
+     - +80.09 (+9.73)
+     - +132.75 (-0.35)
+     - +191.89 (+6.21)
+     - +14.72 (-0.03)
+   * - func, SS, hold
+     - +22.05 (-0.01)
+     - +68.81 (-5.52)
+     - +123.15 (+0.28)
+     - +210.45 (+0.52)
+     - +15.59 (-0.07)
+   * - func, FF, setup
+     - +423.93 (-0.46)
+     - +430.05 (+3.37)
+     - +459.17 (-0.96)
+     - +541.87 (+3.24)
+     - +213.55 (-3.72)
+   * - func, FF, hold
+     - +7.18 (-0.03)
+     - +34.28 (-2.19)
+     - +46.30 (-0.41)
+     - +90.38 (+1.07)
+     - +6.83 (0.00)
+   * - shift, SS, setup
+     - +4,123.55 (-0.65)
+     - +4,171.09 (+9.73)
+     - +1,880.97 (+2.25)
+     - +4,282.89 (+6.21)
+     - +2,484.89 (+0.32)
+   * - shift, FF, setup
+     - +4,514.93 (-0.46)
+     - +4,521.05 (+3.37)
+     - +2,432.28 (-3.59)
+     - +4,632.87 (+3.24)
+     - +2,694.48 (-3.74)
+
+Hold in the shift mode equals the functional mode's in every group. There are 277,800 endpoints inside the tiles, 1,231
+from tiles to the top, 2,100 from the top into tiles, 32 between tiles and 18,471 in the top alone (func, SS, setup).
+
+What differs and why
+--------------------
+
+Inside a tile, flat timing is within 1 ps of the tile's own run at both corners, and hold inside the tile reads no worse
+flat. The tile alone sees its clock port driven by a ``BUFx4``. Flat, the top's leaf buffer drives it with another
+slew, which we take to be the cause of the 1 ps (not traced further). The 6 ps hold margin kept in the tile is not used
+up inside it.
+
+From a tile into the top, flat reads 9.7 ps better for setup and 5.5 ps worse for hold at SS (3.4 and 2.2 ps at FF).
+The top's sign-off takes these paths through the tile's view, whose clock-to-output arcs are written from the router's
+own extraction of the tile, not from the sign-off SPEF. We wrote the SS view of the R2 layout both ways: the arcs from
+the router's extraction are 3.7 ps slower on average (-10.7 to +17.8 ps over the 104 outputs), 5 to 6 ps slower at
+``disp_credit``, the port of the worst setup path, and 4 to 5 ps at ``hit_data[23]``, the port of the worst hold path.
+A slow view is pessimistic for setup at the top and optimistic for hold. This accounts for about two thirds of the setup
+difference and three quarters of the hold difference. The rest was not traced. The paths between tiles read 6.2 ps
+better for setup. Into a tile, flat timing agrees within 1 ps.
+
+In the top alone, flat timing agrees within 0.1 ps in the functional mode at SS. At FF the port paths read up to 3.7 ps worse, because the
+port budgets count from the mean clock arrival of all registers, and flat includes the tiles'. That moves the reference
+from ``u_xbar.gen_tile[10].u_spine_stage.tile_ret_data[51]`` at 370.1 ps to a tile register at 373.3 ps. At SS it moves
+2.6 ps earlier (609.7 to 607.1 ps), which is why the scan inputs' setup reads 2.3 ps better there.
+
+Failures and open points
+------------------------
+
+* The script fails on a negative slack, a loaded driver without parasitics, a missing input, an unparsed report line
+  or a time-out (900 s a session). A missing tile SPEF stops it at the input check, and a tile netlist of the
+  160-bit port against the top's 176-bit netlist stops it on the port widths.
+* A level whose sign-off run has no SPEF is extracted by OpenROAD from that run's layout. On R2 and R3 this gave the
+  same figures as the sign-off SPEFs. The router's own extraction of the same layouts read 6.5 ps worse inside the tile
+  and up to 20 ps worse between tiles, so it is not used.
+* The new RTL (160-bit dispatch port) is not timed yet, since its layouts were being rebuilt.
+* TT, pulse width and the clock checks were not timed flat.
