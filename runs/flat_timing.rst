@@ -140,6 +140,45 @@ port budgets count from the mean clock arrival of all registers, and flat includ
 from ``u_xbar.gen_tile[10].u_spine_stage.tile_ret_data[51]`` at 370.1 ps to a tile register at 373.3 ps. At SS it moves
 2.6 ps earlier (609.7 to 607.1 ps), which is why the scan inputs' setup reads 2.3 ps better there.
 
+The 160-bit RTL, a first look
+-----------------------------
+
+We timed the tile's sign-off run on the RTL of 01d517d (setup +23.06 ps at SS, hold +6.36 ps at FF) with the top's
+routed layout built on it. The top has no sign-off run yet, so the script extracted its SPEF. The four sessions and the
+two extractions took 7 min 20 s. Flat timing meets every check, and inside the tile it stays within 0.6 ps of the tile's own run.
+The top's groups have no level figure to compare with until the top is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - inside a tile, setup (level)
+     - inside a tile, hold (level)
+   * - func, SS
+     - +15.37
+     - +17.76
+     - +22.51 (+23.06)
+     - +17.76 (+17.81)
+   * - func, FF
+     - +195.63
+     - +6.35
+     - +418.37 (+418.45)
+     - +6.35 (+6.36)
+   * - shift, SS
+     - +1,887.96
+     - +17.76
+     - +4,113.51 (+4,114.07)
+     - +17.76 (+17.81)
+   * - shift, FF
+     - +2,443.79
+     - +6.35
+     - +4,509.37 (+4,509.45)
+     - +6.35 (+6.36)
+
+The worst setup path at SS is now the reset input ``rst_n`` to ``rst_a_west_n``, a port path.
+
 Failures and open points
 ------------------------
 
@@ -149,5 +188,5 @@ Failures and open points
 * A level whose sign-off run has no SPEF is extracted by OpenROAD from that run's layout. On R2 and R3 this gave the
   same figures as the sign-off SPEFs. The router's own extraction of the same layouts read 6.5 ps worse inside the tile
   and up to 20 ps worse between tiles, so it is not used.
-* The new RTL (160-bit dispatch port) is not timed yet, since its layouts were being rebuilt.
+* The top on the 160-bit RTL has no sign-off run yet, so flat timing there is compared with the tile alone.
 * TT, pulse width and the clock checks were not timed flat.
