@@ -3,8 +3,9 @@ set build $::env(BUILD_DIR)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
 
-# Technology, cells and macros of one corner; a level's setup names its threshold flavours and macros.
-proc read_platform {flavours macros} {
+# Technology, cells and macros of one corner, or of several named corners; a level's setup names its threshold
+# flavours and macros.
+proc read_platform {flavours macros {corners ""}} {
   global platform corner
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour $flavours {
@@ -14,16 +15,22 @@ proc read_platform {flavours macros} {
     read_lef [dict get $macro lef]
   }
 
-  foreach flavour $flavours {
-    set vt [dict get {L LVT R RVT SL SLVT} $flavour]
-    foreach group {SIMPLE INVBUF AO OA SEQ} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*.lib*] {
-        read_liberty $lib
+  if {$corners eq ""} { set corners [list $corner] }
+  set scope {}
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  foreach lib_corner $corners {
+    if {[llength $corners] > 1} { set scope [list -corner $lib_corner] }
+    foreach flavour $flavours {
+      set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+      foreach group {SIMPLE INVBUF AO OA SEQ} {
+        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_2\[12\]*.lib*] {
+          read_liberty {*}$scope $lib
+        }
       }
     }
-  }
-  foreach macro $macros {
-    read_liberty [dict get $macro lib $corner]
+    foreach macro $macros {
+      read_liberty {*}$scope [dict get $macro lib $lib_corner]
+    }
   }
 }
 
@@ -42,4 +49,8 @@ proc set_platform_rc {} {
 
 proc print_slack {label} {
   puts [format "%s: WNS %.1f ps, TNS %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+}
+
+proc print_hold {label} {
+  puts [format "%s: hold WNS %.1f ps, TNS %.1f ps" $label [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 }
