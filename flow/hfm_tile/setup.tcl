@@ -24,3 +24,10 @@ set scan_enable scan_en
 
 # PLACEMENT
 set place_density 0.66
+
+# CLOCK TREE AND REPAIR
+set hold_margin 6                 ;# ps past zero, for what flat timing at the top reads worse
+
+# ROUTING
+set route_adjustment 0.25
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
