@@ -1,9 +1,13 @@
 # Targets
-#   synth-tile place-tile views-tile   tile: netlist, floorplan and placement, LEF and Liberty per corner
-#   synth-top place-top                top, with the placed tile as a hardened macro
+#   synth-tile place-tile              tile: netlist, floorplan and placement
+#   cts-tile route-tile gds-tile       tile: clock tree, routing and ECO round, GDS
+#   views-tile                         tile: LEF and Liberty per corner from the routed database
+#   synth-top place-top                top, with the routed tile as a hardened macro
+#   cts-top route-top gds-top          top: clock tree, routing and ECO round, GDS
+#   signoff-tile signoff-top signoff   sign-off of each level; signoff builds every level first
 #   equiv-tile                         the placed tile's netlist proved against the RTL
 #   check-floorplan                    placed designs held to the floorplan and scan targets
-#   images                             placement pictures under runs/
+#   images                             placement and routing pictures under runs/
 #   ci                                 what CI runs
 # A stage runs again when the content of its inputs changes (build/LEVEL/STAGE.inputs), not their dates.
 
@@ -23,14 +27,28 @@ TILE_KEEP ?= hfm_ray_state
 RTL ?= $(sort $(wildcard rtl/*.v))
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
+# Floorplan and placement read a level's scripts but its clock and ECO files.
+TILE_PLACE_TCL := $(filter-out %/clock.tcl %/eco.tcl,$(wildcard flow/hfm_tile/*.tcl))
+TOP_PLACE_TCL := $(filter-out %/clock.tcl %/eco.tcl,$(wildcard flow/hfm_top/*.tcl))
 
-.PHONY: synth-tile place-tile views-tile synth-top place-top equiv-tile check-floorplan images ci clean FORCE \
-        $(CI_STEPS)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+MERGE_GDS = klayout -zz -r flow/lib/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: synth-tile place-tile cts-tile route-tile gds-tile views-tile synth-top place-top cts-top route-top gds-top \
+        signoff-tile signoff-top signoff equiv-tile check-floorplan images ci clean FORCE $(CI_STEPS)
 synth-tile: $(TILE)/synth.v
 place-tile: $(TILE)/place.odb
+cts-tile: $(TILE)/clock.odb
+route-tile: $(TILE)/final.odb
+gds-tile: $(TILE)/final.gds
 views-tile: $(TILE)/hfm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/hfm_tile_$(corner).lib)
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb
+cts-top: $(TOP)/clock.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
 # CONTENT STAMPS
 # Rewritten only when the hashes of INPUTS or the SETTINGS differ from the last run.
@@ -47,18 +65,42 @@ $(TILE)/synth.v: $(TILE)/synth.inputs
 	SYNTH_FILES="$(RTL)" SYNTH_SDC=constraints/hfm_tile.func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTHESIZE) 2>&1 | tee $(TILE)/synth.log
 
-$(TILE)/floorplan.inputs: private INPUTS = $(TILE)/synth.v $(FLOW_LIB) $(wildcard flow/hfm_tile/*.tcl) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/floorplan.inputs: private INPUTS = $(TILE)/synth.v $(FLOW_LIB) $(TILE_PLACE_TCL) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
 $(TILE)/floorplan.inputs: $(TILE)/synth.v
 $(TILE)/floorplan.odb: $(TILE)/floorplan.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_floorplan.tcl 2>&1 | tee $(TILE)/floorplan.log
 
-$(TILE)/place.inputs: private INPUTS = $(TILE)/floorplan.def $(FLOW_LIB) $(wildcard flow/hfm_tile/*.tcl) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/place.inputs: private INPUTS = $(TILE)/floorplan.def $(FLOW_LIB) $(TILE_PLACE_TCL) constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
 $(TILE)/place.inputs: $(TILE)/floorplan.odb
 $(TILE)/place.odb: $(TILE)/place.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_place.tcl 2>&1 | tee $(TILE)/place.log
 
-$(TILE)/views.inputs: private INPUTS = $(TILE)/place.def flow/lib/stage_views.tcl flow/lib/platform.tcl constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
-$(TILE)/views.inputs: $(TILE)/place.odb
+# The clock, route and ECO stages read the tile's own scripts; the ECO also reads the last sign-off extraction.
+TILE_SDC := constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
+$(TILE)/clock.inputs: private INPUTS = $(TILE)/place.def $(FLOW_LIB) flow/hfm_tile/setup.tcl flow/hfm_tile/clock.tcl $(TILE_SDC)
+$(TILE)/clock.inputs: $(TILE)/place.odb
+$(TILE)/clock.odb: $(TILE)/clock.inputs
+	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_clock.tcl 2>&1 | tee $(TILE)/clock.log
+
+$(TILE)/route.inputs: private INPUTS = $(TILE)/clock.def $(FLOW_LIB) flow/hfm_tile/setup.tcl $(TILE_SDC)
+$(TILE)/route.inputs: $(TILE)/clock.odb
+$(TILE)/route.odb: $(TILE)/route.inputs
+	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_route.tcl 2>&1 | tee $(TILE)/route.log
+
+$(TILE)/final.inputs: private INPUTS = $(TILE)/route.def $(FLOW_LIB) flow/hfm_tile/setup.tcl flow/hfm_tile/eco.tcl $(TILE_SDC) \
+  $(wildcard build/signoff/hfm_tile/parasitics/*.spef)
+$(TILE)/final.inputs: $(TILE)/route.odb
+$(TILE)/final.odb: $(TILE)/final.inputs
+	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_eco.tcl 2>&1 | tee $(TILE)/eco.log
+
+$(TILE)/gds.inputs: private INPUTS = $(TILE)/final.def flow/lib/gds.py $(CELL_GDS)
+$(TILE)/gds.inputs: $(TILE)/final.odb
+$(TILE)/final.gds: $(TILE)/gds.inputs
+	$(MERGE_GDS) -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)" -rd def=$(TILE)/final.def -rd top=hfm_tile -rd out=$@ \
+	  2>&1 | tee $(TILE)/gds.log
+
+$(TILE)/views.inputs: private INPUTS = $(TILE)/final.def flow/lib/stage_views.tcl flow/lib/platform.tcl $(TILE_SDC)
+$(TILE)/views.inputs: $(TILE)/final.odb
 $(TILE)/hfm_tile_%.lib: $(TILE)/views.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) FLOW_CORNER=$* $(PLACE_AND_ROUTE) flow/lib/stage_views.tcl 2>&1 | tee $(TILE)/views_$*.log
 $(TILE)/hfm_tile.lef: $(TILE)/hfm_tile_SS.lib
@@ -75,21 +117,58 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(SYNTHESIZE) 2>&1 | tee $(TOP)/synth.log
 
 TOP_VIEWS := $(TILE)/hfm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/hfm_tile_$(corner).lib)
-$(TOP)/floorplan.inputs: private INPUTS = $(TOP)/synth.v $(TOP_VIEWS) $(FLOW_LIB) $(wildcard flow/hfm_top/*.tcl) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
+$(TOP)/floorplan.inputs: private INPUTS = $(TOP)/synth.v $(TOP_VIEWS) $(FLOW_LIB) $(TOP_PLACE_TCL) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(TOP_VIEWS)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
 
-$(TOP)/place.inputs: private INPUTS = $(TOP)/floorplan.def $(FLOW_LIB) $(wildcard flow/hfm_top/*.tcl) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
+$(TOP)/place.inputs: private INPUTS = $(TOP)/floorplan.def $(FLOW_LIB) $(TOP_PLACE_TCL) constraints/hfm_top.func.sdc constraints/hfm_common.sdc
 $(TOP)/place.inputs: $(TOP)/floorplan.odb
 $(TOP)/place.odb: $(TOP)/place.inputs
 	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_place.tcl 2>&1 | tee $(TOP)/place.log
+
+TOP_SDC := constraints/hfm_top.func.sdc constraints/hfm_common.sdc
+$(TOP)/clock.inputs: private INPUTS = $(TOP)/place.def $(TOP_VIEWS) $(FLOW_LIB) flow/hfm_top/setup.tcl flow/hfm_top/clock.tcl $(TOP_SDC)
+$(TOP)/clock.inputs: $(TOP)/place.odb
+$(TOP)/clock.odb: $(TOP)/clock.inputs
+	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_clock.tcl 2>&1 | tee $(TOP)/clock.log
+
+$(TOP)/route.inputs: private INPUTS = $(TOP)/clock.def $(TOP_VIEWS) $(FLOW_LIB) flow/hfm_top/setup.tcl $(TOP_SDC)
+$(TOP)/route.inputs: $(TOP)/clock.odb
+$(TOP)/route.odb: $(TOP)/route.inputs
+	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_route.tcl 2>&1 | tee $(TOP)/route.log
+
+$(TOP)/final.inputs: private INPUTS = $(TOP)/route.def $(TOP_VIEWS) $(FLOW_LIB) flow/hfm_top/setup.tcl flow/hfm_top/eco.tcl $(TOP_SDC) \
+  $(wildcard build/signoff/hfm_top/parasitics/*.spef)
+$(TOP)/final.inputs: $(TOP)/route.odb
+$(TOP)/final.odb: $(TOP)/final.inputs
+	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_eco.tcl 2>&1 | tee $(TOP)/eco.log
+
+# The SRAMs have no layout of their own and stay empty boxes in the GDS.
+TOP_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TILE)/hfm_tile.lef
+$(TOP)/gds.inputs: private INPUTS = $(TOP)/final.def $(TILE)/final.gds flow/lib/gds.py $(CELL_GDS)
+$(TOP)/gds.inputs: $(TOP)/final.odb $(TILE)/final.gds
+$(TOP)/final.gds: $(TOP)/gds.inputs
+	$(MERGE_GDS) -rd lefs="$(TOP_LEFS)" -rd cells="$(CELL_GDS) $(TILE)/final.gds" -rd empty='fakeram' \
+	  -rd def=$(TOP)/final.def -rd top=hfm_top -rd out=$@ 2>&1 | tee $(TOP)/gds.log
+
+# SIGN-OFF
+# The tile's run comes first, since the top's run asks for its verdict on the same GDS; both levels are run either way.
+signoff-tile: $(TILE)/synth.v $(TILE)/final.gds
+	signoff run signoff/hfm_tile.toml
+signoff-top: $(TOP)/synth.v $(TOP)/final.gds
+	signoff run signoff/hfm_top.toml
+signoff:
+	status=0; $(MAKE) signoff-tile || status=1; $(MAKE) signoff-top || status=1; exit $$status
 
 # PICTURES
 runs/%_place.png: build/%/place.odb flow/lib/image.tcl
 	LEVEL=$* BUILD_DIR=build/$* IMAGE_DEF=build/$*/place.def IMAGE=build/$*/place_full.png $(DRAW) flow/lib/image.tcl
 	convert build/$*/place_full.png -colors 16 PNG8:$@
-images: runs/hfm_tile_place.png runs/hfm_top_place.png
+runs/%_route.png: build/%/final.odb flow/lib/image.tcl
+	LEVEL=$* BUILD_DIR=build/$* IMAGE_DEF=build/$*/final.def IMAGE=build/$*/route_full.png IMAGE_ROUTING=1 $(DRAW) flow/lib/image.tcl
+	convert build/$*/route_full.png -colors 32 PNG8:$@
+images: runs/hfm_tile_place.png runs/hfm_top_place.png runs/hfm_tile_route.png runs/hfm_top_route.png
 
 # EQUIVALENCE AND FLOORPLAN CHECKS
 equiv-tile: $(TILE)/place.odb
