@@ -31,3 +31,6 @@ set hold_margin 6                 ;# ps past zero, for what flat timing at the t
 # ROUTING
 set route_adjustment 0.25
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# ABSTRACT
+set pin_strip 0.3                 ;# um along the pin edge left open on the pin layer

@@ -29,11 +29,24 @@ if {$spine_top - $spine_bottom < $spine_height} {
   error "floorplan: the tile rows leave [expr {$spine_top - $spine_bottom}] um for the spine, under $spine_height"
 }
 
-set tile_step [expr {$tile_width + $tile_channel}]
-set east_first [expr {$core_right - 3 * $tile_width - 2 * $tile_channel}]
+# The tiles' pins lie on the tile's own tracks of the pin layer, so each tile starts on a whole pitch of that layer.
+# The step is rounded down, which keeps the channels within their width.
+set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $tile_pin_layer]]
+set pin_pitch_x [microns [lindex [$pin_grid getGridPatternX 0] 2]]
+proc pitch_below {value} {
+  global pin_pitch_x
+  expr {floor($value / $pin_pitch_x + 1e-6) * $pin_pitch_x}
+}
+proc pitch_above {value} {
+  global pin_pitch_x
+  expr {ceil($value / $pin_pitch_x - 1e-6) * $pin_pitch_x}
+}
+set tile_step [pitch_below [expr {$tile_width + $tile_channel}]]
+set west_first [pitch_above $core_left]
+set east_first [pitch_below [expr {$core_right - 3 * $tile_width - 2 * $tile_channel}]]
 foreach {index x_start y orient} [list \
-    0 $core_left $spine_top R0 \
-    3 $core_left $core_bottom MX \
+    0 $west_first $spine_top R0 \
+    3 $west_first $core_bottom MX \
     6 $east_first $spine_top R0 \
     9 $east_first $core_bottom MX] {
   for {set column 0} {$column < 3} {incr column} {
@@ -49,7 +62,7 @@ cut_rows -halo_width_x [expr {$tile_channel / 2.0}] -halo_width_y 0
 # The centre block lies between the inner tiles. Per half, eight corner banks stand in four pairs along the spine,
 # the left one MY and the right one R0 so that both pin edges face the pair's logic channel; the two mip banks form
 # one such pair at the outline's edge. No SRAM is rotated.
-set centre_left [expr {$core_left + 3 * $tile_width + 2 * $tile_channel + $tile_channel}]
+set centre_left [expr {$west_first + 2 * $tile_step + $tile_width + $tile_channel}]
 set centre_right [expr {$east_first - $tile_channel}]
 set centre_middle [expr {($centre_left + $centre_right) / 2.0}]
 

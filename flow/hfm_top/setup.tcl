@@ -15,6 +15,7 @@ set die_height 244.0
 set core_margin 1.08
 set spine_height 46.0             ;# least height between the tile rows
 set tile_channel 12.0             ;# plain channel between neighbouring tiles
+set tile_pin_layer M5
 set sram_channel 10.0             ;# logic channel between the pin edges of an SRAM pair
 set sram_halo 2.0
 set min_layer M2
@@ -37,3 +38,10 @@ set scan_enable scan_en
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE AND REPAIR
+set hold_margin 0
+
+# ROUTING
+set route_adjustment 0.25
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

@@ -1,16 +1,17 @@
 # Run as: klayout -zz -r flow/lib/gds.py -rd tech=LYT -rd lefs="..." -rd cells="..." -rd def=DEF -rd top=NAME -rd out=GDS
 # [-rd empty=REGEX]
+import os
 import re
 import sys
 
 import pya
 
 # DEF WITH THE CELLS' ABSTRACTS
-# LEF files are given with full paths, since the technology's own are counted from the DEF's folder.
+# LEF files are given with full paths, since the reader counts others from the DEF's folder.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(globals()["def"], options)

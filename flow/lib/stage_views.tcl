@@ -12,6 +12,29 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # One corner a session, so that each view keeps its own clock-to-output.
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+
+# ABSTRACT
+# Every layer in use is blocked over the whole block, except a strip along the pin edge on the pin layer, so that
+# the top's router can reach the pins. The strip holds only the pins' own wires, since the core begins further in.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_abstract_lef -bloat_occupied_layers $build/$design.whole.lef
+  set die [[ord::get_db_block] getDieArea]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[ord::dbu_to_microns [expr {[$core yMin] - [$die yMin]}]] <= $pin_strip} {
+    error "abstract: the core begins within the $pin_strip um pin strip"
+  }
+  set width [format %g [ord::dbu_to_microns [$die xMax]]]
+  set height [format %g [ord::dbu_to_microns [$die yMax]]]
+
+  set file [open $build/$design.whole.lef]
+  set text [read $file]
+  close $file
+  set whole "LAYER $pin_layer ;\n     RECT  0 0 $width $height ;"
+  if {[string first $whole $text] < 0} {
+    error "abstract: no whole-block obstruction on $pin_layer"
+  }
+  set file [open $build/$design.lef w]
+  puts -nonewline $file [string map [list $whole "LAYER $pin_layer ;\n     RECT  0 $pin_strip $width $height ;"] $text]
+  close $file
+  file delete $build/$design.whole.lef
 }

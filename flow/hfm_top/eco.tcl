@@ -1,0 +1,16 @@
+# REPAIR
+# Only ends that miss at either corner are mended, and only the changed nets are routed again.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -few_cells
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt
+  filler_placement $fill_cells
+  global_connect
+} else {
+  puts "eco: setup and hold met, no change"
+}
