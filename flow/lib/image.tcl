@@ -9,9 +9,16 @@ foreach macro $macros {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells and macros only: the supply grid and nets would hide the placement.
+# Cells and macros only: the supply grid and nets would hide the placement. A routed picture keeps the signal and
+# clock wires, and drops the fill cells, which would cover the rows.
+set hidden_controls {Nets/Power Nets/Ground "Misc/Instances/Pins"}
+if {![info exists ::env(IMAGE_ROUTING)]} {
+  lappend hidden_controls Nets/Signal Nets/Clock
+} else {
+  lappend hidden_controls "Instances/Physical/Fill cell"
+}
 set hidden {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock "Misc/Instances/Pins"} {
+foreach control $hidden_controls {
   lappend hidden -display_option [list $control false]
 }
 save_image -width 640 {*}$hidden [file normalize $::env(IMAGE)]
