@@ -1,6 +1,6 @@
 set design hfm_top
 set flavours {L R}
-set tile_views build/hfm_tile
+set tile_views [file join [file dirname $build] hfm_tile]   ;# the tile's folder beside this one
 set macros [list \
   [dict create lef $platform/lef/fakeram_256x64.lef \
      lib [dict create SS $platform/lib/NLDM/fakeram_256x64.lib TT $platform/lib/NLDM/fakeram_256x64.lib FF $platform/lib/NLDM/fakeram_256x64.lib]] \
@@ -30,7 +30,7 @@ set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0}
 set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
 set strap_m8 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
-set strap_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
+set strap_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 22.32}   ;# VDD and VSS straps each under their bump columns
 
 # SCAN
 set scan_chains 16
