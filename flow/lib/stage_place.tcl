@@ -19,6 +19,10 @@ print_slack "global placement"
 # Stitched by location once the flops have their places, ahead of the repair that buffers the long chain ends.
 puts "scan: chains of [stitch_scan_chains $scan_chains scan_in scan_out 5.4] flip-flops"
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, so that the level's views see one cell at each pin.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
