@@ -45,7 +45,8 @@ proc output_net {inst pin} {
   return $net
 }
 
-# A port joins a net, and a tie cell that drove it alone is removed.
+# A port joins a net, and a tie cell that drove it alone is removed. A net that stays behind under the port's name
+# is renamed, or the written netlist would drive the port from two places.
 proc move_port {bterm net} {
   set old [$bterm getNet]
   $bterm disconnect
@@ -56,7 +57,11 @@ proc move_port {bterm net} {
         odb::dbInst_destroy $inst
       }
     }
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+      odb::dbNet_destroy $old
+    } elseif {[$old getName] eq [$bterm getName]} {
+      $old rename "[string map {[ _ ] {}} [$bterm getName]]_chain"
+    }
   }
   $bterm connect $net
 }
@@ -93,7 +98,7 @@ proc take_nearest {flops_name bterm} {
 # Chains stitched by location: the flops are ordered in a serpentine over bands of rows and cut into equal runs.
 # Each run starts and ends with the flops nearest to its scan ports, so that the port paths stay short in the
 # functional mode too. Where the RTL already threads a hardened block's chain from the scan input to the scan
-# output, the first flop is put ahead of it and the rest of the run behind it.
+# output, the whole run is put behind it.
 # ASAP7's scan flops have only QN, so every stage of a chain inverts.
 proc stitch_scan_chains {count in_port out_port band} {
   set block [ord::get_db_block]
@@ -117,23 +122,28 @@ proc stitch_scan_chains {count in_port out_port band} {
       lindex $entry 2
     }]
     set length [llength $flops]
-    set first [take_nearest flops $in_bterm]
     set last [take_nearest flops $out_bterm]
     set block_end [block_chain_end $out_bterm]
 
-    set in_net [$in_bterm getNet]
-    if {$in_net eq "NULL"} {
-      set in_net [odb::dbNet_create $block [$in_bterm getName]]
-      $in_bterm connect $in_net
+    # A hardened block's chain keeps the scan input that the RTL gives it, and the run follows the block's chain end,
+    # so that every input of the block stays as synthesized.
+    if {$block_end ne ""} {
+      set net $block_end
+    } else {
+      set first [take_nearest flops $in_bterm]
+      set in_net [$in_bterm getNet]
+      if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block [$in_bterm getName]]
+        $in_bterm connect $in_net
+      }
+      set loads [$in_net getITerms]
+      [$first findITerm SI] connect $in_net
+      set net [output_net $first QN]
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
     }
-    set loads [$in_net getITerms]
-    [$first findITerm SI] connect $in_net
-    set net [output_net $first QN]
-    foreach load $loads {
-      $load disconnect
-      $load connect $net
-    }
-    if {$block_end ne ""} { set net $block_end }
 
     foreach flop [concat $flops [list $last]] {
       [$flop findITerm SI] connect $net
