@@ -42,3 +42,8 @@ set_input_delay {*}$outside -max 455 [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 455 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# SCAN INPUTS
+# Each scan input reaches only the scan input of a tile's first flip-flop, which the functional mode never selects,
+# since scan_en is held low. Its setup is therefore timed in the shift mode alone; hold stays timed here.
+set_false_path -setup -from [get_ports {scan_in[*]}]
