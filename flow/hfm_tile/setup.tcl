@@ -30,6 +30,7 @@ set hold_margin 6                 ;# ps past zero, for what flat timing at the t
 
 # ROUTING
 set route_adjustment 0.25
+set route_setup_margin 10         ;# ps kept at global route, since extracted wires read a few ps worse at the top
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # ABSTRACT

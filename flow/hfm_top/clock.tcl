@@ -21,14 +21,32 @@ clock_tree_synthesis -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM joins the leaf net of the nearest register.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
+# Each SRAM gets a buffer of its own on the leaf net of the nearest register that no clock gate stands before, so
+# that its clock runs free and its pin load leaves the registers' clock slew as the tree built it.
+set free_nets {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $free_nets [$net getName]]} continue
+  dict set free_nets [$net getName] $net
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm Y]
+    if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] }
   }
 }
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $free_nets [$net getName]]} continue
+  set box [$inst getBBox]
+  lappend flops [list [$box xCenter] [$box yCenter] $net]
+}
+set count 0
 foreach pin $sram_clocks {
   set box [$pin getBBox]
   set best ""
@@ -41,7 +59,13 @@ foreach pin $sram_clocks {
     }
   }
   $pin connect $leaf
+  set name [[$pin getInst] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -buffer_name sram_clock_buffer_$count -net_name sram_clock_$count \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  incr count
 }
+detailed_placement
 estimate_parasitics -placement
 print_slack "tree"
 print_hold "tree"
@@ -50,7 +74,7 @@ print_hold "tree"
 # The port budgets count from the mean arrival at the registers once the tree stands, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints constraints/hfm_top.func.sdc
-repair_design
+repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

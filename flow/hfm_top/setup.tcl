@@ -44,4 +44,5 @@ set hold_margin 0
 
 # ROUTING
 set route_adjustment 0.25
+set route_setup_margin 10         ;# ps kept at global route, since extracted wires read a few ps worse at the top
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

@@ -20,8 +20,8 @@ print_hold "global route"
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
-repair_timing -setup
+repair_design -case_ports
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
