@@ -37,16 +37,15 @@ module hfm_ray_state #(
   input  wire [9:0]  stepper_steps,
 
   // SOLVER WRITE
-  // A write of the time or the point also loads the march fields, which are dead once a hit is found.
+  // The hit time goes into t_end, which the march no longer needs and the stepper never writes. The march of a ray
+  // goes on while its solve is in flight.
   input  wire        solver_write_slab,   // scaled z, t_end, t_cur and the march fields
-  input  wire        solver_write_time,   // t_cur
-  input  wire        solver_write_point,  // the point in bound_x, bound_y and t_test
+  input  wire        solver_write_time,   // the hit time in t_end
   input  wire [3:0]  solver_entry,
   input  wire [15:0] solver_org_z,
   input  wire [15:0] solver_dir_z,
   input  wire [15:0] solver_t_end,
   input  wire [15:0] solver_t_cur,
-  input  wire [15:0] solver_t_test,
   input  wire [27:0] solver_bound_x,
   input  wire [27:0] solver_bound_y,
   input  wire [4:0]  solver_cell_x,
@@ -92,12 +91,14 @@ module hfm_ray_state #(
   output reg  [4:0]  read_solve_cell_y,
 
   // HIT READ
-  input  wire [3:0]  read_hit_entry,
   input  wire [ENTRIES-1:0] read_hit_select,
   output reg  [15:0] read_hit_t,
-  output reg  [15:0] read_hit_x,
-  output reg  [15:0] read_hit_y,
-  output reg  [15:0] read_hit_z
+  output reg  [15:0] read_hit_org_x,
+  output reg  [15:0] read_hit_org_y,
+  output reg  [15:0] read_hit_org_z,
+  output reg  [15:0] read_hit_dir_x,
+  output reg  [15:0] read_hit_dir_y,
+  output reg  [15:0] read_hit_dir_z
 );
 
   // WRITE DATA
@@ -131,14 +132,13 @@ module hfm_ray_state #(
   wire [15:0] solver_dir_z_in = rst_n ? solver_dir_z : 16'd0;
   wire [15:0] solver_t_end_in = rst_n ? solver_t_end : 16'd0;
   wire [15:0] solver_t_cur_in = rst_n ? solver_t_cur : 16'd0;
-  wire [15:0] solver_t_test_in = rst_n ? solver_t_test : 16'd0;
   wire [27:0] solver_bound_x_in = rst_n ? solver_bound_x : 28'd0;
   wire [27:0] solver_bound_y_in = rst_n ? solver_bound_y : 28'd0;
   wire [4:0]  solver_cell_x_in = rst_n ? solver_cell_x : 5'd0;
   wire [4:0]  solver_cell_y_in = rst_n ? solver_cell_y : 5'd0;
   wire [2:0]  solver_level_in = rst_n ? 3'd5 : 3'd0;
 
-  wire solver_write = solver_write_slab || solver_write_time || solver_write_point;
+  wire solver_write = solver_write_slab || solver_write_time;
 
   // ENTRIES
   wire [ENTRIES*16-1:0] org_x_all;
@@ -170,12 +170,13 @@ module hfm_ray_state #(
       wire write_stepper = stepper_write && stepper_entry == e;
       wire write_slab = solver_write_slab && solver_entry == e;
       wire write_time = solver_write_time && solver_entry == e;
-      wire write_solver = solver_write && solver_entry == e;
 
       wire clock_fields;
       wire clock_scaled;
+      wire clock_end;
       wire clock_steps;
       wire clock_time;
+      wire clock_test;
       wire clock_march;
 
       hfm_clock_gate u_gate_fields (
@@ -192,6 +193,13 @@ module hfm_ray_state #(
         .gated_clk   (clock_scaled)
       );
 
+      hfm_clock_gate u_gate_end (
+        .clk         (clk),
+        .enable      (write_dispatch | write_slab | write_time | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_end)
+      );
+
       hfm_clock_gate u_gate_steps (
         .clk         (clk),
         .enable      (write_dispatch | write_stepper | ~rst_n),
@@ -201,14 +209,21 @@ module hfm_ray_state #(
 
       hfm_clock_gate u_gate_time (
         .clk         (clk),
-        .enable      (write_stepper | write_slab | write_time | ~rst_n),
+        .enable      (write_stepper | write_slab | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (clock_time)
       );
 
+      hfm_clock_gate u_gate_test (
+        .clk         (clk),
+        .enable      (write_stepper | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clock_test)
+      );
+
       hfm_clock_gate u_gate_march (
         .clk         (clk),
-        .enable      (write_stepper | write_solver | ~rst_n),
+        .enable      (write_stepper | write_slab | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (clock_march)
       );
@@ -238,14 +253,19 @@ module hfm_ray_state #(
         slot <= dispatch_slot_in;
       end
 
-      // z origin and direction scaled by the slab pass, t limit then t_end
+      // z origin and direction scaled by the slab pass
       reg [15:0] org_z;
       reg [15:0] dir_z;
-      reg [15:0] t_end;
 
       always @(posedge clock_scaled) begin
         org_z <= write_dispatch ? dispatch_org_z_in : solver_org_z_in;
         dir_z <= write_dispatch ? dispatch_dir_z_in : solver_dir_z_in;
+      end
+
+      // t limit, then t_end from the slab pass, then the hit time
+      reg [15:0] t_end;
+
+      always @(posedge clock_end) begin
         t_end <= write_dispatch ? dispatch_t_limit_in : solver_t_end_in;
       end
 
@@ -263,8 +283,14 @@ module hfm_ray_state #(
         t_cur <= write_stepper ? stepper_t_cur_in : solver_t_cur_in;
       end
 
-      // march state
+      // time of the next mip test
       reg [15:0] t_test;
+
+      always @(posedge clock_test) begin
+        t_test <= stepper_t_test_in;
+      end
+
+      // march state
       reg [27:0] bound_x;
       reg [27:0] bound_y;
       reg [4:0]  cell_x;
@@ -272,7 +298,6 @@ module hfm_ray_state #(
       reg [2:0]  level;
 
       always @(posedge clock_march) begin
-        t_test <= write_stepper ? stepper_t_test_in : solver_t_test_in;
         bound_x <= write_stepper ? stepper_bound_x_in : solver_bound_x_in;
         bound_y <= write_stepper ? stepper_bound_y_in : solver_bound_y_in;
         cell_x <= write_stepper ? stepper_cell_x_in : solver_cell_x_in;
@@ -310,18 +335,13 @@ module hfm_ray_state #(
   wire step_from_dispatch = dispatch_write && dispatch_entry == read_step_entry;
   wire step_from_stepper = stepper_write && stepper_entry == read_step_entry;
   wire step_from_slab = solver_write_slab && solver_entry == read_step_entry;
-  wire step_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_step_entry;
-  wire step_from_solver = solver_write && solver_entry == read_step_entry;
+  wire step_from_end = solver_write && solver_entry == read_step_entry;
 
   wire solve_from_dispatch = dispatch_write && dispatch_entry == read_solve_entry;
   wire solve_from_stepper = stepper_write && stepper_entry == read_solve_entry;
   wire solve_from_slab = solver_write_slab && solver_entry == read_solve_entry;
-  wire solve_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_solve_entry;
-  wire solve_from_solver = solver_write && solver_entry == read_solve_entry;
+  wire solve_from_end = solver_write && solver_entry == read_solve_entry;
 
-  wire hit_from_stepper = stepper_write && stepper_entry == read_hit_entry;
-  wire hit_from_time = (solver_write_slab || solver_write_time) && solver_entry == read_hit_entry;
-  wire hit_from_solver = solver_write && solver_entry == read_hit_entry;
 
   // STEPPER PORT
   // The port reads zeros in reset, which clears the stepper's operand registers.
@@ -378,18 +398,14 @@ module hfm_ray_state #(
       read_step_slot = dispatch_slot_in;
     end
 
-    if (step_from_slab) begin
-      read_step_org_z = solver_org_z_in;
-      read_step_dir_z = solver_dir_z_in;
+    if (step_from_end) begin
       read_step_t_end = solver_t_end_in;
     end
 
-    if (step_from_time) begin
+    if (step_from_slab) begin
+      read_step_org_z = solver_org_z_in;
+      read_step_dir_z = solver_dir_z_in;
       read_step_t_cur = solver_t_cur_in;
-    end
-
-    if (step_from_solver) begin
-      read_step_t_test = solver_t_test_in;
       read_step_bound_x = solver_bound_x_in;
       read_step_bound_y = solver_bound_y_in;
       read_step_cell_x = solver_cell_x_in;
@@ -460,17 +476,14 @@ module hfm_ray_state #(
       read_solve_t_end = dispatch_t_limit_in;
     end
 
-    if (solve_from_slab) begin
-      read_solve_org_z = solver_org_z_in;
-      read_solve_dir_z = solver_dir_z_in;
+    if (solve_from_end) begin
       read_solve_t_end = solver_t_end_in;
     end
 
-    if (solve_from_time) begin
+    if (solve_from_slab) begin
+      read_solve_org_z = solver_org_z_in;
+      read_solve_dir_z = solver_dir_z_in;
       read_solve_t_cur = solver_t_cur_in;
-    end
-
-    if (solve_from_solver) begin
       read_solve_bound_x = solver_bound_x_in;
       read_solve_bound_y = solver_bound_y_in;
       read_solve_cell_x = solver_cell_x_in;
@@ -487,36 +500,26 @@ module hfm_ray_state #(
   end
 
   // HIT PORT
+  // A retiring entry has no write in flight, so this port needs no bypass.
   always @(*) begin
     read_hit_t = 16'd0;
-    read_hit_x = 16'd0;
-    read_hit_y = 16'd0;
-    read_hit_z = 16'd0;
+    read_hit_org_x = 16'd0;
+    read_hit_org_y = 16'd0;
+    read_hit_org_z = 16'd0;
+    read_hit_dir_x = 16'd0;
+    read_hit_dir_y = 16'd0;
+    read_hit_dir_z = 16'd0;
 
     for (i = 0; i < ENTRIES; i = i + 1) begin
       if (read_hit_select[i]) begin
-        read_hit_t = t_cur_all[i*16 +: 16];
-        read_hit_x = bound_x_all[i*28 +: 16];
-        read_hit_y = bound_y_all[i*28 +: 16];
-        read_hit_z = t_test_all[i*16 +: 16];
+        read_hit_t = t_end_all[i*16 +: 16];
+        read_hit_org_x = org_x_all[i*16 +: 16];
+        read_hit_org_y = org_y_all[i*16 +: 16];
+        read_hit_org_z = org_z_all[i*16 +: 16];
+        read_hit_dir_x = dir_x_all[i*16 +: 16];
+        read_hit_dir_y = dir_y_all[i*16 +: 16];
+        read_hit_dir_z = dir_z_all[i*16 +: 16];
       end
-    end
-
-    if (hit_from_time) begin
-      read_hit_t = solver_t_cur_in;
-    end
-
-    if (hit_from_solver) begin
-      read_hit_x = solver_bound_x_in[15:0];
-      read_hit_y = solver_bound_y_in[15:0];
-      read_hit_z = solver_t_test_in;
-    end
-
-    if (hit_from_stepper) begin
-      read_hit_t = stepper_t_cur_in;
-      read_hit_x = stepper_bound_x_in[15:0];
-      read_hit_y = stepper_bound_y_in[15:0];
-      read_hit_z = stepper_t_test_in;
     end
   end
 
@@ -527,7 +530,7 @@ module hfm_ray_state #(
         else $error("ray state: dispatch and stepper write entry %0d in one cycle", dispatch_entry);
       assert (!(dispatch_write && solver_write && dispatch_entry == solver_entry))
         else $error("ray state: dispatch and solver write entry %0d in one cycle", dispatch_entry);
-      assert (!(stepper_write && solver_write && stepper_entry == solver_entry))
+      assert (!(stepper_write && solver_write_slab && stepper_entry == solver_entry))
         else $error("ray state: stepper and solver write entry %0d in one cycle", stepper_entry);
       assert (!(step_from_stepper && (read_step_bound_x != stepper_bound_x || read_step_t_cur != stepper_t_cur
                                       || read_step_level != stepper_level || read_step_steps != stepper_steps)))
@@ -537,8 +540,6 @@ module hfm_ray_state #(
         else $error("ray state: solver read of entry %0d missed the write of the same cycle", read_solve_entry);
       assert (!(solve_from_dispatch && (read_solve_org_x != dispatch_org_x || read_solve_t_end != dispatch_t_limit)))
         else $error("ray state: solver read of entry %0d missed the dispatch of the same cycle", read_solve_entry);
-      assert (!(hit_from_solver && solver_write_point && read_hit_z != solver_t_test))
-        else $error("ray state: hit read of entry %0d missed the write of the same cycle", read_hit_entry);
     end
   end
 

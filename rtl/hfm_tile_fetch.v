@@ -55,7 +55,13 @@ module hfm_tile_fetch #(
   // corner pool slot of the ray issued to the solver, freed by a solve
   input  wire        solve_issue,
   input  wire [3:0]  solve_entry,
-  output reg  [1:0]  solve_slot
+  output reg  [1:0]  solve_slot,
+
+  // a solve that hit, and a new ray in its entry
+  input  wire        solve_hit_valid,
+  input  wire [3:0]  solve_hit_entry,
+  input  wire        clear_valid,
+  input  wire [3:0]  clear_entry
 );
 
   localparam COARSE_RAY = 4'd15;
@@ -118,25 +124,30 @@ module hfm_tile_fetch #(
   end
 
   // COARSE LOADER
-  // Coarse words are read one at a time, because all of them return on ray 15 and could come back in any order.
-  reg [3:0] load_requests;
+  // The five words of a slot are read back to back, all on ray 15. Mip words return in request order, so each
+  // coarse return belongs to the oldest coarse read out. A slot is not read again while its words are out.
+  reg [3:0] load_requests;       // slots to read again
+  reg [3:0] load_out;            // slots with words out
   reg       loading;
   reg [1:0] load_slot;
   reg [2:0] load_word;
-  reg       load_waiting;
+  reg [1:0] flight_slot [0:3];   // slots with words out, oldest first
+  reg [2:0] flight_count;
+  reg [2:0] flight_word;         // next word to return of the oldest
 
-  wire coarse_ready = loading && !load_waiting && mip_open;
+  wire coarse_ready = loading && mip_open;
   wire early_ready = early_valid && (early_corner ? corner_open : mip_open);
 
   // ARBITRATION
   wire       entry_grant_valid;
   wire [3:0] entry_grant;
 
+  // The early request, decided late in the cycle, only overrides the grant, so it stays out of the search.
   hfm_tile_arbiter #(.WIDTH(ENTRIES)) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     ((coarse_ready || early_ready) ? {ENTRIES{1'b0}} : candidates),
-    .accept      (1'b1),
+    .request     (coarse_ready ? {ENTRIES{1'b0}} : candidates),
+    .accept      (!early_ready),
     .grant_valid (entry_grant_valid),
     .grant_index (entry_grant)
   );
@@ -205,9 +216,11 @@ module hfm_tile_fetch #(
   wire returned_entry = returned && returned_ray != COARSE_RAY;
 
   assign coarse_write = returned_coarse;
-  assign coarse_slot = load_slot;
-  assign coarse_word = load_word;
+  assign coarse_slot = flight_slot[0];
+  assign coarse_word = flight_word;
   assign coarse_data = returned_data;
+
+  wire flight_done = returned_coarse && flight_word == 3'd4;
 
   reg       returned_corner;
   reg       returned_level_2;
@@ -215,9 +228,21 @@ module hfm_tile_fetch #(
   reg [4:0] returned_y;
   reg       returned_waiting;
   reg [1:0] returned_slot;
+  reg       returned_hit_found;
+
+  // RAYS WITH A HIT
+  // A ray whose solve hit marches no further, so the corner word that it fetched while the solve was in flight is
+  // not needed. Its pool slot is given back at once if the word is in, else when the word returns.
+  reg [ENTRIES-1:0] hit_found;
+  reg [ENTRIES-1:0] holding;       // corner word in the pool, not yet solved
+  reg               hit_holding;
+  reg [1:0]         hit_slot;
 
   always @(*) begin
     returned_slot = 2'd0;
+    returned_hit_found = 1'b0;
+    hit_holding = 1'b0;
+    hit_slot = 2'd0;
     solve_slot = 2'd0;
     returned_corner = 1'b0;
     returned_level_2 = 1'b0;
@@ -232,6 +257,11 @@ module hfm_tile_fetch #(
         returned_y = cell_y[e];
         returned_waiting = waiting[e];
         returned_slot = corner_slot[e];
+        returned_hit_found = hit_found[e] || (solve_hit_valid && solve_hit_entry == e);
+      end
+      if (solve_hit_entry == e) begin
+        hit_holding = holding[e];
+        hit_slot = corner_slot[e];
       end
       if (solve_entry == e) begin
         solve_slot = corner_slot[e];
@@ -252,6 +282,9 @@ module hfm_tile_fetch #(
     end
   end
 
+  wire hit_release = solve_hit_valid && hit_holding;
+  wire return_release = returned_entry && returned_corner && returned_hit_found;
+
   assign return_valid = returned_entry;
   assign return_entry = returned_ray;
   assign return_corner = returned_corner;
@@ -261,17 +294,22 @@ module hfm_tile_fetch #(
   assign return_data = returned_data;
 
   // STATE
-  reg [3:0] load_first;
+  reg       load_start;
+  reg [1:0] load_first;
   integer   s;
 
   always @(*) begin
-    load_first = 4'd0;
+    load_start = 1'b0;
+    load_first = 2'd0;
     for (s = 3; s >= 0; s = s - 1) begin
-      if (load_requests[s]) begin
-        load_first = s[3:0];
+      if (load_requests[s] && !load_out[s]) begin
+        load_start = !loading;
+        load_first = s[1:0];
       end
     end
   end
+
+  wire [2:0] flight_push = flight_count - {2'd0, flight_done};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -291,12 +329,19 @@ module hfm_tile_fetch #(
         cell_y[e] <= 5'd0;
         corner_slot[e] <= 2'd0;
       end
+      hit_found <= {ENTRIES{1'b0}};
+      holding <= {ENTRIES{1'b0}};
       corner_free <= {CORNER_SLOTS{1'b1}};
       load_requests <= 4'd0;
+      load_out <= 4'd0;
       loading <= 1'b0;
       load_slot <= 2'd0;
       load_word <= 3'd0;
-      load_waiting <= 1'b0;
+      for (s = 0; s < 4; s = s + 1) begin
+        flight_slot[s] <= 2'd0;
+      end
+      flight_count <= 3'd0;
+      flight_word <= 3'd0;
       slot_loaded <= 4'd0;
     end else begin
       // request register
@@ -338,6 +383,18 @@ module hfm_tile_fetch #(
         if (returned_entry && returned_ray == e) begin
           waiting[e] <= 1'b0;
         end
+
+        if (clear_valid && clear_entry == e) begin
+          hit_found[e] <= 1'b0;
+        end else if (solve_hit_valid && solve_hit_entry == e) begin
+          hit_found[e] <= 1'b1;
+        end
+
+        if (returned_entry && returned_corner && returned_ray == e && !return_release) begin
+          holding[e] <= 1'b1;
+        end else if ((solve_issue && solve_entry == e) || (hit_release && solve_hit_entry == e)) begin
+          holding[e] <= 1'b0;
+        end
       end
 
       // corner pool
@@ -345,31 +402,49 @@ module hfm_tile_fetch #(
         if (take_corner && free_slot == c) begin
           corner_free[c] <= 1'b0;
         end
-        if (solve_issue && solve_slot == c) begin
+        if ((solve_issue && solve_slot == c) || (hit_release && hit_slot == c) || (return_release && returned_slot == c)) begin
           corner_free[c] <= 1'b1;
         end
       end
 
-      // coarse loads
-      if (!loading && load_requests != 4'd0) begin
-        loading <= 1'b1;
-        load_slot <= load_first[1:0];
-        load_word <= 3'd0;
-        load_requests[load_first[1:0]] <= 1'b0;
-      end
-
+      // coarse reads
       if (issue_coarse) begin
-        load_waiting <= 1'b1;
-      end
-
-      if (returned_coarse) begin
-        load_waiting <= 1'b0;
         load_word <= load_word + 3'd1;
         if (load_word == 3'd4) begin
           loading <= 1'b0;
-          slot_loaded[load_slot] <= !load_requests[load_slot];
         end
       end
+
+      if (load_start) begin
+        loading <= 1'b1;
+        load_slot <= load_first;
+        load_word <= 3'd0;
+        load_requests[load_first] <= 1'b0;
+        load_out[load_first] <= 1'b1;
+      end
+
+      // coarse returns
+      if (returned_coarse) begin
+        flight_word <= (flight_word == 3'd4) ? 3'd0 : flight_word + 3'd1;
+      end
+
+      if (flight_done) begin
+        load_out[flight_slot[0]] <= 1'b0;
+        slot_loaded[flight_slot[0]] <= !load_requests[flight_slot[0]];
+        for (s = 0; s < 3; s = s + 1) begin
+          flight_slot[s] <= flight_slot[s + 1];
+        end
+      end
+
+      if (load_start) begin
+        for (s = 0; s < 4; s = s + 1) begin
+          if (flight_push == s) begin
+            flight_slot[s] <= load_first;
+          end
+        end
+      end
+
+      flight_count <= flight_count + {2'd0, load_start} - {2'd0, flight_done};
 
       // A configuration packet always wins over the end of a load of the same slot.
       for (s = 0; s < 4; s = s + 1) begin
@@ -386,15 +461,15 @@ module hfm_tile_fetch #(
     if (rst_n) begin
       assert (!(returned_entry && !returned_waiting))
         else $error("fetch: return for entry %0d, which has no request out", returned_ray);
-      assert (!(returned_coarse && !load_waiting))
-        else $error("fetch: coarse return with no coarse request out");
+      assert (!(returned_coarse && flight_count == 3'd0))
+        else $error("fetch: coarse return with no coarse read out");
       assert (!(new_valid && (pending & ({{(ENTRIES-1){1'b0}}, 1'b1} << new_entry)) != {ENTRIES{1'b0}}))
         else $error("fetch: second request of entry %0d", new_entry);
       assert (!(early_valid && ((pending | waiting) & ({{(ENTRIES-1){1'b0}}, 1'b1} << early_entry)) != {ENTRIES{1'b0}}))
         else $error("fetch: early request of entry %0d, which has one already", early_entry);
       assert (!(take_corner && !corner_open) && !(take_mip && !mip_open))
         else $error("fetch: request without a credit");
-      assert (!(solve_issue && corner_free[solve_slot]))
+      assert (!(solve_issue && (corner_free[solve_slot] || !holding[solve_entry])))
         else $error("fetch: solve of entry %0d with no corner word", solve_entry);
     end
   end
