@@ -21,22 +21,23 @@ sources.VDD = [
   ["M9", 26.6, 25.0], ["M9", 76.6, 25.0], ["M9", 126.6, 25.0], ["M9", 176.6, 25.0], ["M9", 226.6, 25.0],
   ["M9", 276.6, 25.0], ["M9", 326.6, 25.0], ["M9", 376.6, 25.0], ["M9", 426.6, 25.0], ["M9", 476.6, 25.0],
   ["M9", 526.6, 25.0], ["M9", 576.6, 25.0], ["M9", 626.6, 25.0], ["M9", 676.6, 25.0], ["M9", 726.6, 25.0],
-  ["M9", 776.6, 25.0], ["M9", 826.6, 25.0], ["M9", 876.6, 25.0], ["M9", 926.6, 25.0], ["M9", 26.6, 75.0],
-  ["M9", 76.6, 75.0], ["M9", 126.6, 75.0], ["M9", 176.6, 75.0], ["M9", 226.6, 75.0], ["M9", 276.6, 75.0],
-  ["M9", 326.6, 75.0], ["M9", 376.6, 75.0], ["M9", 426.6, 75.0], ["M9", 476.6, 75.0], ["M9", 526.6, 75.0],
-  ["M9", 576.6, 75.0], ["M9", 626.6, 75.0], ["M9", 676.6, 75.0], ["M9", 726.6, 75.0], ["M9", 776.6, 75.0],
-  ["M9", 826.6, 75.0], ["M9", 876.6, 75.0], ["M9", 926.6, 75.0], ["M9", 26.6, 125.0], ["M9", 76.6, 125.0],
-  ["M9", 126.6, 125.0], ["M9", 176.6, 125.0], ["M9", 226.6, 125.0], ["M9", 276.6, 125.0], ["M9", 326.6, 125.0],
-  ["M9", 376.6, 125.0], ["M9", 426.6, 125.0], ["M9", 476.6, 125.0], ["M9", 526.6, 125.0], ["M9", 576.6, 125.0],
-  ["M9", 626.6, 125.0], ["M9", 676.6, 125.0], ["M9", 726.6, 125.0], ["M9", 776.6, 125.0], ["M9", 826.6, 125.0],
-  ["M9", 876.6, 125.0], ["M9", 926.6, 125.0], ["M9", 26.6, 175.0], ["M9", 76.6, 175.0], ["M9", 126.6, 175.0],
-  ["M9", 176.6, 175.0], ["M9", 226.6, 175.0], ["M9", 276.6, 175.0], ["M9", 326.6, 175.0], ["M9", 376.6, 175.0],
-  ["M9", 426.6, 175.0], ["M9", 476.6, 175.0], ["M9", 526.6, 175.0], ["M9", 576.6, 175.0], ["M9", 626.6, 175.0],
-  ["M9", 676.6, 175.0], ["M9", 726.6, 175.0], ["M9", 776.6, 175.0], ["M9", 826.6, 175.0], ["M9", 876.6, 175.0],
-  ["M9", 926.6, 175.0], ["M9", 26.6, 225.0], ["M9", 76.6, 225.0], ["M9", 126.6, 225.0], ["M9", 176.6, 225.0],
-  ["M9", 226.6, 225.0], ["M9", 276.6, 225.0], ["M9", 326.6, 225.0], ["M9", 376.6, 225.0], ["M9", 426.6, 225.0],
-  ["M9", 476.6, 225.0], ["M9", 526.6, 225.0], ["M9", 576.6, 225.0], ["M9", 626.6, 225.0], ["M9", 676.6, 225.0],
-  ["M9", 726.6, 225.0], ["M9", 776.6, 225.0], ["M9", 826.6, 225.0], ["M9", 876.6, 225.0], ["M9", 926.6, 225.0],
+  ["M9", 776.6, 25.0], ["M9", 826.6, 25.0], ["M9", 876.6, 25.0], ["M9", 926.6, 25.0], ["M9", 976.6, 25.0],
+  ["M9", 26.6, 75.0], ["M9", 76.6, 75.0], ["M9", 126.6, 75.0], ["M9", 176.6, 75.0], ["M9", 226.6, 75.0],
+  ["M9", 276.6, 75.0], ["M9", 326.6, 75.0], ["M9", 376.6, 75.0], ["M9", 426.6, 75.0], ["M9", 476.6, 75.0],
+  ["M9", 526.6, 75.0], ["M9", 576.6, 75.0], ["M9", 626.6, 75.0], ["M9", 676.6, 75.0], ["M9", 726.6, 75.0],
+  ["M9", 776.6, 75.0], ["M9", 826.6, 75.0], ["M9", 876.6, 75.0], ["M9", 926.6, 75.0], ["M9", 976.6, 75.0],
+  ["M9", 26.6, 125.0], ["M9", 76.6, 125.0], ["M9", 126.6, 125.0], ["M9", 176.6, 125.0], ["M9", 226.6, 125.0],
+  ["M9", 276.6, 125.0], ["M9", 326.6, 125.0], ["M9", 376.6, 125.0], ["M9", 426.6, 125.0], ["M9", 476.6, 125.0],
+  ["M9", 526.6, 125.0], ["M9", 576.6, 125.0], ["M9", 626.6, 125.0], ["M9", 676.6, 125.0], ["M9", 726.6, 125.0],
+  ["M9", 776.6, 125.0], ["M9", 826.6, 125.0], ["M9", 876.6, 125.0], ["M9", 926.6, 125.0], ["M9", 976.6, 125.0],
+  ["M9", 26.6, 175.0], ["M9", 76.6, 175.0], ["M9", 126.6, 175.0], ["M9", 176.6, 175.0], ["M9", 226.6, 175.0],
+  ["M9", 276.6, 175.0], ["M9", 326.6, 175.0], ["M9", 376.6, 175.0], ["M9", 426.6, 175.0], ["M9", 476.6, 175.0],
+  ["M9", 526.6, 175.0], ["M9", 576.6, 175.0], ["M9", 626.6, 175.0], ["M9", 676.6, 175.0], ["M9", 726.6, 175.0],
+  ["M9", 776.6, 175.0], ["M9", 826.6, 175.0], ["M9", 876.6, 175.0], ["M9", 926.6, 175.0], ["M9", 976.6, 175.0],
+  ["M9", 26.6, 225.0], ["M9", 76.6, 225.0], ["M9", 126.6, 225.0], ["M9", 176.6, 225.0], ["M9", 226.6, 225.0],
+  ["M9", 276.6, 225.0], ["M9", 326.6, 225.0], ["M9", 376.6, 225.0], ["M9", 426.6, 225.0], ["M9", 476.6, 225.0],
+  ["M9", 526.6, 225.0], ["M9", 576.6, 225.0], ["M9", 626.6, 225.0], ["M9", 676.6, 225.0], ["M9", 726.6, 225.0],
+  ["M9", 776.6, 225.0], ["M9", 826.6, 225.0], ["M9", 876.6, 225.0], ["M9", 926.6, 225.0], ["M9", 976.6, 225.0],
 ]
 sources.VSS = [
   ["M9", 48.4, 50.0], ["M9", 98.4, 50.0], ["M9", 148.4, 50.0], ["M9", 198.4, 50.0], ["M9", 248.4, 50.0],

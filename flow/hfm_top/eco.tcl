@@ -9,6 +9,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/eco_drc.rpt
+  check_route_markers $build/eco_drc.rpt
   filler_placement $fill_cells
   global_connect
 } else {

@@ -132,7 +132,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name tiles -macro -cells hfm_tile -voltage_domains CORE
+# The top's straps stop a halo short of each tile, so that wires can reach the tiles' pins along their edge.
+define_pdn_grid -name tiles -macro -cells hfm_tile -voltage_domains CORE \
+  -halo [list $tile_grid_halo $tile_grid_halo $tile_grid_halo $tile_grid_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_128x64} -voltage_domains CORE \

@@ -16,6 +16,7 @@ set core_margin 1.08
 set spine_height 46.0             ;# least height between the tile rows
 set tile_channel 12.0             ;# plain channel between neighbouring tiles
 set tile_pin_layer M5
+set tile_grid_halo 2.0            ;# top straps kept off the tiles' pin edges
 set sram_channel 10.0             ;# logic channel between the pin edges of an SRAM pair
 set sram_halo 2.0
 set min_layer M2

@@ -61,3 +61,12 @@ proc check_supplies {} {
   }
   foreach net {VDD VSS} { check_power_grid -net $net }
 }
+
+# The router's own report of what its last pass left: any marker stops the stage.
+proc check_route_markers {report_file} {
+  set report [open $report_file]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  puts "route: $markers markers after detailed route"
+  if {$markers} { error "route: $markers markers left, listed in $report_file" }
+}

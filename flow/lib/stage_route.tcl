@@ -31,9 +31,7 @@ print_hold "global route repair"
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
-set report [open $build/route_drc.rpt]
-puts "route: [regexp -all {violation type} [read $report]] markers after detailed route"
-close $report
+check_route_markers $build/route_drc.rpt
 puts "antenna: [check_antennas -report_file $build/antenna.rpt] violations"
 
 # FILL
