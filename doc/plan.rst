@@ -351,16 +351,16 @@ Tile
    * - ``hfm_grid_stepper``
      - descents, mip tests, advances and ascents, one operation per cycle, and the coarse table
    * - ``hfm_quad_solver``
-     - slab pass, cell solve and point pass, one issue per two cycles
+     - slab pass and cell solve, one issue per two cycles
    * - ``hfm_tile_fetch``
      - one memory request per cycle with separate corner and mip credits, and return data to the ray's entry
    * - ``hfm_tile_hit``
-     - forms the hit packet and holds the entry until the top has taken it
+     - computes the hit point on its own multipliers, forms the hit packet and holds the entry until the top has taken it
 
 The entry fields (origin, direction, reciprocal, shell scale, t limit, slot) are written by the dispatch port, and oz and dz once more
 by the slab result. The march state is written by the stepper and the solver. No bit has more than two writers, so no cycle needs
-write arbitration. The tag stands in a single-ported side table, written at entry and read at retirement. A ray belongs to one unit at
-a time.
+write arbitration. The tag stands in a single-ported side table, written at entry and read at retirement. A ray is with one unit at
+a time, except that the stepper marches it on while its cell solve is in flight (Cell solve, above).
 
 All functional tile ports are registered inside the tile. The tile has no index of its own.
 
@@ -502,15 +502,14 @@ at RTL freeze. Rays enter on the west edge, hits leave on the east edge, and fil
     +------+------+------+--[mip][mip]---------+------+------+------+
     south: SM register file                clk, rst_n, scan
 
-* Tile: trial synthesis gives about 43,000 cells and 6,400 um\ :sup:`2` of cell area at eight entries, far above the first estimate of
-  28,000 cells and 4,600 um\ :sup:`2`, because the solver alone is about 23,000 cells. At 58% utilization the tile's outline is about
-  120 x 99 um. North-row tiles stand R0 with their pins on the south edge and south-row tiles MX with their pins on the north edge, so
-  every tile faces the spine.
-* Three tiles and two 12 um channels make a half row of about 3 x 120 + 2 x 12 = 384 um. With the centre block of about 190 um the width
-  is about 960 um, plus the edge channels that hold the intake and the collector.
-* Two tile rows and a 46 um spine give 99 + 46 + 99 = 244 um, plus margins. The outline is 1000 x 250 um (4:1, 0.25 mm\ :sup:`2`),
-  which leaves about 2 um of height and 20 um of width for the tile to grow before RTL freeze. The first estimate of 850 x 212 um leaves
-  only 15 to 18 um of spine between tiles of the synthesized size.
+* Tile: synthesis gives about 51,000 cells and 7,700 um\ :sup:`2` of cell area at twelve entries (Size, below), far above the first
+  estimate of 28,000 cells and 4,600 um\ :sup:`2`. At 58% utilization the tile's core is 127.3 x 104.2 um and its outline about
+  129.4 x 106.4 um. North-row tiles stand R0 with their pins on the south edge and south-row tiles MX with their pins on the north edge,
+  so every tile faces the spine.
+* Three tiles and two 12 um channels make a half row of about 3 x 129.4 + 2 x 12 = 412 um. With the centre block of about 190 um and the
+  edge channels that hold the intake and the collector, the width is about 1,052 um.
+* Two tile rows and a 46 um spine give 106.4 + 46 + 106.4 = 259 um, and 264 um with the core margins. The outline is 1056 x 264 um
+  (4:1, 0.279 mm\ :sup:`2`). The first estimate of 850 x 212 um leaves only 15 to 18 um of spine between tiles of the synthesized size.
 * The spine is top logic, about 46 um high, carrying the dispatch bus, requests, returns, hits and credits on M4 and M6 with M2 for short
   hops. Each half of the centre block holds eight corner SRAMs in four pairs (left MY, right R0, pins facing a 10 um logic channel) and two
   mip SRAMs nearer the outline's edge. No SRAM is rotated. Over the SRAMs only M5 to M7 are free.
@@ -532,8 +531,20 @@ twelve tiles must sustain six mip tests per cycle on the sustained workload, whi
 ``mip_tests_per_cycle``. Four mip banks give at most four reads per cycle, so the coarse table and the word buffers must serve about
 two tests per read or more. ``RAY_ENTRIES`` (6 to 12) sets the offered load.
 
+The sustained workload is 1,500 rays over four slots of rolling relief, each starting 0.55 to 0.95 height units up at a random point
+and heading down at 1.7 to 7 degrees in a random direction, sent back to back with the hit port always ready. Its rays average 6.4 mip
+tests, 2.2 solves and 0.35 mip reads per test in the model. Since the intake takes at most one ray per cycle, no design can exceed 6.4
+tests per cycle on it, so the goal asks that the intake run nearly full. The figure is the sustained rate: the tests of the rays whose
+hits arrive between the tenth and the ninetieth percentile of all hits, over the cycles between those two hits. This leaves out the start,
+when the entries fill and the coarse words load, and the drain. The bench also prints the rate over the whole run.
+
 Size
 ----
 
 A tile is planned at about 28,000 cells and the top at about 20,000 of its own, 48,000 unique and about 356,000 placed. The tile's
-size follows ``RAY_ENTRIES``, planned at 8 and set after trial synthesis to come nearest 28,000 cells.
+size follows ``RAY_ENTRIES``, planned at 8 and set after trial synthesis.
+
+Trial synthesis gave about 41,800 cells at 6 entries and 51,000 at 12, so no entry count comes near 28,000. The solver alone is about
+23,000 cells. We set ``RAY_ENTRIES`` to 12, the value with the most margin on the locked throughput goal: the sustained workload gives
+5.00 mip tests per cycle at 8 entries, 5.90 at 10, 6.19 at 11 and 6.28 at 12. The size is a planning estimate and the throughput a
+target, so the target decides.
