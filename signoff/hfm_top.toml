@@ -22,40 +22,45 @@ sources.VDD = [
   ["M9", 276.6, 25.0], ["M9", 326.6, 25.0], ["M9", 376.6, 25.0], ["M9", 426.6, 25.0], ["M9", 476.6, 25.0],
   ["M9", 526.6, 25.0], ["M9", 576.6, 25.0], ["M9", 626.6, 25.0], ["M9", 676.6, 25.0], ["M9", 726.6, 25.0],
   ["M9", 776.6, 25.0], ["M9", 826.6, 25.0], ["M9", 876.6, 25.0], ["M9", 926.6, 25.0], ["M9", 976.6, 25.0],
-  ["M9", 26.6, 75.0], ["M9", 76.6, 75.0], ["M9", 126.6, 75.0], ["M9", 176.6, 75.0], ["M9", 226.6, 75.0],
-  ["M9", 276.6, 75.0], ["M9", 326.6, 75.0], ["M9", 376.6, 75.0], ["M9", 426.6, 75.0], ["M9", 476.6, 75.0],
-  ["M9", 526.6, 75.0], ["M9", 576.6, 75.0], ["M9", 626.6, 75.0], ["M9", 676.6, 75.0], ["M9", 726.6, 75.0],
-  ["M9", 776.6, 75.0], ["M9", 826.6, 75.0], ["M9", 876.6, 75.0], ["M9", 926.6, 75.0], ["M9", 976.6, 75.0],
-  ["M9", 26.6, 125.0], ["M9", 76.6, 125.0], ["M9", 126.6, 125.0], ["M9", 176.6, 125.0], ["M9", 226.6, 125.0],
-  ["M9", 276.6, 125.0], ["M9", 326.6, 125.0], ["M9", 376.6, 125.0], ["M9", 426.6, 125.0], ["M9", 476.6, 125.0],
-  ["M9", 526.6, 125.0], ["M9", 576.6, 125.0], ["M9", 626.6, 125.0], ["M9", 676.6, 125.0], ["M9", 726.6, 125.0],
-  ["M9", 776.6, 125.0], ["M9", 826.6, 125.0], ["M9", 876.6, 125.0], ["M9", 926.6, 125.0], ["M9", 976.6, 125.0],
-  ["M9", 26.6, 175.0], ["M9", 76.6, 175.0], ["M9", 126.6, 175.0], ["M9", 176.6, 175.0], ["M9", 226.6, 175.0],
-  ["M9", 276.6, 175.0], ["M9", 326.6, 175.0], ["M9", 376.6, 175.0], ["M9", 426.6, 175.0], ["M9", 476.6, 175.0],
-  ["M9", 526.6, 175.0], ["M9", 576.6, 175.0], ["M9", 626.6, 175.0], ["M9", 676.6, 175.0], ["M9", 726.6, 175.0],
-  ["M9", 776.6, 175.0], ["M9", 826.6, 175.0], ["M9", 876.6, 175.0], ["M9", 926.6, 175.0], ["M9", 976.6, 175.0],
-  ["M9", 26.6, 225.0], ["M9", 76.6, 225.0], ["M9", 126.6, 225.0], ["M9", 176.6, 225.0], ["M9", 226.6, 225.0],
-  ["M9", 276.6, 225.0], ["M9", 326.6, 225.0], ["M9", 376.6, 225.0], ["M9", 426.6, 225.0], ["M9", 476.6, 225.0],
-  ["M9", 526.6, 225.0], ["M9", 576.6, 225.0], ["M9", 626.6, 225.0], ["M9", 676.6, 225.0], ["M9", 726.6, 225.0],
-  ["M9", 776.6, 225.0], ["M9", 826.6, 225.0], ["M9", 876.6, 225.0], ["M9", 926.6, 225.0], ["M9", 976.6, 225.0],
+  ["M9", 1026.6, 25.0], ["M9", 26.6, 75.0], ["M9", 76.6, 75.0], ["M9", 126.6, 75.0], ["M9", 176.6, 75.0],
+  ["M9", 226.6, 75.0], ["M9", 276.6, 75.0], ["M9", 326.6, 75.0], ["M9", 376.6, 75.0], ["M9", 426.6, 75.0],
+  ["M9", 476.6, 75.0], ["M9", 526.6, 75.0], ["M9", 576.6, 75.0], ["M9", 626.6, 75.0], ["M9", 676.6, 75.0],
+  ["M9", 726.6, 75.0], ["M9", 776.6, 75.0], ["M9", 826.6, 75.0], ["M9", 876.6, 75.0], ["M9", 926.6, 75.0],
+  ["M9", 976.6, 75.0], ["M9", 1026.6, 75.0], ["M9", 26.6, 125.0], ["M9", 76.6, 125.0], ["M9", 126.6, 125.0],
+  ["M9", 176.6, 125.0], ["M9", 226.6, 125.0], ["M9", 276.6, 125.0], ["M9", 326.6, 125.0], ["M9", 376.6, 125.0],
+  ["M9", 426.6, 125.0], ["M9", 476.6, 125.0], ["M9", 526.6, 125.0], ["M9", 576.6, 125.0], ["M9", 626.6, 125.0],
+  ["M9", 676.6, 125.0], ["M9", 726.6, 125.0], ["M9", 776.6, 125.0], ["M9", 826.6, 125.0], ["M9", 876.6, 125.0],
+  ["M9", 926.6, 125.0], ["M9", 976.6, 125.0], ["M9", 1026.6, 125.0], ["M9", 26.6, 175.0], ["M9", 76.6, 175.0],
+  ["M9", 126.6, 175.0], ["M9", 176.6, 175.0], ["M9", 226.6, 175.0], ["M9", 276.6, 175.0], ["M9", 326.6, 175.0],
+  ["M9", 376.6, 175.0], ["M9", 426.6, 175.0], ["M9", 476.6, 175.0], ["M9", 526.6, 175.0], ["M9", 576.6, 175.0],
+  ["M9", 626.6, 175.0], ["M9", 676.6, 175.0], ["M9", 726.6, 175.0], ["M9", 776.6, 175.0], ["M9", 826.6, 175.0],
+  ["M9", 876.6, 175.0], ["M9", 926.6, 175.0], ["M9", 976.6, 175.0], ["M9", 1026.6, 175.0], ["M9", 26.6, 225.0],
+  ["M9", 76.6, 225.0], ["M9", 126.6, 225.0], ["M9", 176.6, 225.0], ["M9", 226.6, 225.0], ["M9", 276.6, 225.0],
+  ["M9", 326.6, 225.0], ["M9", 376.6, 225.0], ["M9", 426.6, 225.0], ["M9", 476.6, 225.0], ["M9", 526.6, 225.0],
+  ["M9", 576.6, 225.0], ["M9", 626.6, 225.0], ["M9", 676.6, 225.0], ["M9", 726.6, 225.0], ["M9", 776.6, 225.0],
+  ["M9", 826.6, 225.0], ["M9", 876.6, 225.0], ["M9", 926.6, 225.0], ["M9", 976.6, 225.0], ["M9", 1026.6, 225.0],
 ]
 sources.VSS = [
   ["M9", 48.4, 50.0], ["M9", 98.4, 50.0], ["M9", 148.4, 50.0], ["M9", 198.4, 50.0], ["M9", 248.4, 50.0],
   ["M9", 298.4, 50.0], ["M9", 348.4, 50.0], ["M9", 398.4, 50.0], ["M9", 448.4, 50.0], ["M9", 498.4, 50.0],
   ["M9", 548.4, 50.0], ["M9", 598.4, 50.0], ["M9", 648.4, 50.0], ["M9", 698.4, 50.0], ["M9", 748.4, 50.0],
-  ["M9", 798.4, 50.0], ["M9", 848.4, 50.0], ["M9", 898.4, 50.0], ["M9", 948.4, 50.0], ["M9", 48.4, 100.0],
-  ["M9", 98.4, 100.0], ["M9", 148.4, 100.0], ["M9", 198.4, 100.0], ["M9", 248.4, 100.0], ["M9", 298.4, 100.0],
-  ["M9", 348.4, 100.0], ["M9", 398.4, 100.0], ["M9", 448.4, 100.0], ["M9", 498.4, 100.0], ["M9", 548.4, 100.0],
-  ["M9", 598.4, 100.0], ["M9", 648.4, 100.0], ["M9", 698.4, 100.0], ["M9", 748.4, 100.0], ["M9", 798.4, 100.0],
-  ["M9", 848.4, 100.0], ["M9", 898.4, 100.0], ["M9", 948.4, 100.0], ["M9", 48.4, 150.0], ["M9", 98.4, 150.0],
-  ["M9", 148.4, 150.0], ["M9", 198.4, 150.0], ["M9", 248.4, 150.0], ["M9", 298.4, 150.0], ["M9", 348.4, 150.0],
-  ["M9", 398.4, 150.0], ["M9", 448.4, 150.0], ["M9", 498.4, 150.0], ["M9", 548.4, 150.0], ["M9", 598.4, 150.0],
-  ["M9", 648.4, 150.0], ["M9", 698.4, 150.0], ["M9", 748.4, 150.0], ["M9", 798.4, 150.0], ["M9", 848.4, 150.0],
-  ["M9", 898.4, 150.0], ["M9", 948.4, 150.0], ["M9", 48.4, 200.0], ["M9", 98.4, 200.0], ["M9", 148.4, 200.0],
-  ["M9", 198.4, 200.0], ["M9", 248.4, 200.0], ["M9", 298.4, 200.0], ["M9", 348.4, 200.0], ["M9", 398.4, 200.0],
-  ["M9", 448.4, 200.0], ["M9", 498.4, 200.0], ["M9", 548.4, 200.0], ["M9", 598.4, 200.0], ["M9", 648.4, 200.0],
-  ["M9", 698.4, 200.0], ["M9", 748.4, 200.0], ["M9", 798.4, 200.0], ["M9", 848.4, 200.0], ["M9", 898.4, 200.0],
-  ["M9", 948.4, 200.0],
+  ["M9", 798.4, 50.0], ["M9", 848.4, 50.0], ["M9", 898.4, 50.0], ["M9", 948.4, 50.0], ["M9", 998.4, 50.0],
+  ["M9", 48.4, 100.0], ["M9", 98.4, 100.0], ["M9", 148.4, 100.0], ["M9", 198.4, 100.0], ["M9", 248.4, 100.0],
+  ["M9", 298.4, 100.0], ["M9", 348.4, 100.0], ["M9", 398.4, 100.0], ["M9", 448.4, 100.0], ["M9", 498.4, 100.0],
+  ["M9", 548.4, 100.0], ["M9", 598.4, 100.0], ["M9", 648.4, 100.0], ["M9", 698.4, 100.0], ["M9", 748.4, 100.0],
+  ["M9", 798.4, 100.0], ["M9", 848.4, 100.0], ["M9", 898.4, 100.0], ["M9", 948.4, 100.0], ["M9", 998.4, 100.0],
+  ["M9", 48.4, 150.0], ["M9", 98.4, 150.0], ["M9", 148.4, 150.0], ["M9", 198.4, 150.0], ["M9", 248.4, 150.0],
+  ["M9", 298.4, 150.0], ["M9", 348.4, 150.0], ["M9", 398.4, 150.0], ["M9", 448.4, 150.0], ["M9", 498.4, 150.0],
+  ["M9", 548.4, 150.0], ["M9", 598.4, 150.0], ["M9", 648.4, 150.0], ["M9", 698.4, 150.0], ["M9", 748.4, 150.0],
+  ["M9", 798.4, 150.0], ["M9", 848.4, 150.0], ["M9", 898.4, 150.0], ["M9", 948.4, 150.0], ["M9", 998.4, 150.0],
+  ["M9", 48.4, 200.0], ["M9", 98.4, 200.0], ["M9", 148.4, 200.0], ["M9", 198.4, 200.0], ["M9", 248.4, 200.0],
+  ["M9", 298.4, 200.0], ["M9", 348.4, 200.0], ["M9", 398.4, 200.0], ["M9", 448.4, 200.0], ["M9", 498.4, 200.0],
+  ["M9", 548.4, 200.0], ["M9", 598.4, 200.0], ["M9", 648.4, 200.0], ["M9", 698.4, 200.0], ["M9", 748.4, 200.0],
+  ["M9", 798.4, 200.0], ["M9", 848.4, 200.0], ["M9", 898.4, 200.0], ["M9", 948.4, 200.0], ["M9", 998.4, 200.0],
+  ["M9", 48.4, 250.0], ["M9", 98.4, 250.0], ["M9", 148.4, 250.0], ["M9", 198.4, 250.0], ["M9", 248.4, 250.0],
+  ["M9", 298.4, 250.0], ["M9", 348.4, 250.0], ["M9", 398.4, 250.0], ["M9", 448.4, 250.0], ["M9", 498.4, 250.0],
+  ["M9", 548.4, 250.0], ["M9", 598.4, 250.0], ["M9", 648.4, 250.0], ["M9", 698.4, 250.0], ["M9", 748.4, 250.0],
+  ["M9", 798.4, 250.0], ["M9", 848.4, 250.0], ["M9", 898.4, 250.0], ["M9", 948.4, 250.0], ["M9", 998.4, 250.0],
 ]
 
 [[macro]]
