@@ -76,6 +76,13 @@ lef = "build/hfm_tile/hfm_tile.lef"
 gds = "build/hfm_tile/final.gds"
 lib = { slow = "build/hfm_tile/hfm_tile_SS.lib", typical = "build/hfm_tile/hfm_tile_TT.lib", fast = "build/hfm_tile/hfm_tile_FF.lib" }
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach only the scan inputs of the tiles' first flip-flops, which scan_en held low never selects in the functional mode, so their setup is timed in the shift mode alone"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

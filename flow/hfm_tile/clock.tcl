@@ -14,7 +14,7 @@ print_hold "tree"
 # The port budgets count from the mean arrival at the registers once the tree stands, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints constraints/hfm_tile.func.sdc
-repair_design -case_ports
+repair_limits $scan_enable
 repair_timing -setup
 # Hold is padded past zero at both corners (setup.tcl), for what flat timing at the top reads worse than the tile alone.
 repair_timing -hold -hold_margin $hold_margin

@@ -3,7 +3,7 @@
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   remove_fillers
   global_route -start_incremental
-  repair_design -case_ports
+  repair_limits $scan_enable
   repair_timing -setup -few_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -47,6 +47,14 @@ proc set_platform_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Slew and load repair with the scan enable free: both modes hold it by case analysis, which hides the slew of its
+# tree from repair_design, though the scan flip-flops' limits still bind.
+proc repair_limits {enable} {
+  unset_case_analysis [get_ports $enable]
+  repair_design -case_ports
+  set_case_analysis 0 [get_ports $enable]
+}
+
 proc print_slack {label} {
   puts [format "%s: WNS %.1f ps, TNS %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }

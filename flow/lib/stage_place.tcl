@@ -24,9 +24,8 @@ puts "scan: chains of [stitch_scan_chains $scan_chains scan_in scan_out 5.4] fli
 buffer_ports -inputs -outputs
 
 # REPAIR
-# The scan enable is held by case analysis in the functional mode, but its tree must still meet the slew limit.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits $scan_enable
 repair_timing -setup
 
 # LEGAL PLACES

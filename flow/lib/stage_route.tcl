@@ -20,7 +20,7 @@ print_hold "global route"
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design -case_ports
+repair_limits $scan_enable
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
