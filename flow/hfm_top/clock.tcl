@@ -22,7 +22,8 @@ clock_tree_synthesis -max_skew 30 \
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own on the leaf net of the nearest register that no clock gate stands before, so
-# that its clock runs free and its pin load leaves the registers' clock slew as the tree built it.
+# that its clock runs free. The buffer stands beside the leaf's driver and drives the wire to the SRAM, which for
+# the mip banks at the outline's edges is over 100 um long, so the registers' clock slew stays as the tree built it.
 set free_nets {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
@@ -60,9 +61,10 @@ foreach pin $sram_clocks {
   }
   $pin connect $leaf
   set name [[$pin getInst] getName]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+  set driver [[[$leaf getFirstOutput] getInst] getBBox]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name/clk] \
     -buffer_name sram_clock_buffer_$count -net_name sram_clock_$count \
-    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    -location [list [ord::dbu_to_microns [$driver xCenter]] [ord::dbu_to_microns [$driver yCenter]]]
   incr count
 }
 detailed_placement
