@@ -4,9 +4,10 @@
 #   views-tile                         tile: LEF and Liberty per corner from the routed database
 #   synth-top place-top                top, with the routed tile as a hardened macro
 #   cts-top route-top gds-top          top: clock tree, routing and ECO round, GDS
-#   signoff-tile signoff-top signoff   sign-off of each level; signoff builds every level first
+#   signoff-tile signoff-top signoff   sign-off of each level; signoff builds every level first and runs the own checks
 #   equiv-tile                         the placed tile's netlist proved against the RTL
 #   check-floorplan                    placed designs held to the floorplan and scan targets
+#   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
 #   images                             placement and routing pictures under runs/
 #   ci                                 what CI runs
 # A stage runs again when the content of its inputs changes (build/LEVEL/STAGE.inputs), not their dates.
@@ -154,12 +155,21 @@ $(TOP)/final.gds: $(TOP)/gds.inputs
 
 # SIGN-OFF
 # The tile's run comes first, since the top's run asks for its verdict on the same GDS; both levels are run either way.
+SIGNOFF_FLAGS ?=
 signoff-tile: $(TILE)/synth.v $(TILE)/final.gds
-	signoff run signoff/hfm_tile.toml
+	signoff run signoff/hfm_tile.toml $(SIGNOFF_FLAGS)
 signoff-top: $(TOP)/synth.v $(TOP)/final.gds
-	signoff run signoff/hfm_top.toml
+	signoff run signoff/hfm_top.toml $(SIGNOFF_FLAGS)
+
+# make signoff builds both levels to GDS and views first, and holds the later steps to that build (-o on the ECO
+# stamps): the tile's sign-off leaves an extraction among the ECO stage's inputs, which would else run that stage again
+# between the two sign-off runs. The own checks read the final databases.
+SIGNOFF_STEPS := signoff-tile signoff-top targets-final check-floorplan-final scan-shift-final xcheck
 signoff:
-	status=0; $(MAKE) signoff-tile || status=1; $(MAKE) signoff-top || status=1; exit $$status
+	$(MAKE) gds-tile views-tile gds-top
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) -o $(TILE)/final.inputs -o $(TOP)/final.inputs $$step || status=1; \
+	done; exit $$status
 
 # PICTURES
 runs/%_place.png: build/%/place.odb flow/lib/image.tcl
@@ -177,22 +187,33 @@ equiv-tile: $(TILE)/place.odb
 check-floorplan: $(TILE)/place.odb
 	scripts/check_floorplan hfm_tile
 
+check-floorplan-final: $(TILE)/final.odb $(TOP)/final.odb
+	status=0; for level in hfm_tile hfm_top; do scripts/check_floorplan $$level build/$$level/final.def || status=1; done; exit $$status
+
 # OWN CHECKS
 # What sign-off does not measure: the scan chains shifted in simulation, known control outputs after reset, and the
 # specification's floorplan, threshold and register-file targets.
-.PHONY: scan-shift xcheck targets
+# Each check reads the placed databases, and its -final twin the routed ones after the ECO stage.
+.PHONY: scan-shift scan-shift-final xcheck targets targets-final check-floorplan-final
+scan_shift = SIMULATE=$(SIMULATE) scripts/scan_shift hfm_tile $(TILE)/$(1).v && \
+  SIMULATE=$(SIMULATE) scripts/scan_shift hfm_top $(TOP)/$(1).v $(TILE)/$(1).v sim/fakeram_256x64.v sim/fakeram7_128x64.v
 scan-shift: $(TILE)/place.odb $(TOP)/place.odb
-	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_tile $(TILE)/place.v
-	SIMULATE=$(SIMULATE) scripts/scan_shift hfm_top $(TOP)/place.v $(TILE)/place.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
+	$(call scan_shift,place)
+scan-shift-final: $(TILE)/final.odb $(TOP)/final.odb
+	$(call scan_shift,final)
 
 xcheck:
 	SIMULATE=$(SIMULATE) scripts/xcheck
 
+targets_of = status=0; for level in hfm_tile hfm_top; do \
+  TARGETS_STAGE=$(1) LEVEL=$$level BUILD_DIR=build/$$level $(PLACE_AND_ROUTE) scripts/targets.tcl > build/$$level/targets_$(1).log 2>&1 \
+    || status=1; \
+  grep -v '^\(read \|generated-by\|\[INFO\)' build/$$level/targets_$(1).log; \
+done; exit $$status
 targets: $(TILE)/place.odb $(TOP)/place.odb
-	@status=0; for level in hfm_tile hfm_top; do \
-	  LEVEL=$$level BUILD_DIR=build/$$level $(PLACE_AND_ROUTE) scripts/targets.tcl > build/$$level/targets.log 2>&1 || status=1; \
-	  grep -v '^\(read \|generated-by\|\[INFO\)' build/$$level/targets.log; \
-	done; exit $$status
+	@$(call targets_of,place)
+targets-final: $(TILE)/final.odb $(TOP)/final.odb
+	@$(call targets_of,final)
 
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.

@@ -3,9 +3,10 @@ source flow/lib/checks.tcl
 source flow/$::env(LEVEL)/setup.tcl
 read_platform $flavours $macros
 
-# The routed database once there is one, else the placed one.
-set routed [file exists $build/final.odb]
-set database [expr {$routed ? "$build/final.odb" : "$build/place.odb"}]
+# The placed database, or the routed one after the ECO stage with TARGETS_STAGE=final.
+set stage [expr {[info exists ::env(TARGETS_STAGE)] ? $::env(TARGETS_STAGE) : "place"}]
+set routed [expr {$stage eq "final"}]
+set database $build/$stage.odb
 read_db $database
 set block [ord::get_db_block]
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDefUnits]} }
@@ -48,7 +49,7 @@ if {$design eq "hfm_tile"} {
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set synthesized [expr {100.0 * [dict get $figures synth_cell_area_um2] / $core_area}]
   result "tile utilization" "58% of the core" \
-    [format "%.1f%% synthesized, %.1f%% placed" $synthesized [expr {100.0 * $cell_area / $core_area}]] \
+    [format "%.1f%% synthesized, %.1f%% %s" $synthesized [expr {100.0 * $cell_area / $core_area}] [expr {$routed ? "routed" : "placed"}]] \
     [expr {abs($synthesized - 58.0) <= 1.0}]
 }
 
@@ -87,6 +88,8 @@ if {$design eq "hfm_tile"} {
   result "register file share of cell area" "-" \
     [format "%.1f%% (%.1f of %.1f um2)" [expr {100.0 * $file_area / $cell_area}] $file_area $cell_area] ""
 
+  # On the routed database the clocks are propagated through the tree, and the port budgets count from its mean arrival.
+  set ::clock_tree_built $routed
   read_constraints constraints/$design.func.sdc
   set_platform_rc
   if {$routed} {
