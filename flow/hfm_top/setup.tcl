@@ -30,8 +30,10 @@ set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0}
 set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
-set strap_m8 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
-set strap_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 22.32}   ;# VDD and VSS straps each under their bump columns
+# M8 and M9 pairs on a 6.25 um pitch, with ground 3.05 um after supply, lay a strap of each rail under the middle of
+# every bump of that rail (50 um grid, ground 21.8 um right of and 25 um above supply).
+set strap_m8 {-width 1.6 -spacing 1.45 -pitch 6.25 -offset 5.17 -starts_with POWER}
+set strap_m9 {-width 1.6 -spacing 1.45 -pitch 6.25 -offset 6.77 -starts_with POWER}
 
 # SCAN
 set scan_chains 16
