@@ -8,7 +8,7 @@
 #   equiv-tile                         the placed tile's netlist proved against the RTL
 #   check-floorplan                    placed designs held to the floorplan and scan targets
 #   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
-#   images                             placement and routing pictures under runs/
+#   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
 #   ci                                 what CI runs
 # A stage runs again when the content of its inputs changes (build/LEVEL/STAGE.inputs), not their dates.
 
@@ -38,7 +38,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/as
 MERGE_GDS = klayout -zz -r flow/lib/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt
 
 .PHONY: ci-mutants-tile ci-mutants-top synth-tile place-tile cts-tile route-tile gds-tile views-tile synth-top place-top cts-top route-top gds-top \
-        signoff-tile signoff-top signoff equiv-tile check-floorplan images ci clean FORCE $(CI_STEPS)
+        signoff-tile signoff-top signoff equiv-tile check-floorplan images ir-images ci clean FORCE $(CI_STEPS)
 synth-tile: $(TILE)/synth.v
 place-tile: $(TILE)/place.odb
 cts-tile: $(TILE)/clock.odb
@@ -179,6 +179,11 @@ runs/%_route.png: build/%/final.odb flow/lib/image.tcl
 	LEVEL=$* BUILD_DIR=build/$* IMAGE_DEF=build/$*/final.def IMAGE=build/$*/route_full.png IMAGE_ROUTING=1 $(DRAW) flow/lib/image.tcl
 	convert build/$*/route_full.png -colors 32 PNG8:$@
 images: runs/hfm_tile_place.png runs/hfm_top_place.png runs/hfm_tile_route.png runs/hfm_top_route.png
+
+# Static drop of the top's rails from its last sign-off run, at the typical corner's 0.7 V.
+runs/hfm_top_ir_%.png: build/signoff/hfm_top/ir/%.voltage.csv scripts/ir_picture
+	scripts/ir_picture build/signoff/hfm_top/ir $* 0.7 $@
+ir-images: runs/hfm_top_ir_VDD.png runs/hfm_top_ir_VSS.png
 
 # EQUIVALENCE AND FLOORPLAN CHECKS
 equiv-tile: $(TILE)/place.odb
