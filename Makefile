@@ -9,6 +9,7 @@
 #   check-floorplan                    placed designs held to the floorplan and scan targets
 #   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
 #   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
+#   flat-timing                        the top timed flat with the tiles' netlists and parasitics, from the sign-off runs
 #   ci                                 what CI runs
 # A stage runs again when the content of its inputs changes (build/LEVEL/STAGE.inputs), not their dates.
 
@@ -163,8 +164,8 @@ signoff-top: $(TOP)/synth.v $(TOP)/final.gds
 
 # make signoff builds both levels to GDS and views first, and holds the later steps to that build (-o on the ECO
 # stamps): the tile's sign-off leaves an extraction among the ECO stage's inputs, which would else run that stage again
-# between the two sign-off runs. The own checks read the final databases.
-SIGNOFF_STEPS := signoff-tile signoff-top targets-final check-floorplan-final scan-shift-final xcheck
+# between the two sign-off runs. The own checks read the final databases, and flat timing reads both runs' extractions.
+SIGNOFF_STEPS := signoff-tile signoff-top flat-timing targets-final check-floorplan-final scan-shift-final xcheck
 signoff:
 	$(MAKE) gds-tile views-tile gds-top
 	@status=0; for step in $(SIGNOFF_STEPS); do \
