@@ -158,6 +158,8 @@ Hit port
 * One hit leaves for each accepted ray, except the rays dropped by a reset. Hits leave in completion order.
 * ``hit_valid`` and ``hit_data`` hold while ``hit_ready`` is low. Backpressure of any length loses nothing: hits queue in the collector,
   then in the tiles, whose entries stay taken, and once every entry is taken ``ray_ready`` falls.
+* Finished rays are taken in turn, within each tile and across the tiles, so new rays never starve a finished one. After a stall
+  that leaves every entry holding a finished ray, those rays leave ahead of all but a few rays accepted later.
 * For status 1 (miss), 2 (step limit) and 3 (slot invalid), t and the point are zero.
 
 Fill port

@@ -15,6 +15,7 @@ module hfm_tb;
   localparam int PROBE_LEAD = 2;
   localparam int GATED_EDGES = 3;                 // rst_n stage A, B and C
   localparam int FULL_WAIT = 500;                 // cycles of ray_ready low that end a capacity count
+  localparam int LATER_PASSES = 40;               // 8 stream words and two rounds of 11 tiles make 30, with margin
   localparam int BURST_LENGTH = 72;               // 12 tiles of at least 6 entries
   localparam int DRAIN_CYCLES = 64;
   localparam int WATCHDOG_CYCLES = 5000;
@@ -105,6 +106,7 @@ module hfm_tb;
   bit phased;
   bit throughput_run;
   bit burst_run;
+  bit count_first;
 
   // SCOREBOARD
   logic [79:0] expected [0:TAG_COUNT-1];
@@ -167,6 +169,12 @@ module hfm_tb;
   int count_taken;
   int full_run;
   int capacity;
+
+  // DRAIN AFTER A COUNT
+  bit stalled [0:TAG_COUNT-1];
+  int stalled_total;
+  int stalled_left;
+  int later_passes;
 
   // HIT READY PATTERN
   int stall_count;
@@ -286,6 +294,7 @@ module hfm_tb;
     phased = 1'b0;
     throughput_run = 1'b0;
     burst_run = 1'b0;
+    count_first = 1'b0;
     case (test_name)
       "directed": begin
         ray_gap_percent = 30;
@@ -315,6 +324,7 @@ module hfm_tb;
       "backpressure": begin
         ray_gap_percent = 10;
         long_stalls = 1'b1;
+        count_first = 1'b1;
       end
       "reset": begin
         ray_gap_percent = 10;
@@ -360,6 +370,35 @@ module hfm_tb;
         $display("    got      %s", describe(word));
         $display("    expected %s", describe(expected[tag]));
       end
+    end
+  endtask
+
+  // RAYS HELD THROUGH A COUNT
+  // Every entry holds a finished ray once a count ends. Each tile sends its finished rays in turn and the collector
+  // takes the tiles in turn, so a later ray can pass them only from a tile that has sent all of its own.
+  task automatic mark_stalled();
+    stalled_total = 0;
+    later_passes = 0;
+    for (int i = 0; i < TAG_COUNT; i++) begin
+      stalled[i] = accepted[i] && !answered[i] && accept_epoch[i] == epoch;
+      if (stalled[i])
+        stalled_total++;
+    end
+    stalled_left = stalled_total;
+  endtask
+
+  task automatic check_drain(logic [12:0] tag);
+    if (stalled[tag]) begin
+      stalled[tag] = 1'b0;
+      stalled_left--;
+      if (stalled_left == 0)
+        $display("hfm_tb: the %0d rays held through the count left with %0d later hits ahead of the last",
+                 stalled_total, later_passes);
+    end else begin
+      later_passes++;
+      if (later_passes == LATER_PASSES + 1)
+        error($sformatf("%0d later hits left ahead of %0d of the %0d rays held through the count", later_passes,
+                        stalled_left, stalled_total));
     end
   endtask
 
@@ -431,6 +470,8 @@ module hfm_tb;
         error($sformatf("hit taken %0d cycles after rst_n was sampled low: %s", edge_count - last_low_edge,
                         describe(hit_word)));
       check_hit(hit_word);
+      if (stalled_left > 0)
+        check_drain(hit_word[79:67]);
       if (hits_received < PACKET_DEPTH) begin
         hit_edges[hits_received] = edge_count;
         hit_tests[hits_received] = tag_tests[hit_word[79:67]];
@@ -444,6 +485,7 @@ module hfm_tb;
       last_low_edge = edge_count;
       epoch++;
       outstanding = 0;
+      stalled_left = 0;
     end
 
     // PORT RULES
@@ -475,6 +517,7 @@ module hfm_tb;
         full_run++;
       if (full_run >= FULL_WAIT) begin
         counting = 1'b0;
+        mark_stalled();
         if (capacity < 0) begin
           capacity = count_taken;
           $display("hfm_tb: %0d rays taken with hit_ready low before ray_ready stayed low", count_taken);
@@ -594,6 +637,13 @@ module hfm_tb;
     if (reset_state == RESET_IDLE && packet_next < packet_total && !draining) begin
       logic [191:0] line;
       line = packet_lines[packet_next];
+      // opening count of the backpressure run
+      if (count_first && line[191:176] != CONTROL && fills_accepted >= line[191:176]) begin
+        count_first = 1'b0;
+        counting = 1'b1;
+        count_taken = 0;
+        full_run = 0;
+      end
       if (line[191:176] != CONTROL && fills_accepted >= line[191:176] && (ray_gap == 0 || counting)) begin
         ray_valid = 1'b1;
         ray_data = line[175:0];
@@ -797,6 +847,11 @@ module hfm_tb;
     count_taken = 0;
     full_run = 0;
     capacity = -1;
+    stalled_total = 0;
+    stalled_left = 0;
+    later_passes = 0;
+    for (int i = 0; i < TAG_COUNT; i++)
+      stalled[i] = 1'b0;
     stall_count = 0;
     stall_low = 1'b1;
     phase_count = 0;
