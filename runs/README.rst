@@ -173,5 +173,137 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - 0 router; drc not run
      - -
      - tile_signoff.rst
+   * - R4
+     - 01d517d
+     - tile, frozen RTL
+     - routed, GDS, whole sign-off (OPEN: mutants)
+     - +23.1 ps (sign-off)
+     - 0
+     - +6.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,172 um2
+     - frozen_signoff.rst
+   * - I1
+     - 01d517d
+     - top, 25 um M8 and M9 mesh
+     - power and IR only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - frozen_signoff.rst
+   * - I2
+     - 01d517d
+     - top, 12.5 um mesh
+     - power and IR only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - frozen_signoff.rst
+   * - I3
+     - 01d517d
+     - top, 6.25 um mesh pairs
+     - power and IR only (1.33%, 1.63%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - frozen_signoff.rst
+   * - R5
+     - 01d517d
+     - top, 1056 x 264 um
+     - routed, GDS, whole sign-off without drc
+     - +22.4 ps (sign-off)
+     - 0
+     - +7.2 ps (FF)
+     - 0 (1,922 gcell edges over the derated capacity)
+     - 0 router
+     - 9,162 um2
+     - frozen_signoff.rst
+   * - R6
+     - 01d517d
+     - top
+     - drc alone, 573 of 2,862 windows
+     - -
+     - -
+     - -
+     - -
+     - 0 beyond stock rules
+     - -
+     - frozen_signoff.rst
+   * - R7
+     - 01d517d
+     - both, flow of 274eaa2
+     - make signoff from a clean clone; tile OPEN (mutants), cut off in the top's run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - frozen_signoff.rst
+   * - R8
+     - 01d517d
+     - tile, rebuilt from 4cd6164
+     - whole sign-off, SIGNOFF PASS
+     - +23.1 ps (sign-off)
+     - 0
+     - +6.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,172 um2
+     - frozen_signoff.rst
+   * - R9
+     - 01d517d
+     - top, rebuilt from 4cd6164
+     - whole sign-off, stopped before drc (OPEN: control mutants)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - frozen_signoff.rst
+   * - R10
+     - 01d517d
+     - tile, bench of b7db150
+     - whole sign-off, SIGNOFF PASS
+     - +23.1 ps (sign-off)
+     - 0
+     - +6.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,172 um2
+     - frozen_signoff.rst
+   * - R11
+     - 01d517d
+     - top, bench of b7db150
+     - whole sign-off, SIGNOFF PASS
+     - +22.4 ps (sign-off)
+     - 0
+     - +7.2 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,162 um2
+     - frozen_signoff.rst
+   * - F1
+     - 01d517d
+     - top with its tiles, flat
+     - flat timing of R10 and R11
+     - +15.4 ps
+     - 0
+     - +6.35 ps (FF)
+     - -
+     - -
+     - -
+     - flat_timing.rst
 
 The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` and ``hfm_top_route.png`` from the routed twelve-entry tile and the routed top on the 1056 x 264 um outline.

@@ -179,6 +179,56 @@ The top's groups have no level figure to compare with until the top is signed of
 
 The worst setup path at SS is now the reset input ``rst_n`` to ``rst_a_west_n``, a port path.
 
+The frozen layouts, run F1
+--------------------------
+
+Run F1 times the layouts of the signed-off runs R10 (tile) and R11 (top), with both runs' SPEFs, in 145 s. Flat timing
+meets every check. Slack is in ps; the bracket gives flat minus the level's own sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - inside a tile, setup / hold
+     - tile to top, setup / hold
+     - top only, setup / hold
+   * - func, SS
+     - +15.40
+     - +17.76
+     - +22.51 (-0.55) / +17.76 (-0.05)
+     - +85.15 (+2.84) / +73.45 (-6.79)
+     - +15.40 (-7.03) / +20.12 (+0.04)
+   * - func, FF
+     - +218.29
+     - +6.35
+     - +418.37 (-0.08) / +6.35 (-0.01)
+     - +436.67 (+0.23) / +31.04 (-2.94)
+     - +218.29 (-0.50) / +7.19 (-0.01)
+   * - shift, SS
+     - +1,863.37
+     - +17.76
+     - +4,113.51 (-0.56) / +17.76 (-0.05)
+     - +4,176.15 (+2.84) / +73.45 (-6.79)
+     - +2,534.34 (+7.22) / +20.12 (+0.04)
+   * - shift, FF
+     - +2,432.64
+     - +6.35
+     - +4,509.37 (-0.08) / +6.35 (-0.01)
+     - +4,527.67 (+0.23) / +31.04 (-2.94)
+     - +2,712.41 (-0.52) / +7.19 (-0.01)
+
+Inside the tiles flat timing is within 0.6 ps of the tile's own run, and the worst hold path of the whole design is the
+tile's own (+6.35 ps at FF). Hold from a tile into the top reads 6.8 ps worse at SS and 2.9 ps worse at FF than through
+the tile's view, for the reason given above: the view's clock-to-output arcs come from the router's extraction. Those paths
+keep 31 ps or more, so the difference costs nothing here.
+
+The worst setup path at SS is now a port path in the top, ``u_xbar.gen_bank_register[4].data[11]`` to ``scan_out[7]``, at
++15.40 ps against +22.43 ps at the top's sign-off. Port budgets count from the mean clock arrival of all registers, and
+flat that mean includes the tiles' registers (a register of ``u_tile_0`` at 541.95 ps at SS), so the reference moves.
+Sign-off judges the top with the tiles as blocks, where the same path has +22.43 ps.
+
 Failures and open points
 ------------------------
 
@@ -188,5 +238,4 @@ Failures and open points
 * A level whose sign-off run has no SPEF is extracted by OpenROAD from that run's layout. On R2 and R3 this gave the
   same figures as the sign-off SPEFs. The router's own extraction of the same layouts read 6.5 ps worse inside the tile
   and up to 20 ps worse between tiles, so it is not used.
-* The top on the 160-bit RTL has no sign-off run yet, so flat timing there is compared with the tile alone.
 * TT, pulse width and the clock checks were not timed flat.
