@@ -66,4 +66,5 @@ gives the arithmetic.
 Status
 ------
 
-The block is not signed off. What has passed and what is open stands in the README and in ``signoff/pending``.
+Both levels are signed off on the frozen RTL: the tile's and the top's whole sign-off runs pass on the same GDS, and no item is
+open. The figures and the runs that made them stand in the README.

@@ -21,8 +21,8 @@ Last changes before the freeze
      - The tile's structure check (run R2) found the 16 bits unread. The march steps in x and y only (specification, Ray
        packets), so the bits crossed the spine to no register. The top now lists ``ray_data[111:96]`` as unread, with that reason.
 
-No run on the frozen RTL has shown a reason for another change. The top's last control mutants (13 of 20 caught, 14 needed) are
-a test matter, and the design is not changed for them.
+No run on the frozen RTL has shown a reason for another change. The top's control mutants, short of their bar until the
+bench's drain check (13 of 20, then 14), were a test matter, and the design was not changed for them.
 
 Outline
 -------
