@@ -67,3 +67,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_mip_tests_per_cycle"
 min = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 278785
