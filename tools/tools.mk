@@ -12,6 +12,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 PLACE_AND_ROUTE = laypnr -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -exit
 
+# openroad extracts for the timing views: laypnr's extract_parasitics read 11% more capacitance than sign-off's extraction
+# on the same routed tile (54.18 against 48.68 pF in all), while openroad's gave the same SPEF values.
+EXTRACT = openroad -no_init -exit
+
 # gatesyn's reference of the RTL and eqcheck's proof: LEVEL NETLIST STAGES RTL...
 EQUIVALENCE = tools/equiv.sh
 
