@@ -77,7 +77,7 @@ $(TILE)/place.inputs: $(TILE)/floorplan.odb
 $(TILE)/place.odb: $(TILE)/place.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_place.tcl 2>&1 | tee $(TILE)/place.log
 
-# The clock, route and ECO stages read the tile's own scripts; the ECO also reads the last sign-off extraction.
+# The clock, route and ECO stages read the tile's own scripts.
 TILE_SDC := constraints/hfm_tile.func.sdc constraints/hfm_common.sdc
 $(TILE)/clock.inputs: private INPUTS = $(TILE)/place.def $(FLOW_LIB) flow/hfm_tile/setup.tcl flow/hfm_tile/clock.tcl $(TILE_SDC)
 $(TILE)/clock.inputs: $(TILE)/place.odb
@@ -89,8 +89,7 @@ $(TILE)/route.inputs: $(TILE)/clock.odb
 $(TILE)/route.odb: $(TILE)/route.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_route.tcl 2>&1 | tee $(TILE)/route.log
 
-$(TILE)/final.inputs: private INPUTS = $(TILE)/route.def $(FLOW_LIB) flow/hfm_tile/setup.tcl flow/hfm_tile/eco.tcl $(TILE_SDC) \
-  $(wildcard build/signoff/hfm_tile/parasitics/*.spef)
+$(TILE)/final.inputs: private INPUTS = $(TILE)/route.def $(FLOW_LIB) flow/hfm_tile/setup.tcl flow/hfm_tile/eco.tcl $(TILE_SDC)
 $(TILE)/final.inputs: $(TILE)/route.odb
 $(TILE)/final.odb: $(TILE)/final.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(PLACE_AND_ROUTE) flow/lib/stage_eco.tcl 2>&1 | tee $(TILE)/eco.log
@@ -101,8 +100,14 @@ $(TILE)/final.gds: $(TILE)/gds.inputs
 	$(MERGE_GDS) -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)" -rd def=$(TILE)/final.def -rd top=hfm_tile -rd out=$@ \
 	  2>&1 | tee $(TILE)/gds.log
 
-$(TILE)/views.inputs: private INPUTS = $(TILE)/final.def flow/lib/stage_views.tcl flow/lib/platform.tcl $(TILE_SDC)
-$(TILE)/views.inputs: $(TILE)/final.odb
+# The views take their wires from an extraction with sign-off's rules, which the router's own extraction does not match.
+$(TILE)/extract.inputs: private INPUTS = $(TILE)/final.def flow/lib/extract.tcl flow/lib/platform.tcl flow/hfm_tile/setup.tcl
+$(TILE)/extract.inputs: $(TILE)/final.odb
+$(TILE)/final.spef: $(TILE)/extract.inputs
+	LEVEL=hfm_tile BUILD_DIR=$(TILE) $(EXTRACT) flow/lib/extract.tcl 2>&1 | tee $(TILE)/extract.log
+
+$(TILE)/views.inputs: private INPUTS = $(TILE)/final.def $(TILE)/final.spef flow/lib/stage_views.tcl flow/lib/platform.tcl $(TILE_SDC)
+$(TILE)/views.inputs: $(TILE)/final.odb $(TILE)/final.spef
 $(TILE)/hfm_tile_%.lib: $(TILE)/views.inputs
 	LEVEL=hfm_tile BUILD_DIR=$(TILE) FLOW_CORNER=$* $(PLACE_AND_ROUTE) flow/lib/stage_views.tcl 2>&1 | tee $(TILE)/views_$*.log
 $(TILE)/hfm_tile.lef: $(TILE)/hfm_tile_SS.lib
@@ -140,8 +145,7 @@ $(TOP)/route.inputs: $(TOP)/clock.odb
 $(TOP)/route.odb: $(TOP)/route.inputs
 	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_route.tcl 2>&1 | tee $(TOP)/route.log
 
-$(TOP)/final.inputs: private INPUTS = $(TOP)/route.def $(TOP_VIEWS) $(FLOW_LIB) flow/hfm_top/setup.tcl flow/hfm_top/eco.tcl $(TOP_SDC) \
-  $(wildcard build/signoff/hfm_top/parasitics/*.spef)
+$(TOP)/final.inputs: private INPUTS = $(TOP)/route.def $(TOP_VIEWS) $(FLOW_LIB) flow/hfm_top/setup.tcl flow/hfm_top/eco.tcl $(TOP_SDC)
 $(TOP)/final.inputs: $(TOP)/route.odb
 $(TOP)/final.odb: $(TOP)/final.inputs
 	LEVEL=hfm_top BUILD_DIR=$(TOP) $(PLACE_AND_ROUTE) flow/lib/stage_eco.tcl 2>&1 | tee $(TOP)/eco.log
@@ -162,14 +166,12 @@ signoff-tile: $(TILE)/synth.v $(TILE)/final.gds
 signoff-top: $(TOP)/synth.v $(TOP)/final.gds
 	signoff run signoff/hfm_top.toml $(SIGNOFF_FLAGS)
 
-# make signoff builds both levels to GDS and views first, and holds the later steps to that build (-o on the ECO
-# stamps): the tile's sign-off leaves an extraction among the ECO stage's inputs, which would else run that stage again
-# between the two sign-off runs. The own checks read the final databases, and flat timing reads both runs' extractions.
+# make signoff builds both levels to GDS and views first; the later steps only read that build.
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing targets-final check-floorplan-final scan-shift-final xcheck
 signoff:
 	$(MAKE) gds-tile views-tile gds-top
 	@status=0; for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) -o $(TILE)/final.inputs -o $(TOP)/final.inputs $$step || status=1; \
+	  $(MAKE) $$step || status=1; \
 	done; exit $$status
 
 # PICTURES
@@ -190,8 +192,8 @@ ir-images: runs/hfm_top_ir_VDD.png runs/hfm_top_ir_VSS.png
 equiv-tile: $(TILE)/place.odb
 	$(EQUIVALENCE) hfm_tile $(TILE)/place.v $(TILE)/stages $(RTL)
 
-check-floorplan: $(TILE)/place.odb
-	scripts/check_floorplan hfm_tile
+check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
+	status=0; for level in hfm_tile hfm_top; do scripts/check_floorplan $$level || status=1; done; exit $$status
 
 check-floorplan-final: $(TILE)/final.odb $(TOP)/final.odb
 	status=0; for level in hfm_tile hfm_top; do scripts/check_floorplan $$level build/$$level/final.def || status=1; done; exit $$status
@@ -229,7 +231,8 @@ flat-timing:
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.
 # The mutant runs take about half an hour each, so they run beside the other steps.
-CI_STEPS := ci-bench-tile ci-bench-top ci-coverage-tile ci-coverage-top ci-place-tile ci-equiv-tile ci-floorplan-tile ci-early-tile ci-early-top
+CI_STEPS := ci-bench-tile ci-bench-top ci-coverage-tile ci-coverage-top ci-place-tile ci-equiv-tile ci-place-top ci-floorplan \
+            ci-early-tile ci-early-top
 CI_BACKGROUND := ci-mutants-tile ci-mutants-top
 MUTANT_THREADS ?= 4
 ci:
@@ -266,7 +269,8 @@ ci-mutants-top:
 	signoff run signoff/hfm_top.toml --only mutants -j $(MUTANT_THREADS) --out build/ci/mutants_top
 ci-place-tile: $(TILE)/place.odb
 ci-equiv-tile: equiv-tile
-ci-floorplan-tile: check-floorplan
+ci-place-top: $(TOP)/place.odb
+ci-floorplan: check-floorplan
 ci-early-tile: $(TILE)/place.odb
 	signoff run signoff/hfm_tile.toml --early $(TILE)/place.def
 ci-early-top: $(TOP)/synth.v views-tile

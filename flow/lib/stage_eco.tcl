@@ -11,19 +11,9 @@ set_flow_dont_use
 set_routing_layers -signal $min_layer-$max_layer
 
 # PARASITICS
-# A sign-off run of this routed layout leaves its extraction per corner; without one the wires are extracted here.
-set spef_dir build/signoff/$design/parasitics
-set spef_read 0
-foreach {flow_corner signoff_corner} {SS slow FF fast} {
-  set spef $spef_dir/$signoff_corner.spef
-  if {[file exists $spef] && [file mtime $spef] > [file mtime $build/route.odb]} {
-    read_spef -corner $flow_corner $spef
-    incr spef_read
-  }
-}
-if {$spef_read < 2} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-}
+# The ECO repairs against the router's own extraction of the routed layout, not against sign-off's, which is made only
+# after this stage. The router's reads about 11% more wire capacitance on the tile.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 print_slack "eco start"
 print_hold "eco start"
 

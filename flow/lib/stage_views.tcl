@@ -7,8 +7,15 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 set ::hfm_views_without_drivers 1
 read_constraints constraints/$design.func.sdc
-set_platform_rc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# BOTH MODES
+# The functional SDC holds the scan enable low. Freed, it keeps its own arcs and those of the scan inputs and outputs, so
+# one view a corner serves the functional and the shift mode.
+unset_case_analysis [get_ports scan_en]
+
+# PARASITICS
+# The extraction of the routed layout with sign-off's rules, so that the view's arcs carry the wires that sign-off times.
+read_spef $build/final.spef
 
 # One corner a session, so that each view keeps its own clock-to-output.
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
