@@ -509,6 +509,9 @@ at RTL freeze. Rays enter on the west edge, hits leave on the east edge, and fil
   estimate of 28,000 cells and 4,600 um\ :sup:`2`. At 58% utilization the tile's core is 127.3 x 104.2 um and its outline about
   129.4 x 106.4 um. North-row tiles stand R0 with their pins on the south edge and south-row tiles MX with their pins on the north edge,
   so every tile faces the spine.
+* Utilization is the synthesized cell area over the core area, and the tile is sized by it: 7,667 um\ :sup:`2` of synthesized
+  cells in a core of 13,220 um\ :sup:`2` is 58.0%. The same core holds 66.6% once placed, with scan flops, taps and repair
+  buffers, and 69.4% routed, with the clock tree and timing repair (run R10).
 * Three tiles and two 12 um channels make a half row of about 3 x 129.4 + 2 x 12 = 412 um. With the centre block of about 190 um and the
   edge channels that hold the intake and the collector, the width is about 1,052 um.
 * Two tile rows and a 46 um spine give 106.4 + 46 + 106.4 = 259 um, and 264 um with the core margins. The outline is 1056 x 264 um
