@@ -4,7 +4,7 @@ module hfm_tb;
   timeprecision 1ps;
 
   localparam int FILL_DEPTH = 8192;
-  localparam int PACKET_DEPTH = 4096;
+  localparam int PACKET_DEPTH = 16384;
   localparam int TAG_COUNT = 8192;
   localparam logic [15:0] CONTROL = 16'hFFFF;
   localparam logic [7:0] CONTROL_RESET = 8'd1;
@@ -264,8 +264,8 @@ module hfm_tb;
     for (int i = 0; i < hit_total; i++) begin
       logic [12:0] tag;
       tag = hit_lines[i][79:67];
-      if (known[tag] || tag == PROBE_TAG) begin
-        $display("hfm_tb: tag %0d twice in case %s", tag, test_name);
+      if (tag == PROBE_TAG) begin
+        $display("hfm_tb: case %s uses the probe tag", test_name);
         return 1'b0;
       end
       known[tag] = 1'b1;
@@ -428,8 +428,19 @@ module hfm_tb;
         last_accept_edge = edge_count;
         packets_accepted++;
         if (!line[175]) begin
-          accepted[line[172:160]] = 1'b1;
-          accept_epoch[line[172:160]] = epoch;
+          logic [12:0] tag;
+          tag = line[172:160];
+
+          // A long case sends a tag again once its hit has left, so the entry is loaded from this ray's own
+          // hit line. Rays and hit lines are in the same order.
+          if (accepted[tag] && !answered[tag] && (accept_epoch[tag] == epoch || !droppable[tag]))
+            error($sformatf("tag %0d sent again before the hit of its last ray", tag));
+          expected[tag] = hit_lines[rays_accepted][79:0];
+          droppable[tag] = hit_lines[rays_accepted][80];
+          tag_tests[tag] = test_lines[rays_accepted];
+          answered[tag] = 1'b0;
+          accepted[tag] = 1'b1;
+          accept_epoch[tag] = epoch;
           outstanding++;
           rays_accepted++;
           if (first_ray_edge < 0)
@@ -765,6 +776,8 @@ module hfm_tb;
       for (int i = first_hit + 1; i <= last_hit; i++)
         steady_tests += hit_tests[i];
       sustained = $itor(steady_tests) / $itor(hit_edges[last_hit] - hit_edges[first_hit]);
+      $display("hfm_tb: sustained over hits %0d to %0d, %0d tests in %0d of the %0d cycles", first_hit, last_hit,
+               steady_tests, hit_edges[last_hit] - hit_edges[first_hit], window);
       $display("FIGURE mip_tests_per_cycle %0.3f", sustained);
       $display("FIGURE mip_tests_per_cycle_whole_run %0.3f", $itor(counts[4]) / $itor(window));
       $display("FIGURE mip_reads_per_test %0.3f", $itor(counts[5]) / $itor(counts[4]));

@@ -16,6 +16,7 @@ CONTROL_RESET = 1
 CONTROL_COUNT = 2
 CONTROL_DRAIN = 3
 OPTIONAL = 1
+TAG_LIMIT = 0x1FFE
 
 
 def q(value):
@@ -374,13 +375,16 @@ def case_random(seed=7, count=400, wide=300):
     return case
 
 
-def case_workload(seed=21, count=1500):
+def case_workload(seed=21, count=10000):
     case = Case("workload")
     rng = random.Random(seed)
     for slot in range(4):
         case.fill_slot(terrain_rolling(seed + slot, 0.2, 0.3), slot)
     case.configure(0x1000, 0xF, 1023)
-    for tag in range(1, count + 1):
+    for number in range(count):
+        # Tags restart at 1 after 8190 rays, since the field has 13 bits and 0x1FFF is the bench's probe tag.
+        # A tag is reused thousands of rays after its hit has left.
+        tag = number % TAG_LIMIT + 1
         case.send(grazing_ray(rng, rng.randrange(4), tag, 0.55, 0.95, (-0.12, -0.03)))
     return case
 
