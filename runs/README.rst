@@ -305,5 +305,16 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - flat_timing.rst
+   * - B4
+     - 17e6fbb
+     - top bench, 12 entries
+     - workload run of 10,000 rays
+     - 6.32 tests per cycle sustained, 6.20 whole run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - throughput.rst
 
 The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` and ``hfm_top_route.png`` from the routed twelve-entry tile and the routed top on the 1056 x 264 um outline.
