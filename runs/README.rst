@@ -305,5 +305,27 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - flat_timing.rst
+   * - M1
+     - 7dc3970
+     - top, bench of b7db150
+     - mutants alone, 29 of 30 and 14 of 20 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - M2
+     - 7dc3970
+     - tile, bench of b7db150
+     - mutants alone, 26 of 30 and 15 of 20 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
 
 The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` and ``hfm_top_route.png`` from the routed twelve-entry tile and the routed top on the 1056 x 264 um outline.

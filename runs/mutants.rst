@@ -1,0 +1,221 @@
+Mutant survivors on the frozen RTL
+==================================
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at each level, and both levels pass
+it on the frozen RTL (commit 01d517d). Runs M1 (top) and M2 (tile) repeat the check alone at commit 7dc3970 with the bench
+of b7db150, and they give the same draws and the same survivors as R10 and R11. At the tile level every tile carries the
+mutant, and at the top level it sits in one instance.
+
+.. code-block:: text
+
+    M1  PASS  mutants      2 of 2 items passed, 848 s
+    M1        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    M1        70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+    M1        note: survivors were not tried for differences that no output uses: the design is too large
+    M2  PASS  mutants      2 of 2 items passed, 467 s
+    M2        86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    M2        75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Each of the 16 survivors was examined for a bench check or a stimulus that catches it. Fourteen change nothing that an input
+sequence can show at an output, and the reason for each is given below. The other two only reorder work inside the tile,
+which the interface leaves free, so they stay as weaknesses. The bench is unchanged, because no documented rule separates
+either of them from the design.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - number
+     - place and change
+     - verdict
+   * - top
+     - 9 (all)
+     - ``hfm_tile_hit.v:58``, ``u_tile_0``: the tag table's write enable of entry 2 no longer needs ``tag_write``
+     - argued (free entry)
+   * - top
+     - 91 (control)
+     - ``hfm_tile_sched.v:270``, ``u_tile_8``: reset of entry 5's ``status`` inverted, so it keeps its value through reset
+     - argued (lost reset)
+   * - top
+     - 93 (control)
+     - ``hfm_spine_stage.v:55``, spine stage of tile 2: ``req_bank``, ``req_row`` and ``req_ray`` load in every cycle
+     - argued (valid-qualified reader)
+   * - top
+     - 98 (control)
+     - ``hfm_tile_sched.v:270``, ``u_tile_4``: reset of ``status`` of entry 4 lost
+     - argued (lost reset)
+   * - top
+     - 106 (control)
+     - ``hfm_quad_solver.v:351``, ``u_tile_7``: reset of ``first_low_q`` lost
+     - argued (lost reset)
+   * - top
+     - 107 (control)
+     - ``hfm_quad_solver.v:1188``, ``u_tile_5``: ``!late8_span[15]`` stuck at 1 in ``quotient_fits``
+     - argued (span never negative)
+   * - top
+     - 108 (control)
+     - ``hfm_quad_solver.v:630``, ``u_tile_3``: reset of ``cross_low_q`` inverted, so it keeps its value through reset
+     - argued (lost reset)
+   * - tile
+     - 13 (all)
+     - ``hfm_solver_sqrt_step.v:23``, ``u_solver.u_root_4``: ``triple_up[0]`` stuck at 0
+     - argued (root out of reach)
+   * - tile
+     - 22 (all)
+     - ``hfm_quad_solver.v:138``: reset of ``dir_y_q`` lost
+     - argued (lost reset)
+   * - tile
+     - 23 (all)
+     - ``hfm_tile_arbiter.v:31``, ``u_sched.u_step_arbiter``: ``last[0]`` inverted in ``i > last``
+     - weakness (order of stepper picks)
+   * - tile
+     - 28 (all)
+     - ``hfm_tile_sched.v:125``: ``event_hit_found`` cleared when a slab pass ends without a miss
+     - argued (flag already clear)
+   * - tile
+     - 93 (control)
+     - ``hfm_quad_solver.v:351``: reset of ``first_low_q`` lost
+     - argued (lost reset)
+   * - tile
+     - 97 (control)
+     - ``hfm_tile_fetch.v:330``: reset of ``corner_slot`` lost
+     - argued (lost reset)
+   * - tile
+     - 99 (control)
+     - ``hfm_tile_fetch.v:364``: ``!waiting[e]`` stuck at 1 in the load of ``cell_x``
+     - argued (same value)
+   * - tile
+     - 103 (control)
+     - ``hfm_tile_fetch.v:150``: ``u_fetch.u_arbiter.accept`` inverted
+     - weakness (order of bank requests)
+   * - tile
+     - 107 (control)
+     - ``hfm_ray_state.v:212``: ``~rst_n`` stuck at 0 in the enable of entry 6's ``u_gate_time``
+     - argued (lost reset)
+
+The place of top 9, 91 and 98 within the loop over entries was read from the mutated netlist of M1.
+
+Lost resets
+-----------
+
+Eight survivors only take a register out of reset. Such a register starts the next run with what it held before the
+reset, so the mutant shows only if something reads it before it is written again.
+
+* ``status`` in the scheduler (top 91 and 98). Every dispatch into an entry sets its status to *slot invalid* in the same
+  cycle, and retirement reads the status only of an entry in the done state, which it reaches only after a dispatch.
+  The retirement status register is loaded in every cycle, but the hit unit takes it only with ``retire_valid``.
+* ``first_low_q`` and ``cross_low_q`` in the solver (top 106 and 108, tile 93). Both are product registers loaded in every
+  cycle. An operation reads them only in the cycle after its operands pass, so the stale value is overwritten in the first
+  cycle after reset, long before ``stage_valid``, which is reset, lets a result out.
+* ``dir_y_q`` in the solver (tile 22). It is loaded at every issue, and every use of it belongs to the operation issued
+  with it, which has written it first.
+* ``corner_slot`` in the fetch unit (tile 97). A slot is read for a solve issue, for a hit that frees a held word and for a
+  corner return. Each of these needs a corner request of the ray first, and the grant of that request writes the slot.
+  ``corner`` and ``holding`` keep their resets, so none of the three can fire on a stale slot.
+* ``t_cur`` of entry 6 (tile 107). The gate that forces the clock during reset is off, so the entry keeps the last ray's
+  march time. The slab pass writes ``t_cur`` before the first stepper operation or cell solve of the next ray, and the slab
+  pass itself takes no operand from it.
+
+Enables whose extra loads nothing reads
+---------------------------------------
+
+* Top 9 loads the tag of entry 2 in tile 0 whenever ``free_entry`` is 2, whether a ray arrives or not. The scheduler names
+  an entry as free only if it was free in the cycle before, and a ray dispatched into it writes its own tag in the same
+  cycle, after which ``free_entry`` moves on. The entry's tag is read at retirement, in the cycle that frees it, so every
+  wrong tag is written over before it is read. When no entry is free ``free_entry`` is 0, which does not reach entry 2.
+* Top 93 loads the spine stage's bank, row and ray in every cycle. The request queue behind it pushes them only with the
+  stage's valid, which is registered at the same edge, so every pushed request carries the same fields as before.
+* Tile 99 loads a ray's stored cell while its request is out. This happens only in the cycle after an early request was
+  sent, when the stepper's write stage presents the same request again. ``write_cell_x`` is the register of
+  ``fetch_cell_x``, so the stored cell does not change.
+
+Conditions that other logic implies
+-----------------------------------
+
+* Tile 28 clears a ray's hit flag when its slab pass ends without a miss. Dispatch already clears the flag, and no cell
+  solve of the ray can be in flight before its slab pass, since retirement waits for the last solve of the entry's
+  previous ray. The flag is therefore clear whenever the mutant acts.
+* Top 107 lets a quotient count as fitting when the cell's span is negative. The span is t_exit - t_cur at issue. Every
+  boundary time is at least t_cur after a descent, an advance or an ascent, and t_end is above t_cur or the ray has
+  missed, so the span is at least 0 and the solver's clamp to -1 is never used.
+
+Tile 13 corrupts the 3Q' + 1 that the fourth root digit unit hands to the fifth. It does so only when that digit is 3 and the
+root above it (bits 23:18) is odd, which needs floor(sqrt(D)) of at least 2^18 + 3 x 2^16, or 448 in units of 2^-10. For
+inputs in range abs(b) is at most 224 (dz_h up to 32, slopes up to 1, twist up to 2, u0 and v0 up to 1, and dx and dy up to
+32). A root is taken only for c > 0, and D exceeds b^2 only when a < 0. A cell is solved only after the level 1 test of its
+block found the ray at most one height unit up at its lowest point. Since the block is crossed within 2/m, where m is the
+larger of abs(dx) and abs(dy), c is at most 5 + 64/m and abs(a) at most 2m^2 (a is 0 when dx or dy is). D then stays below
+107,520 square units and its root below 328, so the fault is out of reach. The largest root over all bench cases is 30.3,
+from the random run's wide rays.
+
+Evidence from the simulator
+---------------------------
+
+Run M3 is a scratch copy of the bench at 7dc3970 with monitors inside all twelve tiles. It is not committed, since the bench
+must not reach inside the design. All eleven runs pass, and after the power-on reset they count no cycle in which:
+
+* a slab pass ends without a miss for an entry whose hit flag is set (tile 28)
+* a cell solve reaches the root selection with a negative span (top 107)
+* a request's stored cell would be loaded with a different cell while the request is out (tile 99)
+* the scheduler's ``free_entry`` names an entry that is not free, while one is free (top 9)
+
+Weaknesses
+----------
+
+Tile 23 shifts the step arbiter's round-robin start by one, and tile 103 moves the fetch arbiter's pointer only when an early
+request overrides the grant, which leaves the stored requests in a nearly fixed priority. Both change only which ray the
+stepper or the bank port serves first, so hit timing and order change but no hit value does. The interface fixes neither
+order. Their workload runs are as fast as the design's.
+
+.. list-table:: Workload run of M2's bench
+   :header-rows: 1
+
+   * - mutant
+     - sustained mip tests per cycle
+     - cycles
+   * - none
+     - 6.277
+     - 1,736
+   * - tile 23
+     - 6.285
+     - 1,735
+   * - tile 103
+     - 6.273
+     - 1,741
+
+A starved ray would still end once the others finish, so neither mutant hangs the bench. A bound on a ray's latency would
+catch a starvation, but no document gives one, and we add none.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all modules
+     - control logic
+     - survivors argued
+     - weaknesses
+   * - top
+     - M1
+     - 29 of 30
+     - 14 of 20
+     - 7
+     - 0
+   * - tile
+     - M2
+     - 26 of 30
+     - 15 of 20
+     - 7
+     - 2
+
+The figures are those of R10 and R11, since the bench did not change. Run M4 (``--only lock,design,bench,coverage`` at
+7dc3970) passes the bench (14 of 14 items, the workload at 6.277 sustained) and coverage (3 of 3). Its lock check fails on
+the two limits files, which differ from their locked copies, and is not part of this record. The arguments above are read
+from the RTL and backed by M3's counts, not proved. The sign-off's own proof gave no verdict at the top, where the design is
+too large for it, and none within its time at the tile.
