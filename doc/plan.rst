@@ -537,12 +537,13 @@ twelve tiles must sustain six mip tests per cycle on the sustained workload, whi
 ``mip_tests_per_cycle``. Four mip banks give at most four reads per cycle, so the coarse table and the word buffers must serve about
 two tests per read or more. ``RAY_ENTRIES`` (6 to 12) sets the offered load.
 
-The sustained workload is 1,500 rays over four slots of rolling relief, each starting 0.55 to 0.95 height units up at a random point
+The sustained workload is 10,000 rays over four slots of rolling relief, each starting 0.55 to 0.95 height units up at a random point
 and heading down at 1.7 to 7 degrees in a random direction, sent back to back with the hit port always ready. Its rays average 6.4 mip
 tests, 2.2 solves and 0.35 mip reads per test in the model. Since the intake takes at most one ray per cycle, no design can exceed 6.4
 tests per cycle on it, so the goal asks that the intake run nearly full. The figure is the sustained rate: the tests of the rays whose
 hits arrive between the tenth and the ninetieth percentile of all hits, over the cycles between those two hits. This leaves out the start,
-when the entries fill and the coarse words load, and the drain. The bench also prints the rate over the whole run.
+when the entries fill and the coarse words load, and the drain. The bench also prints the rate over the whole run, which on 10,000
+rays lies within 2% of the sustained rate.
 
 Size
 ----
