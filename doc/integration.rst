@@ -1,70 +1,115 @@
 Murex-HFM integration notes
 ===========================
 
-Murex-HFM is one hard macro per SM. Its outline is 1056 x 264 um (4:1). It sits between the L1 and texture block on the north
-and the SM register file on the south. Rays enter on the west edge, hits leave on the east edge and fill words arrive on the north
-edge above the centre. The clock, the reset and the scan ports are on the south edge near the centre.
+Murex-HFM is one hard macro per SM, placed 128 times on the chip. Its outline is 1056 x 264 um (4:1). It sits between the L1 and
+texture block on the north and the SM register file on the south. Rays enter on the west edge, hits leave on the east edge and fill
+words arrive on the north edge above the centre. The clock, the reset and the scan ports are on the south edge near the centre.
 
 Views
 -----
 
-Every view is built from this repository by make. None is committed.
+``make handoff`` writes every view into one folder, ``build/handoff/``, from the routed databases of both levels and their
+sign-off runs. It reads the sign-off runs and never starts them, and it stops unless each level's run is a SIGNOFF PASS on the
+build's own ``final.def`` and ``final.gds``. Nothing of the folder is committed. ``manifest.csv`` lists each file with its source,
+the sign-off run and commit it comes from, and its sha256.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - target
-     - file
-   * - tile netlist, placed and routed
-     - ``make route-tile``
-     - ``build/hfm_tile/final.v``
-   * - tile GDS and LEF
-     - ``make gds-tile views-tile``
-     - ``build/hfm_tile/final.gds``, ``build/hfm_tile/hfm_tile.lef``
-   * - tile timing models, one per corner
-     - ``make views-tile``
-     - ``build/hfm_tile/hfm_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
-   * - top netlist, GDS
-     - ``make route-top gds-top``
-     - ``build/hfm_top/final.v``, ``build/hfm_top/final.gds``
-   * - constraints
-     - committed
-     - ``constraints/hfm_top.func.sdc``, ``constraints/hfm_top.shift.sdc`` and the tile's two
-   * - the tile's pin order
-     - committed
-     - ``flow/hfm_tile/pin_order.tcl``
+     - files in ``build/handoff/``
+     - made from
+   * - layout
+     - ``hfm_top.gds``, ``hfm_tile.gds``
+     - the routed databases, with the SRAMs as empty cells
+   * - abstract
+     - ``hfm_top.lef``, ``hfm_tile.lef``
+     - the routed databases
+   * - timing models, one per corner
+     - ``hfm_top_SS.lib``, ``_TT.lib``, ``_FF.lib``, and the tile's three
+     - the routed database and its extraction with sign-off's rules
+   * - routed netlists
+     - ``hfm_top.v`` (the twelve tiles as instances of ``hfm_tile``), ``hfm_tile.v``
+     - the routed databases
+   * - parasitics, one per corner
+     - ``hfm_top_SS.spef`` and so on, ``hfm_tile_SS.spef`` and so on
+     - the sign-off runs' extraction
+   * - constraints, one per mode
+     - ``hfm_top.func.sdc``, ``hfm_top.shift.sdc``, and the tile's two
+     - written by the timer with every value resolved
+   * - pin order
+     - ``hfm_top_pins.csv``, ``hfm_tile_pins.csv`` (pin, direction, edge, layer, position)
+     - the routed databases
    * - register-file report (requirement 13)
-     - ``make targets``
-     - printed table
-   * - parasitics
-     - sign-off run
-     - ``build/signoff/NAME/parasitics/CORNER.spef``
+     - ``register_file.rpt``
+     - the routed tile alone and each of its twelve copies in the top, at SS
 
-Each timing model of the tile is written in a session of its own with one corner loaded, from an SDC without a driving cell, so that
-the fast model does not take the slow corner's clock-to-output.
+The written constraints load without this repository's Tcl. Each was read back on the routed netlist alone and gave the same worst
+setup and hold slack as the committed SDC. ``make register-file`` writes the register-file report alone.
 
-Connection
-----------
+Placement
+---------
 
-* All ports are registered inside the block. Budgets count from the mean clock arrival at the block's registers: 360 ps for the ray
-  port, 410 ps for the hit port and 455 ps for the fill port and the rest, in and out. The driver assumed is a BUFx4 and the load 10 fF.
-* ``clk`` is the only clock. The block has no asynchronous input. ``rst_n`` is synchronous, and one cycle low is enough.
-* ``scan_en`` must be held low in functional mode. The sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]`` and are shifted at up to
-  200 MHz.
-* Power is VDD and VSS. The top's M8 and M9 mesh meets package bumps on a 50 um grid, ground offset by 25 um from supply. Of the 3%
-  static drop, 2% is the top's and 1% the tile's.
-* Signal routing stays on M2 to M7. M8 and M9 over the block carry only power.
+* The block's signal pins are on M4 along the west (ray) and east (hit) edges, and on M5 along the north (fill) and south
+  (clock, reset, scan) edges, as ``hfm_top_pins.csv`` lists them. Signal routing inside the block uses M2 to M7, and the LEF blocks those layers over the whole
+  outline. No keep-out is needed around the block beyond the usual channel for the SM's own routing to its pins.
+* M8 and M9 over the block carry its power mesh only, and the SM routes no signal across it. The mesh is fed at package bumps: each
+  rail on a 50 um grid, the ground grid offset by 25 um in x and y from the supply grid. The LEF gives VDD and VSS pins on M8 and
+  M9 at those bumps.
+* Of the 3% static drop allowed, 2% is the top's and 1% the tile's, since the two add. Sign-off measured 1.33% (VDD) and 1.63% (VSS)
+  at the top and 0.28% in the tile (runs R11 and R10).
+
+Timing at the boundary
+----------------------
+
+* ``clk`` is the only clock: 909 ps in the functional mode and 5 ns in the shift mode.
+* All ports are registered inside the block. Input and output budgets count from the mean clock arrival at the block's registers:
+  360 ps for the ray port, 410 ps for the hit port and 455 ps for the fill port and the rest, in and out. The driver assumed at
+  each input is a ``BUFx4`` and the load at each output 10 fF. In the shift mode every port has 2 ns.
+* The timing models are written with ``scan_en`` free, so one model a corner holds the arcs of both modes: those of the functional
+  ports, and the setup and hold of ``scan_in`` and ``scan_en`` and the clock-to-output of ``scan_out``. The same model serves the
+  functional and the shift mode. The SM's constraints hold ``scan_en`` low in the functional mode and high in the shift mode, as
+  ``hfm_top.func.sdc`` and ``hfm_top.shift.sdc`` do.
+* Each model is written in a session of its own with one corner loaded, from an SDC without a driving cell, so that the fast model
+  does not take the slow corner's clock-to-output. Its wires come from the sign-off extraction of the routed layout. Flat timing of
+  the top with its tiles agreed with the top's sign-off on the tile's models within 1.7 ps on the paths between a tile and the top
+  (run F2, Flat timing of the top).
+
+Reset
+-----
+
+``rst_n`` is synchronous, active low and must be low for at least one rising edge. The block has no asynchronous input. The whole
+block enters and leaves reset three edges after the port samples ``rst_n`` low. Until the logic is out of reset ``ray_ready``,
+``fill_ready`` and ``hit_valid`` are low and no transfer completes. After reset every slot is invalid, the scale is 1.0 and the step
+limit 1023. The height data in the SRAMs survives a reset, so the host need not fill again. The interface (Murex-HFM interface,
+Reset) gives the cycle-by-cycle behaviour.
+
+Scan
+----
+
+The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``, each of 9,260 or 9,261 flip-flops: three tile chains of
+2,901 and 557 or 558 flip-flops of the top. They shift with ``scan_en`` high at up to 200 MHz. Clock gates pass the clock while
+``scan_en`` is high. ``scan_en`` must be low in the functional mode.
 
 Use
 ---
 
 The host fills a slot, sends a configuration packet that sets its valid bit, then sends rays. Hits return in completion order with the
-ray's tag. The interface (Murex-HFM interface) gives what happens when requests meet, and the specification (Murex-HFM specification)
-gives the arithmetic.
+ray's tag. To refill a slot that is in use, the host clears the slot's valid bit, waits for the hits of all rays of that slot
+accepted before the clear, fills the slot and sets the bit again. A ray of the slot accepted between the clear and the set returns
+status 3 (slot invalid). Setting the bit reloads the slot's coarse words in every tile before any later ray of that slot starts.
+The interface (Murex-HFM interface) gives what happens when requests meet, and the specification (Murex-HFM specification) gives
+the arithmetic.
+
+Not checked
+-----------
+
+* The SRAMs are black boxes in drc and LVS: their pins and the metal around them are checked, not their contents.
+* The SRAMs have a typical timing view only, which serves every corner with a 10% derate, so paths that touch them are estimates.
+* drc runs on the windows that the sign-off command draws, a fifth of each level's area.
+* Timing at TT was not run flat, and the clock and pulse-width checks were not repeated flat.
 
 Status
 ------
 
-Both levels are signed off on the frozen RTL: the tile's and the top's whole sign-off runs pass on the same GDS, and no item is
-open. The figures and the runs that made them stand in the README.
+Both levels are signed off on the frozen RTL. The release and the runs that made its figures stand in the README.
