@@ -338,5 +338,27 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - mutants.rst
+   * - R12
+     - cd0a831
+     - top on the views from sign-off's extraction
+     - whole sign-off, SIGNOFF PASS
+     - +8.9 ps (sign-off)
+     - 0
+     - +5.9 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,281 um2
+     - flat_timing.rst
+   * - F2
+     - cd0a831
+     - top with its tiles, flat
+     - flat timing of R10 and R12
+     - +13.3 ps
+     - 0
+     - +5.97 ps (FF)
+     - -
+     - -
+     - -
+     - flat_timing.rst
 
 The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` and ``hfm_top_route.png`` from the routed twelve-entry tile and the routed top on the 1056 x 264 um outline.

@@ -229,6 +229,72 @@ The worst setup path at SS is now a port path in the top, ``u_xbar.gen_bank_regi
 flat that mean includes the tiles' registers (a register of ``u_tile_0`` at 541.95 ps at SS), so the reference moves.
 Sign-off judges the top with the tiles as blocks, where the same path has +22.43 ps.
 
+Views from the sign-off extraction, runs R12 and F2
+--------------------------------------------------
+
+The tile's Liberty views are now written from an extraction with sign-off's rules (``flow/lib/extract.tcl``, the platform's
+pattern rules with the cut resistances set on the technology's cut layers). On the routed tile of R10 its SPEF equals the
+sign-off run's net for net: 59,187 nets, 48.68 pF and 17.83 Mohm in all, against 54.18 pF from the router's own extraction,
+which wrote the earlier views. The views are also written with ``scan_en`` free, so each corner's view now holds the setup
+and hold arcs of ``scan_en`` beside those of ``scan_in`` and the clock-to-output of ``scan_out``, and serves both modes.
+
+Against the views of R10, the SS view's clock-to-output arcs are 4.0 ps faster on average (-33 to +29 ps at mid-table over
+104 outputs) and its setup and hold arcs move by less than 7 ps. The FF view moves by less than 3.5 ps. The top was then
+rebuilt on the new views from synthesis on, and its whole sign-off run R12 (from the working tree at cd0a831, -j 6, 87
+minutes) passed: setup +8.9 ps at SS, hold +5.9 ps at FF, 30 checks passed. The longer workload bench was merged into the
+working tree while R12's mutant step ran, so R12's bench and power figures are of the 1,500-ray bench and its mutant
+figures of a mixed one; only its layout and timing figures are used here. Its worst setup path is now the fill port input
+``fill_addr[0]`` to ``u_fill_writer.addr[0]``, a port path of the top alone.
+
+Run F2 times R10's tile and R12's top flat, with both runs' SPEFs, in 189 s. Each cell gives the flat worst slack and, in
+brackets, flat minus the level's own sign-off figure (the top's on the tile's views), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - tile to top
+     - top to tile
+     - inside a tile
+     - tile to tile
+     - top only
+   * - func, SS, setup
+     - +94.82 (+1.63)
+     - +106.07 (-1.07)
+     - +22.51 (-0.55)
+     - +205.44 (+0.57)
+     - +13.28 (+4.36)
+   * - func, FF, hold
+     - +25.64 (-0.69)
+     - +36.26 (+0.81)
+     - +6.35 (-0.01)
+     - +91.82 (+3.26)
+     - +5.97 (+0.03)
+   * - shift, SS, setup
+     - +4,185.82 (+1.63)
+     - +1,905.90 (+3.43)
+     - +4,113.51 (-0.56)
+     - +4,296.44 (+0.57)
+     - +2,476.78 (+4.38)
+   * - shift, FF, hold
+     - +25.64 (-0.69)
+     - +36.26 (+0.81)
+     - +6.35 (-0.01)
+     - +91.82 (+3.26)
+     - +5.97 (+0.03)
+
+We hold the boundary to 2 ps: on every path between a tile's registers and the top's, flat timing and the top's sign-off on the
+tile's views agree within 1.7 ps, for setup at SS and hold at FF, in both modes. In F1, with the views from the router's
+extraction, the same paths differed by up to 2.8 ps for setup and 6.8 ps for hold. The only boundary path outside 2 ps is
+the shift mode's worst setup into a tile, which starts at the top's port ``scan_in[0]`` (+3.4 ps at SS, -6.1 ps in the FF
+setup check). Port budgets count from the mean clock arrival, and flat that mean includes the tiles' registers (546.85 ps at
+SS), so the reference moves, as it does for the top's own port paths (up to 5.6 ps). The scan paths between tiles read up
+to 5.7 ps better flat for hold, where the next tile's clock arrives through the top's tree.
+
+The top's shift mode is timed on the same views as its functional mode. ``scan_en`` is held by case analysis at the top in
+both modes, so its new arcs are carried by the views but judged in neither. Shift setup and hold agree with flat timing as
+the table shows.
+
 Failures and open points
 ------------------------
 
