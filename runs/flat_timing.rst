@@ -230,7 +230,7 @@ flat that mean includes the tiles' registers (a register of ``u_tile_0`` at 541.
 Sign-off judges the top with the tiles as blocks, where the same path has +22.43 ps.
 
 Views from the sign-off extraction, runs R12 and F2
---------------------------------------------------
+---------------------------------------------------
 
 The tile's Liberty views are now written from an extraction with sign-off's rules (``flow/lib/extract.tcl``, the platform's
 pattern rules with the cut resistances set on the technology's cut layers). On the routed tile of R10 its SPEF equals the
