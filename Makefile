@@ -220,7 +220,7 @@ targets_of = status=0; for level in hfm_tile hfm_top; do \
 done; exit $$status
 targets: $(TILE)/place.odb $(TOP)/place.odb
 	@$(call targets_of,place)
-targets-final: $(TILE)/final.odb $(TOP)/final.odb
+targets-final: $(TILE)/final.odb $(TILE)/final.spef $(TOP)/final.odb
 	@$(call targets_of,final)
 
 # Flat timing of the routed top with the tiles' own netlists and parasitics, set against each level's sign-off slack.

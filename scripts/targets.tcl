@@ -93,7 +93,7 @@ if {$design eq "hfm_tile"} {
   read_constraints constraints/$design.func.sdc
   set_platform_rc
   if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_spef $build/final.spef
   } else {
     estimate_parasitics -placement
   }
@@ -181,7 +181,7 @@ if {$design eq "hfm_tile"} {
     return [get_property [lindex $paths 0] slack]
   }
 
-  set parasitics [expr {$routed ? "extracted" : "placement"}]
+  set parasitics [expr {$routed ? "sign-off extraction" : "placement"}]
   foreach {role patterns} {
     reader {read_step_*}
     reader {read_solve_*}
