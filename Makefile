@@ -10,6 +10,7 @@
 #   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
 #   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
 #   flat-timing                        the top timed flat with the tiles' netlists and parasitics, from the sign-off runs
+#   handoff register-file              the hand-off folder build/handoff from both sign-off runs; the register-file report alone
 #   ci                                 what CI runs
 # A stage runs again when the content of its inputs changes (build/LEVEL/STAGE.inputs), not their dates.
 
@@ -278,3 +279,22 @@ ci-early-top: $(TOP)/synth.v views-tile
 
 clean:
 	rm -rf $(TILE) $(TOP)
+
+# HAND-OFF
+# The top's SPEF for its own timing views, extracted with sign-off's rules as the tile's is.
+$(TOP)/extract.inputs: private INPUTS = $(TOP)/final.def $(TILE)/hfm_tile.lef flow/lib/extract.tcl flow/lib/platform.tcl flow/hfm_top/setup.tcl
+$(TOP)/extract.inputs: $(TOP)/final.odb
+$(TOP)/final.spef: $(TOP)/extract.inputs
+	LEVEL=hfm_top BUILD_DIR=$(TOP) $(EXTRACT) flow/lib/extract.tcl 2>&1 | tee $(TOP)/extract.log
+
+# The hand-off folder reads both levels' sign-off runs, which it never starts: each must be a SIGNOFF PASS on the
+# build's final.def and final.gds.
+.PHONY: handoff register-file
+HANDOFF_BUILT := $(TILE)/final.gds $(TILE)/hfm_tile.lef $(foreach corner,$(CORNERS),$(TILE)/hfm_tile_$(corner).lib) \
+                 $(TOP)/final.gds $(TOP)/final.spef
+handoff: $(HANDOFF_BUILT)
+	TIMER="$(PLACE_AND_ROUTE)" scripts/handoff
+
+# Requirement 13 alone: the tile's register-file ports at SS on the routed tile and in each tile of the routed top.
+register-file: $(TILE)/final.odb $(TOP)/final.odb
+	TIMER="$(PLACE_AND_ROUTE)" scripts/register_file

@@ -91,6 +91,11 @@ set_propagated_clock [all_clocks]
 # The SDC sets the output loads after the parasitics were read; the top's port nets see them once read again.
 read_spef $::env(FLAT_TOP_PARASITICS)
 
+# A script named in FLAT_THEN takes over the linked, annotated and constrained session, and ends it.
+if {[info exists ::env(FLAT_THEN)]} {
+  source $::env(FLAT_THEN)
+}
+
 set reference [lindex [at_mean_arrival clk] end]
 puts "flat reference [get_full_name $reference] [ps [mean_clock_arrival clk]]"
 
