@@ -13,8 +13,9 @@ What was read
 The tile alone is the routed layout of sign-off run R10 (``build/hfm_tile/final.def``, sha256 8f3a3295...), timed at SS in the
 functional mode with R10's SS SPEF (``parasitics/SS.spef``, the same values as ``build/hfm_tile/final.spef``). The twelve
 instances are timed in the flat session of ``make flat-timing``: the top's routed netlist with every tile linked to R10's
-netlist, and each level's SS SPEF from its sign-off run. The top's sign-off run on the layout rebuilt on the new tile
-views was not yet in the build when this record was written, so the per-instance figures are still open (below).
+netlist, and each level's SS SPEF from its sign-off run. The top is the layout rebuilt on the new tile views, with its
+whole sign-off run on that layout (SIGNOFF PASS, ``report.json`` sha256 4b73305d...), which the runs table has not yet
+named.
 
 Results
 -------
@@ -28,27 +29,36 @@ at SS in ps.
    * - port
      - units
      - tile alone, R10
+     - worst of the twelve in the top
      - targets check (no wires)
    * - read, stepper
      - ``u_stepper``
+     - +223.4
      - +223.4
      - +299.9
    * - read, solver
      - ``u_solver``
      - +386.5
+     - +386.5
      - +444.8
    * - read, hit unit
      - ``u_hit``
      - +354.2
+     - +354.3
      - +444.7
    * - write, dispatch and stepper
      - ``u_dispatch``, ``u_stepper``
+     - +155.5
      - +155.5
      - +270.6
    * - write, solver
      - ``u_solver``
      - +248.6
+     - +248.6
      - +439.6
+
+Every instance gives the same five figures within 0.1 ps (``u_tile_0`` to ``u_tile_11``). The file's paths start and end
+inside one tile, so the top's part of the clock tree is common to both ends and drops out.
 
 The worst paths on the tile alone, from ``register_file.rpt``:
 
@@ -72,7 +82,5 @@ requirement is still met, but the README's requirement-13 row should take the fi
 Not checked
 -----------
 
-* The twelve tile instances in the top. ``make register-file`` and ``make handoff`` stop while the top has no sign-off
-  run that passes on ``build/hfm_top/final.def`` and ``final.gds``, and give the per-instance table once it has.
 * Only setup at SS in the functional mode is reported. Hold on the file's ports is covered by the levels' sign-off runs.
 * The register file's share of cell area is the same in every instance, since every tile is the one layout.
