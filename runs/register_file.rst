@@ -13,9 +13,8 @@ What was read
 The tile alone is the routed layout of sign-off run R10 (``build/hfm_tile/final.def``, sha256 8f3a3295...), timed at SS in the
 functional mode with R10's SS SPEF (``parasitics/SS.spef``, the same values as ``build/hfm_tile/final.spef``). The twelve
 instances are timed in the flat session of ``make flat-timing``: the top's routed netlist with every tile linked to R10's
-netlist, and each level's SS SPEF from its sign-off run. The top is the layout rebuilt on the new tile views, with its
-whole sign-off run on that layout (SIGNOFF PASS, ``report.json`` sha256 4b73305d...), which the runs table has not yet
-named.
+netlist, and each level's SS SPEF from its sign-off run. The top is the layout rebuilt on the new tile views, signed off
+in run R12 (SIGNOFF PASS, ``report.json`` sha256 4b73305d...).
 
 Results
 -------
