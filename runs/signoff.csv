@@ -1,10 +1,10 @@
 name,figure,value
 hfm_tile,bench_burst_packets_per_cycle,1
-hfm_tile,bench_cycles,1736
-hfm_tile,bench_mip_bank_occupancy,0.546
-hfm_tile,bench_mip_reads_per_test,0.348
-hfm_tile,bench_mip_tests_per_cycle,6.277
-hfm_tile,bench_mip_tests_per_cycle_whole_run,5.499
+hfm_tile,bench_cycles,10226
+hfm_tile,bench_mip_bank_occupancy,0.549
+hfm_tile,bench_mip_reads_per_test,0.347
+hfm_tile,bench_mip_tests_per_cycle,6.321
+hfm_tile,bench_mip_tests_per_cycle_whole_run,6.197
 hfm_tile,cell_area_um2,9172.28
 hfm_tile,core_area_um2,13219.9
 hfm_tile,die_area_um2,13723.7
@@ -12,26 +12,26 @@ hfm_tile,excepted_endpoints,0
 hfm_tile,exceptions,2
 hfm_tile,hold_slack_ns,0.006357
 hfm_tile,period_ns,0.909
-hfm_tile,power_mw,13.0862
+hfm_tile,power_mw,18.4775
 hfm_tile,setup_slack_ns,0.023065
 hfm_tile,synth_cells,50925
 hfm_tile,timed_endpoints,46866
 hfm_tile,wire_length_um,319320
 hfm_top,bench_burst_packets_per_cycle,1
-hfm_top,bench_cycles,1736
-hfm_top,bench_mip_bank_occupancy,0.546
-hfm_top,bench_mip_reads_per_test,0.348
-hfm_top,bench_mip_tests_per_cycle,6.277
-hfm_top,bench_mip_tests_per_cycle_whole_run,5.499
-hfm_top,cell_area_um2,9162.35
+hfm_top,bench_cycles,10226
+hfm_top,bench_mip_bank_occupancy,0.549
+hfm_top,bench_mip_reads_per_test,0.347
+hfm_top,bench_mip_tests_per_cycle,6.321
+hfm_top,bench_mip_tests_per_cycle_whole_run,6.197
+hfm_top,cell_area_um2,9281.26
 hfm_top,core_area_um2,275708
 hfm_top,die_area_um2,278784
 hfm_top,excepted_endpoints,16
 hfm_top,exceptions,3
-hfm_top,hold_slack_ns,0.007196
+hfm_top,hold_slack_ns,0.005942
 hfm_top,period_ns,0.909
-hfm_top,power_mw,265.8
-hfm_top,setup_slack_ns,0.022431
-hfm_top,synth_cells,32880
+hfm_top,power_mw,340.775
+hfm_top,setup_slack_ns,0.008923
+hfm_top,synth_cells,32777
 hfm_top,timed_endpoints,44908
-hfm_top,wire_length_um,1.29866e+06
+hfm_top,wire_length_um,1.28605e+06
