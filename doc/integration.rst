@@ -56,8 +56,8 @@ Placement
 * M8 and M9 over the block carry its power mesh only, and the SM routes no signal across it. The mesh is fed at package bumps: each
   rail on a 50 um grid, the ground grid offset by 25 um in x and y from the supply grid. The LEF gives VDD and VSS pins on M8 and
   M9 at those bumps.
-* Of the 3% static drop allowed, 2% is the top's and 1% the tile's, since the two add. Sign-off measured 1.33% (VDD) and 1.63% (VSS)
-  at the top and 0.28% in the tile (runs R11 and R10).
+* Of the 3% static drop allowed, 2% is the top's and 1% the tile's, since the two add. Sign-off measured 1.32% (VDD) and 1.64% (VSS)
+  at the top and 0.30% in the tile on the 10,000-ray workload (runs R15 and R14).
 
 Timing at the boundary
 ----------------------
@@ -112,4 +112,6 @@ Not checked
 Status
 ------
 
-Both levels are signed off on the frozen RTL. The release and the runs that made its figures stand in the README.
+Release 1.0 is commit 67b6fe9. From a fresh clone of it, ``make signoff`` with ``--release`` gave SIGNOFF PASS at both
+levels (the tile's run R14 and the top's run R15), and ``make handoff`` built the folder above from that run. The README gives
+the figures and the runs that made them, and the release record (``runs/release.rst``) the run itself.

@@ -360,5 +360,86 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - flat_timing.rst
+   * - K1
+     - 87407f8
+     - tile
+     - record of bench, power, slack, placement, size, routing, exceptions
+     - +23.1 ps (sign-off)
+     - 0
+     - +6.4 ps (FF)
+     - -
+     - -
+     - 9,172 um2
+     - release.rst
+   * - K2
+     - 87407f8
+     - top
+     - the same checks, in a clone without the tile's run
+     - +8.9 ps (sign-off)
+     - 0
+     - +5.9 ps (FF)
+     - -
+     - -
+     - 9,281 um2
+     - release.rst
+   * - R13
+     - 87407f8 and record
+     - tile, 10,000-ray bench
+     - whole sign-off with --record, SIGNOFF PASS
+     - +23.1 ps (sign-off)
+     - 0
+     - +6.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,172 um2
+     - release.rst
+   * - K3
+     - 87407f8 and record
+     - top
+     - power with R13's tile power, --record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release.rst
+   * - R14
+     - 67b6fe9
+     - tile, release 1.0
+     - whole sign-off with --release, SIGNOFF PASS
+     - +23.1 ps (sign-off)
+     - 0
+     - +6.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,172 um2
+     - release.rst
+   * - R15
+     - 67b6fe9
+     - top, release 1.0
+     - whole sign-off with --release, SIGNOFF PASS
+     - +8.9 ps (sign-off)
+     - 0
+     - +5.9 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,281 um2
+     - release.rst
+   * - F3
+     - 67b6fe9
+     - top with its tiles, flat
+     - flat timing of R14 and R15
+     - +13.3 ps
+     - 0
+     - +5.97 ps (FF)
+     - -
+     - -
+     - -
+     - release.rst
 
-The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` and ``hfm_top_route.png`` from the routed twelve-entry tile and the routed top on the 1056 x 264 um outline.
+The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` from the routed twelve-entry tile, and ``hfm_top_route.png`` from the top routed on the tile's views from
+sign-off's extraction, the layout of R12 and R15.
+
+Release 1.0 is commit 67b6fe9 (runs R14, R15 and F3, ``release.rst``). ``release_manifest.csv`` is the manifest that
+``make handoff`` wrote in that run, copied unchanged.

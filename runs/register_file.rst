@@ -83,3 +83,6 @@ Not checked
 
 * Only setup at SS in the functional mode is reported. Hold on the file's ports is covered by the levels' sign-off runs.
 * The register file's share of cell area is the same in every instance, since every tile is the one layout.
+
+The release run (R14, R15, ``release.rst``) rebuilt both levels from a fresh clone of 67b6fe9, and its ``make handoff`` gave
+the same five slacks and area share in ``build/handoff/register_file.rpt``.

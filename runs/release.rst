@@ -1,0 +1,123 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 67b6fe9. We cloned that commit afresh into an empty folder, with an empty build folder and an empty HOME,
+and ran, with no edit between the steps:
+
+.. code-block:: text
+
+    make signoff SIGNOFF_FLAGS="-j 14 --release"
+    make handoff
+
+``make signoff`` built both levels from the RTL to GDS with their ECO stages and the tile's views, ran the tile's whole sign-off
+(R14) and then the top's (R15), both with ``--release``, then flat timing (F3) and the own checks on the routed databases. The
+whole run took 78 minutes at 14 threads: the builds 5, R14 25, R15 46, and flat timing and the own checks 2. ``make handoff``
+then took 97 s.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+    R14  SIGNOFF PASS hfm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    R15  SIGNOFF PASS hfm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    R15  drc: the deck ran on 573 of the die's 2862 windows; black boxes with no layout: fakeram7_128x64, fakeram_256x64
+
+Main figures against the record
+-------------------------------
+
+The release bars compare every main figure with ``runs/signoff.csv`` within 2% (a slack within 2% of the period). The record
+was renewed before the release, in commit 67b6fe9 itself, by runs of the checks whose figures the longer workload and the rebuilt top had moved
+(bench, power, slack, placement, size, routing and exceptions at each level, runs K1 and K2), because a release run may not
+write the record. The top counts each tile's power from the tile's own passing run, so its power was recorded (K3) after a whole
+tile run with ``--record`` (R13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, R14
+     - top, R15
+   * - setup slack at SS
+     - +23.1 ps
+     - +8.9 ps
+   * - hold slack at FF
+     - +6.4 ps
+     - +5.9 ps
+   * - port skew
+     - 7.5 ps
+     - 20.4 ps
+   * - clock slew at registers, TT
+     - 32.4 ps
+     - 35.1 ps
+   * - static drop, VDD and VSS
+     - 0.26%, 0.30%
+     - 1.32%, 1.64%
+   * - power on the workload, TT
+     - 18.48 mW
+     - 340.8 mW with its tiles
+   * - mip tests per cycle, sustained and whole run
+     - 6.321, 6.197
+     - 6.321, 6.197
+   * - synthesized cells, cell area
+     - 50,925, 9,172 um\ :sup:`2`
+     - 32,777, 9,281 um\ :sup:`2`
+   * - die area
+     - 13,724 um\ :sup:`2`
+     - 278,784 um\ :sup:`2`
+   * - coverage, lines and branches
+     - 99.7%, 99.4%
+     - 99.7%, 99.5%
+   * - mutants, all and control
+     - 26 of 30, 15 of 20
+     - 29 of 30, 14 of 20
+
+The timing, drop and area figures equal those of R13 and R12 on the same layouts. Against R10 and R11 the power rose
+(13.09 to 18.48 mW in the tile, 265.8 to 340.8 mW at the top), because the 10,000-ray workload keeps the tiles busy for a far
+larger share of the run than the 1,500-ray one did.
+
+Flat timing and own checks
+--------------------------
+
+.. code-block:: text
+
+    flat_timing: func SS setup WNS 13.28 ps, hold WNS 17.76 ps
+    flat_timing: func FF setup WNS 201.68 ps, hold WNS 5.97 ps
+    flat_timing: shift SS setup WNS 1905.90 ps; shift FF hold WNS 5.97 ps
+    flat_timing: 154 s in all, PASS
+    targets hfm_tile: all met          (SLVT 0%, utilization 58.0% synthesized, file ports +155.5 ps and up)
+    targets hfm_top: all met           (SLVT 0%, widest channel 11.97 um)
+    check_floorplan hfm_tile: all passed
+    check_floorplan hfm_top: all passed
+    PASS scan shift hfm_tile: every chain shows its pattern after exactly its length
+    PASS scan shift hfm_top: every chain shows its pattern after exactly its length
+    PASS xcheck reset: no control output unknown after reset
+
+Hand-off
+--------
+
+``make handoff`` checked that both runs are SIGNOFF PASS on the build's ``final.def`` and ``final.gds`` and wrote 26 files
+(1,017 MB). Its manifest, ``release_manifest.csv`` beside this record, is copied from ``build/handoff/manifest.csv`` as the
+target wrote it: each file with its source, the sign-off run's report and its sha256 (tile 81fece8d..., top 158bb857...),
+the commit 67b6fe9 and the file's sha256. Each written SDC, read back on the routed netlist alone, gave the worst setup and
+hold slack of the committed SDC. The register-file report gave the figures of ``register_file.rst`` on this build: the file
+is 24.8% of the tile's cell area, and its ports +223.4, +386.5, +354.2, +155.5 and +248.6 ps at SS, with every tile of the
+top within 0.1 ps of the tile alone.
+
+Parasitics of the ECO stage
+---------------------------
+
+The ECO stage of each level repairs against the router's own extraction of the routed layout, made inside the stage, and reads
+no SPEF. That extraction reads about 11% more wire capacitance than sign-off's. The sign-off runs then time the result with their
+own extraction, and the timing views and the hand-off take an extraction with sign-off's rules (``flow/lib/extract.tcl``). In
+this run both ECO stages found setup and hold met and changed nothing (tile +16.7 and +6.7 ps, top +20.2 and +6.5 ps on
+the router's extraction).
+
+Not checked in this run
+-----------------------
+
+* drc ran on the windows that the sign-off command draws, a fifth of each level.
+* The SRAMs are black boxes in drc and LVS, with typical timing only.
+* Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
+* The lock check is not applicable in a clone that has no locked limits beside it. The lock was compared in the project's
+  own tree (LOCK PASS) at the commit that copied the limits.

@@ -7,45 +7,57 @@ for the first hit. Twelve hardened marcher tiles (`hfm_tile`) sit under a top le
 
 ![Top level routed at 1056 x 264 um: twelve tiles facing the spine, the SRAM banks and crossbar in the centre](runs/hfm_top_route.png)
 
-**Signed off at both levels.** The RTL is frozen at commit 01d517d, and the outline is fixed at 1056 x 264 um (0.2788 mm<sup>2</sup>, runs/rtl_freeze.rst).
-Both levels are routed to GDS on the frozen RTL, and their whole sign-off runs give SIGNOFF PASS: the tile's run R10 and the top's run
-R11, which also holds the tile's verdict on the same GDS (runs/frozen_signoff.rst). `signoff/pending` is empty.
+**Release 1.0 at commit 67b6fe9.** The RTL is frozen at commit 01d517d, and the outline is fixed at 1056 x 264 um
+(0.2788 mm<sup>2</sup>, runs/rtl_freeze.rst). From a fresh clone of 67b6fe9 with an empty build folder, `make signoff` rebuilt both
+levels to GDS and gave SIGNOFF PASS at both levels with `--release`: the tile's run R14 and the top's run R15, which holds the
+tile's verdict on the same GDS. Flat timing (F3) and the own checks passed in the same run, and `make handoff` built the hand-off
+folder from it (runs/release.rst). `signoff/pending` is empty: nothing is open.
 
 ## Targets and results
 
-Figures name the run (records under `runs/`). Runs R10, R11 and F1 are on the frozen RTL (01d517d) and the bench of b7db150, with both
-levels rebuilt from the committed files on one machine; their layouts are those of R4 and R5.
+Figures name the run (records under `runs/`). R14, R15 and F3 are the release run at 67b6fe9.
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
-| clock, setup at SS | 909 ps | sign-off: tile +23.1 ps, top +22.4 ps; flat +15.4 ps | R10, R11, F1 | met |
-| hold at FF | no violation | sign-off: tile +6.4 ps, top +7.2 ps; flat +6.35 ps | R10, R11, F1 | met |
-| port budgets | ray 360, hit 410, fill 455 ps | port skew 7.5 ps (tile), 23.5 ps (top) against 45.45 ps; slack met | R10, R11 | met |
-| register-file read with bypass | one cycle | by design into the operand registers; worst read port +299.9 ps | `make targets-final` on R10's layout | met |
+| clock, setup at SS | 909 ps | sign-off: tile +23.1 ps, top +8.9 ps; flat +13.3 ps | R14, R15, F3 | met |
+| hold at FF | no violation | sign-off: tile +6.4 ps, top +5.9 ps; flat +5.97 ps | R14, R15, F3 | met |
+| port budgets | ray 360, hit 410, fill 455 ps | port skew 7.5 ps (tile), 20.4 ps (top) against 45.45 ps; slack met | R14, R15 | met |
+| tile and top agree at their boundary | flat timing | within 1.7 ps on register paths between a tile and the top, SS setup and FF hold, both modes | F2, F3 | met |
+| register-file read with bypass | one cycle | by design into the operand registers; worst port +155.5 ps at SS | `make handoff` in the release run | met |
 | cell fetch without a bank conflict | at most 7 cycles | 7 cycles, asserted in the crossbar in every bench run | bench | met |
-| SLVT share of cells | at most 25% | 0% at both levels | `make targets-final` | met |
-| tile utilization | 58% | 58.0% of the core by synthesized cells, 69.4% routed | R10 | met as sized |
+| SLVT share of cells | at most 25% | 0% at both levels | `make targets-final` in the release run | met |
+| tile utilization | 58% | 58.0% of the core by synthesized cells, 66.6% placed, 69.4% routed | R14 | met as sized |
+| die area, fixed at freeze | tile 13,724 um<sup>2</sup>, top 278,785 um<sup>2</sup> | 13,724 and 278,784 um<sup>2</sup> | R14, R15 | met |
 | plain channels between tiles | at most 12 um | widest 11.97 um | `make targets-final` | met |
-| routing layers | tile M2 to M6, top M2 to M7 | no router marker, drc clean beyond the stock rules | R10, R11 | met |
-| static IR drop | 1% tile, 2% top | tile 0.28%, top 1.33% VDD and 1.63% VSS | R10, R11 | met |
-| power on the workload | reported | tile 13.09 mW, top 265.8 mW with its tiles | R10, R11 | reported |
-| mip tests per cycle, sustained workload | at least 6 | 6.28 sustained (5.50 over the whole run); the bench fails below 6 | R10 | met |
-| requirement 13 report | per routed tile | file 24.8% of tile cell area; port slacks +299.9, +444.8, +444.7, +270.6, +439.6 ps | `make targets-final` | met |
-| tile size (estimate) | about 28,000 cells | 50,925 cells at 12 entries | R10 | above the estimate; see the specification's Size section |
-| top size (estimate) | about 20,000 cells | 32,880 cells of its own | R11 | above the estimate |
-| bench | every hit equal to the model | 11 runs, all pass, 9.2 s together | R11 | met |
-| gate-level simulation | every run on both netlists | 22 of 22 at each level | R10, R11 | met |
-| coverage | 90% lines and branches | tile 99.7% and 99.4%, top 99.7% and 99.5% | R10, R11, CI | met |
-| mutants | 26 of 30, 14 of 20 control | tile 26 of 30, control 15 of 20; top 29 of 30, control 14 of 20 | R10, R11 | met |
+| routing layers | tile M2 to M6, top M2 to M7 | no router marker, drc clean beyond the stock rules | R14, R15 | met |
+| static IR drop | 1% tile, 2% top | tile 0.26% VDD, 0.30% VSS, top 1.32% VDD and 1.64% VSS | R14, R15 | met |
+| power on the workload | reported | tile 18.48 mW, top 340.8 mW with its tiles | R14, R15 | reported |
+| mip tests per cycle, sustained workload | at least 6 | 6.32 sustained over 10,000 rays (6.20 over the whole run); the bench fails below 6 | R14, R15 | met |
+| requirement 13 report | per routed tile | file 24.8% of tile cell area; ports +223.4, +386.5, +354.2, +155.5, +248.6 ps at SS, every tile in the top within 0.1 ps | `make handoff` in the release run | met |
+| tile size (estimate) | about 28,000 cells | 50,925 cells at 12 entries | R14 | above the estimate; see the specification's Size section |
+| top size (estimate) | about 20,000 cells | 32,777 cells of its own | R15 | above the estimate |
+| bench | every hit equal to the model | 11 runs, all pass | R14, R15 | met |
+| gate-level simulation | every run on both netlists | 22 of 22 at each level, from three random starts and all ones | R14, R15 | met |
+| coverage | 90% lines and branches | tile 99.7% and 99.4%, top 99.7% and 99.5% | R14, R15 | met |
+| mutants | 26 of 30, 14 of 20 control | tile 26 of 30, control 15 of 20; top 29 of 30, control 14 of 20 | R14, R15 | met |
 
-Not measured, or left as it is:
+Open, or left as it is:
 
-- The ECO stage looks for the sign-off extraction under other file names than the ones the sign-off run writes, so it always
-  extracts its own. Both levels meet slack at sign-off, so it was left as it is.
-- The tile's timing views take their clock-to-output arcs from the router's extraction, so the top's sign-off reads hold from a
-  tile into the top up to 6.8 ps better than flat timing does (F1, runs/flat_timing.rst). Those paths keep 31 ps or more flat.
+- Sixteen mutants survive (runs/mutants.rst). Fourteen are argued to change no output. Tile 23 and 103 only reorder the
+  stepper's and the fetch arbiter's picks, which no document fixes, so they stay as weaknesses.
+- The ECO stage repairs against the router's own extraction, which reads about 11% more wire capacitance than sign-off's. The
+  timing views and the hand-off read an extraction with sign-off's rules (tools/README.rst).
+- The top's worst setup path is the fill port input `fill_addr[0]`, at +8.9 ps on the tile's views and +13.3 ps flat.
 - drc runs on a fifth of each level's windows, as the command draws them. The SRAMs are black boxes in drc and LVS, and their timing
   views are typical only.
+- The bench check takes about 40 s when the machine is loaded, at the bench's limit of 40 s (the runs alone take 13 s).
+
+## Hand-off
+
+`make handoff` builds `build/handoff/` from both levels' routed databases and sign-off runs, and stops unless each run is a SIGNOFF
+PASS on the build's own layout: GDS, LEF, Liberty at SS, TT and FF, routed netlists, sign-off SPEF per corner, constraints per mode
+written by the timer, pin tables, the register-file report and a manifest with checksums. The integration notes
+(`doc/integration.rst`) tell an SM team how to place, connect and time the block.
 
 ## Test
 
@@ -53,10 +65,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the tile through synthesis and placement with its
-constraint, macro and supply checks, the equivalence proof of the placed tile against the RTL, the floorplan and scan check, and the
-early sign-off of both levels. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command at each
-level, the flat timing across the hierarchy and the own checks on the routed databases. Other targets: `make synth-tile place-tile views-tile synth-top place-top images targets scan-shift xcheck`.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the tile through synthesis and
+placement with its constraint, macro and supply checks, the equivalence proof of the placed tile against the RTL, the top's
+placement on the routed tile's views, the floorplan and scan rules on both placed levels, and the early sign-off of both levels.
+It took 759 s on a clean clone of c2b08e5. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off
+command at each level (the tile first, since the top reads its verdict), the flat timing across the hierarchy and the own checks
+on the routed databases; `make handoff` then builds the hand-off folder. Other targets: `make synth-tile place-tile views-tile
+synth-top place-top images targets register-file scan-shift xcheck`.
 The cases in `tests/cases/` are written by `python3 tests/gen_cases.py` from the reference model in `model/`.
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the ASAP7 platform of
@@ -73,5 +88,5 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | `tb/` | the self-checking top-level testbench and its open items |
 | `constraints/`, `flow/`, `tools/` | SDC by level and mode; the layout scripts by stage and block; the tool hooks |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and open items; design files |
-| `scripts/` | own checks: floorplan and scan rules, targets, scan shift, reset X check |
+| `scripts/` | own checks: floorplan and scan rules, targets, scan shift, reset X check; flat timing, register-file report, hand-off |
 | `runs/` | the table of runs, their records and the layout pictures |
