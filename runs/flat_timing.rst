@@ -10,8 +10,8 @@ of that mode and therefore the same derates (5%, 10% on the SRAMs) and uncertain
 What was read
 -------------
 
-We timed the layouts of sign-off runs R2 (tile) and R3 (top), on the RTL of 45f70c2, before the dispatch port narrowed to
-160 bits. Each level gives the netlist that its sign-off run exported from its layout (``layout/final.v``), the run's SPEF of
+The first flat run timed the layouts of sign-off runs R2 (tile) and R3 (top), on the RTL of 45f70c2, before the dispatch port
+narrowed to 160 bits. Each level gives the netlist that its sign-off run exported from its layout (``layout/final.v``), the run's SPEF of
 the corner and its own slack per endpoint, for the comparison. The routed builds had been rebuilt after these runs (the
 tile with 56,949 cells against 57,559), so their netlists no longer match the sign-off SPEFs.
 
@@ -123,13 +123,13 @@ What differs and why
 
 Inside a tile, flat timing is within 1 ps of the tile's own run at both corners, and hold inside the tile reads no worse
 flat. The tile alone sees its clock port driven by a ``BUFx4``. Flat, the top's leaf buffer drives it with another
-slew, which we take to be the cause of the 1 ps (not traced further). The 6 ps hold margin kept in the tile is not used
+slew, which is taken to be the cause of the 1 ps (not traced further). The 6 ps hold margin kept in the tile is not used
 up inside it.
 
 From a tile into the top, flat reads 9.7 ps better for setup and 5.5 ps worse for hold at SS (3.4 and 2.2 ps at FF).
 The top's sign-off takes these paths through the tile's view, whose clock-to-output arcs are written from the router's
-own extraction of the tile, not from the sign-off SPEF. We wrote the SS view of the R2 layout both ways: the arcs from
-the router's extraction are 3.7 ps slower on average (-10.7 to +17.8 ps over the 104 outputs), 5 to 6 ps slower at
+own extraction of the tile, not from the sign-off SPEF. The SS view of the R2 layout was written both ways, and the arcs
+from the router's extraction are 3.7 ps slower on average (-10.7 to +17.8 ps over the 104 outputs), 5 to 6 ps slower at
 ``disp_credit``, the port of the worst setup path, and 4 to 5 ps at ``hit_data[23]``, the port of the worst hold path.
 A slow view is pessimistic for setup at the top and optimistic for hold. This accounts for about two thirds of the setup
 difference and three quarters of the hold difference. The rest was not traced. The paths between tiles read 6.2 ps
@@ -143,7 +143,7 @@ from ``u_xbar.gen_tile[10].u_spine_stage.tile_ret_data[51]`` at 370.1 ps to a ti
 The 160-bit RTL, a first look
 -----------------------------
 
-We timed the tile's sign-off run on the RTL of 01d517d (setup +23.06 ps at SS, hold +6.36 ps at FF) with the top's
+``make flat-timing`` timed the tile's sign-off run on the RTL of 01d517d (setup +23.06 ps at SS, hold +6.36 ps at FF) with the top's
 routed layout built on it. The top has no sign-off run yet, so the script extracted its SPEF. The four sessions and the
 two extractions took 7 min 20 s. Flat timing meets every check, and inside the tile it stays within 0.6 ps of the tile's own run.
 The top's groups have no level figure to compare with until the top is signed off.
@@ -283,7 +283,7 @@ brackets, flat minus the level's own sign-off figure (the top's on the tile's vi
      - +91.82 (+3.26)
      - +5.97 (+0.03)
 
-We hold the boundary to 2 ps: on every path between a tile's registers and the top's, flat timing and the top's sign-off on the
+The boundary is held to 2 ps. On every path between a tile's registers and the top's, flat timing and the top's sign-off on the
 tile's views agree within 1.7 ps, for setup at SS and hold at FF, in both modes. In F1, with the views from the router's
 extraction, the same paths differed by up to 2.8 ps for setup and 6.8 ps for hold. The only boundary path outside 2 ps is
 the shift mode's worst setup into a tile, which starts at the top's port ``scan_in[0]`` (+3.4 ps at SS, -6.1 ps in the FF

@@ -187,7 +187,7 @@ order. Their workload runs are as fast as the design's.
      - 1,741
 
 A starved ray would still end once the others finish, so neither mutant hangs the bench. A bound on a ray's latency would
-catch a starvation, but no document gives one, and we add none.
+catch a starvation, but no document gives one, and none was added.
 
 Figures
 -------

@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 67b6fe9. We cloned that commit afresh into an empty folder, with an empty build folder and an empty HOME,
-and ran, with no edit between the steps:
+Release 1.0 is commit 67b6fe9. The release run started from a fresh clone of that commit in an empty folder, with an empty build
+folder and an empty HOME, and ran these steps with no edit between them:
 
 .. code-block:: text
 

@@ -8,7 +8,7 @@ run, against the goal of 6. At 2.9 tests per mip read the four mip banks were 31
 about 150 cycles: about 76 in four solver passes (slab, about 2.2 solves, and a point pass for the hit), 31 in bank fetches and 31 in
 the stepper. With 96 entries in the block, that gives 96 x 6.4 / 150 = 4.1 tests per cycle at best.
 
-We shortened a ray's life without changing any result:
+The commits below shortened a ray's life without changing any result:
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ reports the sustained rate over the tenth to ninetieth percentile of hits (commi
      - 11,613
      - +31.0 ps
 
-We set ``RAY_ENTRIES`` to 12. It meets the goal with 4.6% to spare, where 11 entries leave 3.2%. No entry count brings the tile near the
+``RAY_ENTRIES`` was set to 12. It meets the goal with 4.6% to spare, where 11 entries leave 3.2%. No entry count brings the tile near the
 planned 28,000 cells, since the solver alone is about 23,000, so the size estimate does not decide the choice.
 
 Not checked: the figures rest on the bench's own measurement window, and on a single workload of 1,500 rays; the mip reads per test

@@ -11,8 +11,8 @@ leave a spine of 15 to 18 um in a 212 um height, where the plan needs 46 um for 
 
     floorplan at 850 x 212    hfm_top   STOPS: the tile rows leave 15 to 18 um of spine (plan 46 um)
 
-We kept the 4:1 aspect ratio and the plan's channels (12 um between tiles, 46 um spine, 10 um between SRAM pairs) and grew the outline
-to fit the tiles. At 976 x 244 um the top placed (run T2). The worst path before repair was a dispatch stage register that drives the
+The 4:1 aspect ratio and the plan's channels (12 um between tiles, 46 um spine, 10 um between SRAM pairs) were kept, and the
+outline was grown to fit the tiles. At 976 x 244 um the top placed (run T2). The worst path before repair was a dispatch stage register that drives the
 tiles at both ends of the east half, about 500 um of buffered wire. Placement repair closed it:
 
 .. code-block:: text
@@ -20,9 +20,9 @@ tiles at both ends of the east half, about 500 um of buffered wire. Placement re
     global placement        hfm_top   WNS -304.8 ps   TNS -16,553 ps
     placement + repair      hfm_top   WNS  +24.3 ps   TNS 0          65,291 cells
 
-Later tile changes made the tile 119.9 x 98.8 um, and 976 x 244 um left a 44 um spine (run T3, stopped at the floorplan). We first
-widened the outline to 1000 x 250 um, then set twelve ray entries per tile (Throughput and the number of ray entries), which makes the
-tile 129.4 x 106.4 um. The outline is now 1056 x 264 um, and the top places with a 48.9 um spine (run T5):
+Later tile changes made the tile 119.9 x 98.8 um, and 976 x 244 um left a 44 um spine (run T3, stopped at the floorplan). The outline
+was first widened to 1000 x 250 um, and then the tile was given twelve ray entries (Throughput and the number of ray entries), which
+makes it 129.4 x 106.4 um. The outline is now 1056 x 264 um, and the top places with a 48.9 um spine (run T5):
 
 .. code-block:: text
 
