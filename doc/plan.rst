@@ -6,7 +6,7 @@ block clips each ray to the quad's bounding shell, walks it cell by cell over a 
 stored maximum lies below the ray, and solves the ray against the bilinear patch of every cell it visits. The first root inside a
 cell is the hit. One block sits in each SM, 128 in all.
 
-We build it as twelve identical marcher tiles (``hfm_tile``, hardened once and placed twelve times) under a top level (``hfm_top``)
+It is built as twelve identical marcher tiles (``hfm_tile``, hardened once and placed twelve times) under a top level (``hfm_top``)
 that holds the packet intake, the fill writer, 20 SRAM banks with their request and return crossbar, and the hit collector. It closes
 on ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
 
@@ -552,6 +552,6 @@ A tile is planned at about 28,000 cells and the top at about 20,000 of its own, 
 size follows ``RAY_ENTRIES``, planned at 8 and set after trial synthesis.
 
 Trial synthesis gave about 41,800 cells at 6 entries and 51,000 at 12, so no entry count comes near 28,000. The solver alone is about
-23,000 cells. We set ``RAY_ENTRIES`` to 12, the value with the most margin on the locked throughput goal: the sustained workload gives
+23,000 cells. ``RAY_ENTRIES`` is set to 12, the value with the most margin on the locked throughput goal: the sustained workload gives
 5.00 mip tests per cycle at 8 entries, 5.90 at 10, 6.19 at 11 and 6.28 at 12. The size is a planning estimate and the throughput a
 target, so the target decides.
