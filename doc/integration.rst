@@ -31,8 +31,8 @@ the sign-off run and commit it comes from, and its sha256.
    * - routed netlists
      - ``hfm_top.v`` (the twelve tiles as instances of ``hfm_tile``), ``hfm_tile.v``
      - the routed databases
-   * - parasitics, one per corner
-     - ``hfm_top_SS.spef`` and so on, ``hfm_tile_SS.spef`` and so on
+   * - parasitics, one for every corner
+     - ``hfm_top_all_corners.spef``, ``hfm_tile_all_corners.spef``
      - the sign-off runs' extraction
    * - constraints, one per mode
      - ``hfm_top.func.sdc``, ``hfm_top.shift.sdc``, and the tile's two
@@ -43,6 +43,9 @@ the sign-off run and commit it comes from, and its sha256.
    * - register-file report (requirement 13)
      - ``register_file.rpt``
      - the routed tile alone and each of its twelve copies in the top, at SS
+
+The one SPEF of each level serves SS, TT and FF, because the extraction has a single RC corner. ``make handoff`` stops if
+the three corner files of a sign-off run ever differ.
 
 The written constraints load without this repository's Tcl. Each was read back on the routed netlist alone and gave the same worst
 setup and hold slack as the committed SDC. ``make register-file`` writes the register-file report alone.

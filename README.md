@@ -55,9 +55,9 @@ Open, or left as it is:
 ## Hand-off
 
 `make handoff` builds `build/handoff/` from both levels' routed databases and sign-off runs, and stops unless each run is a SIGNOFF
-PASS on the build's own layout: GDS, LEF, Liberty at SS, TT and FF, routed netlists, sign-off SPEF per corner, constraints per mode
-written by the timer, pin tables, the register-file report and a manifest with checksums. The integration notes
-(`doc/integration.rst`) tell an SM team how to place, connect and time the block.
+PASS on the build's own layout: GDS, LEF, Liberty at SS, TT and FF, routed netlists, one sign-off SPEF per level that serves
+every corner, constraints per mode written by the timer, pin tables, the register-file report and a manifest with checksums.
+The integration notes (`doc/integration.rst`) tell an SM team how to place, connect and time the block.
 
 ## Test
 
