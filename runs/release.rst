@@ -23,6 +23,11 @@ Verdicts
     R15  SIGNOFF PASS hfm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
     R15  drc: the deck ran on 573 of the die's 2862 windows; black boxes with no layout: fakeram7_128x64, fakeram_256x64
 
+The lock check reads as not applicable in R14 and R15 because the release clone had no locked limits beside it. Run K4
+compared the lock afterwards, on 2026-12-23, in a clean clone of commit 67b6fe9 placed beside the locked limits.
+``signoff run signoff/hfm_tile.toml --only lock`` and ``signoff run signoff/hfm_top.toml --only lock`` both gave PASS, each
+with 3 of 3 items, and ``signoff lock`` found 0 of the 60 locked files missing or changed (LOCK PASS).
+
 Main figures against the record
 -------------------------------
 
@@ -120,4 +125,4 @@ Not checked in this run
 * The SRAMs are black boxes in drc and LVS, with typical timing only.
 * Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
 * The lock check is not applicable in a clone that has no locked limits beside it. The lock was compared in the project's
-  own tree (LOCK PASS) at the commit that copied the limits.
+  own tree (LOCK PASS) at the commit that copied the limits, and on 67b6fe9 by run K4 (Verdicts).
