@@ -121,5 +121,7 @@ Status
 ------
 
 Release 1.0 is commit 67b6fe9. From a fresh clone of it, ``make signoff`` with ``--release`` gave SIGNOFF PASS at both
-levels (the tile's run R14 and the top's run R15), and ``make handoff`` built the folder above from that run. The README gives
-the figures and the runs that made them, and the release record (``runs/release.rst``) the run itself.
+levels (the tile's run R14 and the top's run R15), and ``make handoff`` built the hand-off folder from that run. Release 1.0's
+folder holds each level's SPEF as three identical files (``hfm_top_SS.spef``, ``_TT.spef``, ``_FF.spef`` and the tile's
+three) in place of the one file above. The README gives the figures and the runs that made them, and the release record
+(``runs/release.rst``) the run itself.
