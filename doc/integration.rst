@@ -31,8 +31,8 @@ the sign-off run and commit it comes from, and its sha256.
    * - routed netlists
      - ``hfm_top.v`` (the twelve tiles as instances of ``hfm_tile``), ``hfm_tile.v``
      - the routed databases
-   * - parasitics, one per corner
-     - ``hfm_top_SS.spef`` and so on, ``hfm_tile_SS.spef`` and so on
+   * - parasitics, one for every corner
+     - ``hfm_top_all_corners.spef``, ``hfm_tile_all_corners.spef``
      - the sign-off runs' extraction
    * - constraints, one per mode
      - ``hfm_top.func.sdc``, ``hfm_top.shift.sdc``, and the tile's two
@@ -43,6 +43,9 @@ the sign-off run and commit it comes from, and its sha256.
    * - register-file report (requirement 13)
      - ``register_file.rpt``
      - the routed tile alone and each of its twelve copies in the top, at SS
+
+The one SPEF of each level serves SS, TT and FF, because the extraction has a single RC corner. ``make handoff`` stops if
+the three corner files of a sign-off run ever differ.
 
 The written constraints load without this repository's Tcl. Each was read back on the routed netlist alone and gave the same worst
 setup and hold slack as the committed SDC. ``make register-file`` writes the register-file report alone.
@@ -87,9 +90,14 @@ Reset) gives the cycle-by-cycle behaviour.
 Scan
 ----
 
-The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``, each of 9,260 or 9,261 flip-flops: three tile chains of
-2,901 and 557 or 558 flip-flops of the top. They shift with ``scan_en`` high at up to 200 MHz. Clock gates pass the clock while
-``scan_en`` is high. ``scan_en`` must be low in the functional mode.
+The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``. They shift with ``scan_en`` high at up to 200 MHz, the
+5 ns period of the shift mode's constraints. Clock gates pass the clock while ``scan_en`` is high. ``scan_en`` must be low in the
+functional mode.
+
+In release 1.0 each chain threads three tile chains of 2,901 flip-flops and 557 or 558 flip-flops of the top, so the longest
+holds 3 x 2,901 + 558 = 9,261. The sixteen chains shift together, and one load takes as many shift cycles as the longest chain
+has flip-flops, 9,261 x 5 ns = 46.3 us at 200 MHz. These chain lengths and the load time are release 1.0's and will be brought to
+release 1.1 after its rebuild.
 
 Use
 ---
@@ -113,5 +121,7 @@ Status
 ------
 
 Release 1.0 is commit 67b6fe9. From a fresh clone of it, ``make signoff`` with ``--release`` gave SIGNOFF PASS at both
-levels (the tile's run R14 and the top's run R15), and ``make handoff`` built the folder above from that run. The README gives
-the figures and the runs that made them, and the release record (``runs/release.rst``) the run itself.
+levels (the tile's run R14 and the top's run R15), and ``make handoff`` built the hand-off folder from that run. Release 1.0's
+folder holds each level's SPEF as three identical files (``hfm_top_SS.spef``, ``_TT.spef``, ``_FF.spef`` and the tile's
+three) in place of the one file above. The README gives the figures and the runs that made them, and the release record
+(``runs/release.rst``) the run itself.
