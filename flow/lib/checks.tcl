@@ -1,11 +1,55 @@
 # Constraints are read so that a name that matches nothing stops the stage.
-proc read_constraints {file} {
+proc read_sdc_checked {file} {
   with_output_to_variable text { read_sdc $file }
   puts -nonewline $text
   set faults [regexp -all -inline -line {^.*(not found|does nothing).*$} $text]
   if {[llength $faults]} {
     error "constraints: [llength $faults] lines of $file match nothing"
   }
+}
+
+# With SS and FF loaded once the tree stands, the port budgets are read a second time with a reference register for
+# each corner (see the functional SDC).
+proc read_constraints {file} {
+  unset -nocomplain ::hfm_port_reference
+  read_sdc_checked $file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [sta::scenes]] > 1} {
+    set ::hfm_port_reference [port_reference_registers clk]
+    read_sdc_checked $file
+  }
+}
+
+# PORT REFERENCES
+# One register for both corners, as the sign-off helper picks it in such a session, reached the top's registers 23 ps
+# ahead of the FF mean: hold repair then buffered port inputs that sign-off, one corner a run, finds met, and port
+# setup read 14 ps better than sign-off. The late budgets take the register nearest the SS mean, the early ones the
+# register nearest the FF mean. Clock gates and macros are no sinks of the tree.
+proc port_reference_registers {clock} {
+  set head "($clock ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    foreach corner {SS FF} {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "port references: no arrival of $clock at [get_full_name $pin] at $corner"
+      }
+      dict set arrivals $corner [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  set chosen {}
+  foreach {corner side} {SS late FF early} {
+    set times [dict get $arrivals $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set ranked [lmap {name time} $times { list [expr {abs($time - $mean)}] $name }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name
+    puts [format "port reference %s: %s, %.1f ps from the %s mean of %.1f ps" $side $name $offset $corner $mean]
+    dict set chosen $side $name
+  }
+  return $chosen
 }
 
 proc check_constrained {} {

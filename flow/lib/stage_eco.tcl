@@ -14,6 +14,7 @@ set_routing_layers -signal $min_layer-$max_layer
 # The ECO repairs against the router's own extraction of the routed layout, not against sign-off's, which is made only
 # after this stage. The router's reads about 11% more wire capacitance on the tile.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_constraints constraints/$design.func.sdc
 print_slack "eco start"
 print_hold "eco start"
 

@@ -10,11 +10,18 @@ set_platform_rc
 set_flow_dont_use
 set_routing_layers -signal $min_layer-$max_layer
 
+# ESTIMATES FROM THE EXTRACTION RULES
+# With the platform's wire values alone, the global-route estimate put the top's gated clock branches up to 30 ps
+# late at FF against the extracted layout, and hold repair buffered port inputs that sign-off then found met by 56 to
+# 80 ps. Estimated from the extraction rules, the mean clock arrival came within 8 ps of the extracted one.
+set_extraction_rules_file $platform/rcx_patterns.rules
+
 # GLOBAL ROUTE
 # An overflow stops the stage: the congestion report then shows where.
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints constraints/$design.func.sdc
 print_slack "global route"
 print_hold "global route"
 
