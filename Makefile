@@ -6,6 +6,7 @@
 #   cts-top route-top gds-top          top: clock tree, routing and ECO round, GDS
 #   signoff-tile signoff-top signoff   sign-off of each level; signoff builds every level first and runs the own checks
 #   equiv-tile                         the placed tile's netlist proved against the RTL
+#   equiv-release                      each RTL file changed since release 1.0 proved against its 1.0 version
 #   check-floorplan                    placed designs held to the floorplan and scan targets
 #   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
 #   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
@@ -192,6 +193,20 @@ ir-images: runs/hfm_top_ir_VDD.png runs/hfm_top_ir_VSS.png
 # EQUIVALENCE AND FLOORPLAN CHECKS
 equiv-tile: $(TILE)/place.odb
 	$(EQUIVALENCE) hfm_tile $(TILE)/place.v $(TILE)/stages $(RTL)
+
+# Every RTL file changed since the freeze of release 1.0, proved against its 1.0 version in the functional mode. Units
+# with a ray-entry count are proved at the tile's 12 entries.
+RELEASE_BASE := 01d517d
+.PHONY: equiv-release
+equiv-release:
+	@mkdir -p build
+	@status=0; for file in $$(git diff --name-only $(RELEASE_BASE) -- rtl); do \
+	  module=$$(basename $$file .v); parameters=""; \
+	  if grep -q 'parameter *ENTRIES' $$file; then parameters=ENTRIES=12; fi; \
+	  if $(EQUIVALENCE_RELEASE) $$module $(RELEASE_BASE) $$parameters > build/equiv_release_$$module.log 2>&1; \
+	  then echo "PASS $$module: $$(tail -n 1 build/equiv_release_$$module.log | cut -c1-120)"; \
+	  else echo "FAIL $$module: $$(tail -n 1 build/equiv_release_$$module.log | cut -c1-160)"; status=1; fi; \
+	done; exit $$status
 
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
 	status=0; for level in hfm_tile hfm_top; do scripts/check_floorplan $$level || status=1; done; exit $$status
