@@ -19,6 +19,9 @@ EXTRACT = openroad -no_init -exit
 # gatesyn's reference of the RTL and eqcheck's proof: LEVEL NETLIST STAGES RTL...
 EQUIVALENCE = tools/equiv.sh
 
+# gatesyn's reference of a unit at an earlier commit and eqcheck's proof of the working tree's unit: MODULE COMMIT [PARAMETER=VALUE]
+EQUIVALENCE_RELEASE = tools/equiv_release.sh
+
 # poppy in four states: TOP FILE_LIST [gates] [+PLUSARG...]
 SIMULATE = tools/simulate.sh
 
