@@ -1,6 +1,7 @@
 # REPAIR
-# Only ends that miss at either corner are mended, and only the changed nets are routed again.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# Only ends that miss setup, or hold by the level's margin, at either corner are mended, and only the changed nets are
+# routed again. The margin counts here too, since the route stage's estimates now come close to the extraction.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
   remove_fillers
   global_route -start_incremental
   repair_limits $scan_enable
