@@ -114,14 +114,31 @@ module hfm_grid_stepper (
   reg        op_group_2_valid;
   reg [3:0]  op_group_2;
 
+  // Each stage loads only behind a valid operation and holds otherwise, so between operations the write port and the
+  // fetch request carry stale fields. Every reader qualifies them with write_valid, fetch_valid or continue_valid.
+  wire operand_clock;
+
+  hfm_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (pick_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
+    end else begin
+      op_valid <= pick_valid;
+    end
+  end
+
+  always @(posedge operand_clock) begin
+    if (!rst_n) begin
       op_entry <= 4'd0;
       op_kind <= 2'd0;
       op_stop <= 1'b0;
     end else begin
-      op_valid <= pick_valid;
       op_entry <= pick_entry;
       op_kind <= pick_kind;
       op_stop <= pick_stop;
@@ -129,7 +146,7 @@ module hfm_grid_stepper (
   end
 
   // The file and the word buffers read zeros in reset, so these registers clear with them.
-  always @(posedge clk) begin
+  always @(posedge operand_clock) begin
     op_bound_x <= read_bound_x;
     op_bound_y <= read_bound_y;
     op_t_cur <= read_t_cur;
@@ -280,9 +297,25 @@ module hfm_grid_stepper (
   reg [9:0]         s1_steps_next;
   reg [1:0]         s1_slot;
 
+  wire first_clock;
+
+  hfm_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (op_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= op_valid;
+    end
+  end
+
+  always @(posedge first_clock) begin
+    if (!rst_n) begin
       s1_entry <= 4'd0;
       s1_kind <= 2'd0;
       s1_product_0 <= 21'd0;
@@ -312,7 +345,6 @@ module hfm_grid_stepper (
       s1_steps_next <= 10'd0;
       s1_slot <= 2'd0;
     end else begin
-      s1_valid <= op_valid;
       s1_entry <= op_entry;
       s1_kind <= op_kind;
       s1_product_0 <= product_0;
@@ -415,9 +447,25 @@ module hfm_grid_stepper (
   assign fetch_cell_y = advance ? s1_advance_cell_y : s1_descend_cell_y;
 
   // WRITE STAGE
+  wire write_clock;
+
+  hfm_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (s1_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+    end else begin
+      write_valid <= s1_valid;
+    end
+  end
+
+  always @(posedge write_clock) begin
+    if (!rst_n) begin
       write_entry <= 4'd0;
       write_action <= 3'd0;
       write_bound_x <= 28'd0;
@@ -430,7 +478,6 @@ module hfm_grid_stepper (
       write_steps <= 10'd0;
       write_slot <= 2'd0;
     end else begin
-      write_valid <= s1_valid;
       write_entry <= s1_entry;
       write_action <= next_action;
       write_bound_x <= advance ? s1_advance_bound_x : s1_descend_bound_x;
