@@ -535,6 +535,7 @@ module hfm_tile #(
   hfm_tile_hit #(.ENTRIES(RAY_ENTRIES)) u_hit (
     .clk              (clk),
     .rst_n            (reset_hit),
+    .scan_en          (scan_en),
     .hit_valid        (hit_valid),
     .hit_data         (hit_data),
     .hit_credit       (hit_credit),

@@ -4,6 +4,7 @@ module hfm_tile_hit #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // tile ports
   output reg         hit_valid,
@@ -51,11 +52,21 @@ module hfm_tile_hit #(
   reg [12:0] retire_tag;
   integer    e;
 
-  always @(posedge clk) begin
+  // One gate serves the whole table. The tags are an array, which must stay on a single clock.
+  wire tag_clock;
+
+  hfm_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clock)
+  );
+
+  always @(posedge tag_clock) begin
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (!rst_n) begin
         tags[e] <= 13'd0;
-      end else if (tag_write && tag_entry == e) begin
+      end else if (tag_entry == e) begin
         tags[e] <= tag_value;
       end
     end
@@ -102,9 +113,25 @@ module hfm_tile_hit #(
   reg [15:0] operand_direction [0:2];
   integer    a;
 
+  wire operand_clock;
+
+  hfm_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (retire_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= retire_valid;
+    end
+  end
+
+  always @(posedge operand_clock) begin
+    if (!rst_n) begin
       operand_tag <= 13'd0;
       operand_status <= STATUS_HIT;
       operand_t <= 16'd0;
@@ -113,18 +140,15 @@ module hfm_tile_hit #(
         operand_direction[a] <= 16'd0;
       end
     end else begin
-      operand_valid <= retire_valid;
-      if (retire_valid) begin
-        operand_tag <= retire_tag;
-        operand_status <= retire_status;
-        operand_t <= read_t;
-        operand_origin[0] <= read_org_x;
-        operand_origin[1] <= read_org_y;
-        operand_origin[2] <= read_org_z;
-        operand_direction[0] <= read_dir_x;
-        operand_direction[1] <= read_dir_y;
-        operand_direction[2] <= read_dir_z;
-      end
+      operand_tag <= retire_tag;
+      operand_status <= retire_status;
+      operand_t <= read_t;
+      operand_origin[0] <= read_org_x;
+      operand_origin[1] <= read_org_y;
+      operand_origin[2] <= read_org_z;
+      operand_direction[0] <= read_dir_x;
+      operand_direction[1] <= read_dir_y;
+      operand_direction[2] <= read_dir_z;
     end
   end
 
@@ -143,13 +167,30 @@ module hfm_tile_hit #(
     if (!rst_n) begin
       axis <= 3'd0;
       product_axis <= 3'd0;
+    end else begin
+      axis <= {axis[1:0], operand_valid};
+      product_axis <= axis;
+    end
+  end
+
+  // The gate opens only where a load can change the products: the cycle after the operands load, and while the axis
+  // select is on y or z or has just left them. A load it skips would write the value already held.
+  wire product_clock;
+
+  hfm_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (operand_valid | axis[1] | axis[2] | product_axis[1] | product_axis[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always @(posedge product_clock) begin
+    if (!rst_n) begin
       product_origin <= 16'd0;
       for (p = 0; p < 3; p = p + 1) begin
         product_part[p] <= 21'd0;
       end
     end else begin
-      axis <= {axis[1:0], operand_valid};
-      product_axis <= axis;
       product_origin <= axis_origin;
       for (p = 0; p < 3; p = p + 1) begin
         product_part[p] <= $signed(axis_direction) * $signed({1'b0, operand_t[5*p +: 5]});
@@ -174,17 +215,36 @@ module hfm_tile_hit #(
   reg [15:0] point_x;
   reg [15:0] point_y;
 
-  always @(posedge clk) begin
+  wire point_x_clock;
+  wire point_y_clock;
+
+  hfm_clock_gate u_point_x_gate (
+    .clk         (clk),
+    .enable      (product_axis[0] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (point_x_clock)
+  );
+
+  hfm_clock_gate u_point_y_gate (
+    .clk         (clk),
+    .enable      (product_axis[1] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (point_y_clock)
+  );
+
+  always @(posedge point_x_clock) begin
     if (!rst_n) begin
       point_x <= 16'd0;
+    end else begin
+      point_x <= point;
+    end
+  end
+
+  always @(posedge point_y_clock) begin
+    if (!rst_n) begin
       point_y <= 16'd0;
     end else begin
-      if (product_axis[0]) begin
-        point_x <= point;
-      end
-      if (product_axis[1]) begin
-        point_y <= point;
-      end
+      point_y <= point;
     end
   end
 
@@ -192,19 +252,32 @@ module hfm_tile_hit #(
   // Statuses other than hit carry a zero time and point. The packet waits in hit_data for a credit.
   wire [63:0] result = (operand_status == STATUS_HIT) ? {operand_t, point_x, point_y, point} : 64'd0;
 
+  wire packet_clock;
+
+  hfm_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (product_axis[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clock)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       hit_valid <= 1'b0;
-      hit_data <= 80'd0;
     end else begin
       if (product_axis[2] || send) begin
         ready <= product_axis[2];
       end
       hit_valid <= send;
-      if (product_axis[2]) begin
-        hit_data <= {operand_tag, 1'b0, operand_status, result};
-      end
+    end
+  end
+
+  always @(posedge packet_clock) begin
+    if (!rst_n) begin
+      hit_data <= 80'd0;
+    end else begin
+      hit_data <= {operand_tag, 1'b0, operand_status, result};
     end
   end
 
