@@ -486,6 +486,7 @@ module hfm_tile #(
   hfm_tile_fetch #(.ENTRIES(RAY_ENTRIES)) u_fetch (
     .clk               (clk),
     .rst_n             (reset_fetch),
+    .scan_en           (scan_en),
     .req_valid         (req_valid),
     .req_bank          (req_bank),
     .req_row           (req_row),

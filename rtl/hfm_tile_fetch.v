@@ -5,6 +5,7 @@ module hfm_tile_fetch #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // tile ports
   output reg         req_valid,
@@ -293,6 +294,43 @@ module hfm_tile_fetch #(
   assign return_slot = returned_slot;
   assign return_data = returned_data;
 
+  // REQUEST FIELDS
+  // One gate serves every entry, since slot and the cells are arrays, which must stay on a single clock. It opens
+  // on a grant or on a new request that finds no request out, and each entry still picks its own write.
+  wire new_waiting = (waiting & ({{(ENTRIES-1){1'b0}}, 1'b1} << new_entry)) != {ENTRIES{1'b0}};
+  wire request_clock;
+
+  hfm_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (issue_entry | (new_valid & ~new_waiting) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always @(posedge request_clock) begin
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (!rst_n) begin
+        corner[e] <= 1'b0;
+        level_2[e] <= 1'b0;
+        slot[e] <= 2'd0;
+        cell_x[e] <= 5'd0;
+        cell_y[e] <= 5'd0;
+      end else if (issue_entry && grant_entry == e) begin
+        corner[e] <= grant_corner;
+        level_2[e] <= grant_level_2;
+        slot[e] <= grant_slot;
+        cell_x[e] <= grant_x;
+        cell_y[e] <= grant_y;
+      end else if (new_valid && new_entry == e && !waiting[e]) begin
+        corner[e] <= new_corner;
+        level_2[e] <= new_level == 3'd2;
+        slot[e] <= new_slot;
+        cell_x[e] <= new_cell_x;
+        cell_y[e] <= new_cell_y;
+      end
+    end
+  end
+
   // STATE
   reg       load_start;
   reg [1:0] load_first;
@@ -321,12 +359,7 @@ module hfm_tile_fetch #(
       mip_credits <= 5'd0;
       pending <= {ENTRIES{1'b0}};
       waiting <= {ENTRIES{1'b0}};
-      corner <= {ENTRIES{1'b0}};
-      level_2 <= {ENTRIES{1'b0}};
       for (e = 0; e < ENTRIES; e = e + 1) begin
-        slot[e] <= 2'd0;
-        cell_x[e] <= 5'd0;
-        cell_y[e] <= 5'd0;
         corner_slot[e] <= 2'd0;
       end
       hit_found <= {ENTRIES{1'b0}};
@@ -355,20 +388,6 @@ module hfm_tile_fetch #(
 
       // ray requests
       for (e = 0; e < ENTRIES; e = e + 1) begin
-        if (issue_entry && grant_entry == e) begin
-          corner[e] <= grant_corner;
-          level_2[e] <= grant_level_2;
-          slot[e] <= grant_slot;
-          cell_x[e] <= grant_x;
-          cell_y[e] <= grant_y;
-        end else if (new_valid && new_entry == e && !waiting[e]) begin
-          corner[e] <= new_corner;
-          level_2[e] <= new_level == 3'd2;
-          slot[e] <= new_slot;
-          cell_x[e] <= new_cell_x;
-          cell_y[e] <= new_cell_y;
-        end
-
         if (take_corner && grant_entry == e) begin
           corner_slot[e] <= free_slot;
         end
