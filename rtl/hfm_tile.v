@@ -83,6 +83,7 @@ module hfm_tile #(
   hfm_tile_dispatch u_dispatch (
     .clk            (clk),
     .rst_n          (reset_dispatch),
+    .scan_en        (scan_en),
     .disp_valid     (disp_valid),
     .disp_packet    (disp_packet),
     .free_valid     (free_valid),

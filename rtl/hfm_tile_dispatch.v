@@ -2,6 +2,7 @@
 module hfm_tile_dispatch (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // tile ports
   input  wire         disp_valid,
@@ -44,10 +45,27 @@ module hfm_tile_dispatch (
   always @(posedge clk) begin
     if (!rst_n) begin
       packet_valid <= 1'b0;
+    end else begin
+      packet_valid <= disp_valid;
+    end
+  end
+
+  // The packet loads only with disp_valid and holds while the bus carries other tiles' packets, so the ray fields
+  // are stale while ray_valid is low. Every reader qualifies them with ray_valid.
+  wire packet_clock;
+
+  hfm_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (disp_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clock)
+  );
+
+  always @(posedge packet_clock) begin
+    if (!rst_n) begin
       packet_high <= 64'd0;
       packet_low <= 96'd0;
     end else begin
-      packet_valid <= disp_valid;
       packet_high <= disp_packet[159:96];
       packet_low <= disp_packet[95:0];
     end
@@ -61,13 +79,21 @@ module hfm_tile_dispatch (
   reg [9:0]  step_limit;
 
   wire configure = packet_valid && packet[175];
+  wire settings_clock;
 
-  always @(posedge clk) begin
+  hfm_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (configure | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clock)
+  );
+
+  always @(posedge settings_clock) begin
     if (!rst_n) begin
       scale <= 16'h1000;
       slot_valid <= 4'd0;
       step_limit <= 10'd1023;
-    end else if (configure) begin
+    end else begin
       scale <= packet[174:159];
       slot_valid <= packet[158:155];
       step_limit <= packet[154:145];
