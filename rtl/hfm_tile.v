@@ -83,6 +83,7 @@ module hfm_tile #(
   hfm_tile_dispatch u_dispatch (
     .clk            (clk),
     .rst_n          (reset_dispatch),
+    .scan_en        (scan_en),
     .disp_valid     (disp_valid),
     .disp_packet    (disp_packet),
     .free_valid     (free_valid),
@@ -486,6 +487,7 @@ module hfm_tile #(
   hfm_tile_fetch #(.ENTRIES(RAY_ENTRIES)) u_fetch (
     .clk               (clk),
     .rst_n             (reset_fetch),
+    .scan_en           (scan_en),
     .req_valid         (req_valid),
     .req_bank          (req_bank),
     .req_row           (req_row),
@@ -535,6 +537,7 @@ module hfm_tile #(
   hfm_tile_hit #(.ENTRIES(RAY_ENTRIES)) u_hit (
     .clk              (clk),
     .rst_n            (reset_hit),
+    .scan_en          (scan_en),
     .hit_valid        (hit_valid),
     .hit_data         (hit_data),
     .hit_credit       (hit_credit),
