@@ -2,6 +2,7 @@
 module hfm_quad_solver (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        issue_valid,
   input  wire        issue_solve,
@@ -134,7 +135,16 @@ module hfm_quad_solver (
   reg [4:0]  cell_y_q;
   reg [63:0] corner_q;
 
-  always @(posedge clk) begin
+  wire clock_issue;
+
+  hfm_clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (issue_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_issue)
+  );
+
+  always @(posedge clock_issue) begin
     if (!rst_n) begin
       solve_q <= 1'b0;
       entry_q <= 4'd0;
@@ -155,7 +165,7 @@ module hfm_quad_solver (
       cell_x_q <= 5'd0;
       cell_y_q <= 5'd0;
       corner_q <= 64'd0;
-    end else if (issue_valid) begin
+    end else begin
       solve_q <= issue_solve;
       entry_q <= issue_entry;
       org_x_q <= org_x;
@@ -415,7 +425,16 @@ module hfm_quad_solver (
   reg [4:0]  slab3_cell_x_q;
   reg [4:0]  slab3_cell_y_q;
 
-  always @(posedge clk) begin
+  wire clock_stage3;
+
+  hfm_clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (stage_valid[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_stage3)
+  );
+
+  always @(posedge clock_stage3) begin
     if (!rst_n) begin
       stage3_solve_q <= 1'b0;
       stage3_entry_q <= 4'd0;
@@ -431,7 +450,7 @@ module hfm_quad_solver (
       slab3_inside_y_q <= 1'b0;
       slab3_cell_x_q <= 5'd0;
       slab3_cell_y_q <= 5'd0;
-    end else if (stage_valid[2]) begin
+    end else begin
       stage3_solve_q <= solve_q;
       stage3_entry_q <= entry_q;
       stage3_value_q[0] <= solve_q ? {{12{position_x[15]}}, position_x} : slab_time[0];
@@ -653,12 +672,21 @@ module hfm_quad_solver (
   wire [LATE_WIDTH-1:0] late2_solve = {75'd0, b_coefficient, stage3_span_q, stage3_t0_q};
   wire [LATE_WIDTH-1:0] late2_slab = {slab_misses, slab3_cell_y_q, slab3_cell_x_q, exit_y, exit_x, slab_t_end_full[15:0], slab4_t_in_q[15:0], slab4_dz_h_q, slab4_oz_h_q};
 
-  always @(posedge clk) begin
+  wire clock_late2;
+
+  hfm_clock_gate u_gate_late2 (
+    .clk         (clk),
+    .enable      (stage_valid[4] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_late2)
+  );
+
+  always @(posedge clock_late2) begin
     if (!rst_n) begin
       late_solve_q[2] <= 1'b0;
       late_entry_q[2] <= 4'd0;
       late_q[2] <= {LATE_WIDTH{1'b0}};
-    end else if (stage_valid[4]) begin
+    end else begin
       late_solve_q[2] <= stage3_solve_q;
       late_entry_q[2] <= stage3_entry_q;
       late_q[2] <= stage3_solve_q ? late2_solve : late2_slab;
@@ -751,12 +779,21 @@ module hfm_quad_solver (
   wire [23:0]           a_magnitude = square_x_q[23] ? (24'd0 - square_x_q) : square_x_q;
   wire [LATE_WIDTH-1:0] late3_solve = {late2[130:102], !square_x_q[23], a_magnitude[21:0], c_not_positive_q, square_y_q[23:2], late2_b[23], b_magnitude[22:0], late2[31:0]};
 
-  always @(posedge clk) begin
+  wire clock_late3;
+
+  hfm_clock_gate u_gate_late3 (
+    .clk         (clk),
+    .enable      (stage_valid[6] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_late3)
+  );
+
+  always @(posedge clock_late3) begin
     if (!rst_n) begin
       late_solve_q[3] <= 1'b0;
       late_entry_q[3] <= 4'd0;
       late_q[3] <= {LATE_WIDTH{1'b0}};
-    end else if (stage_valid[6]) begin
+    end else begin
       late_solve_q[3] <= late_solve_q[2];
       late_entry_q[3] <= late_entry_q[2];
       late_q[3] <= late_solve_q[2] ? late3_solve : late2;
@@ -849,12 +886,21 @@ module hfm_quad_solver (
   wire [LATE_WIDTH-1:0] late3 = late_q[3];
   wire [LATE_WIDTH-1:0] late4_solve = {late3[130:103], root8_negative_q, late3[101:0]};
 
-  always @(posedge clk) begin
+  wire clock_late4;
+
+  hfm_clock_gate u_gate_late4 (
+    .clk         (clk),
+    .enable      (stage_valid[8] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_late4)
+  );
+
+  always @(posedge clock_late4) begin
     if (!rst_n) begin
       late_solve_q[4] <= 1'b0;
       late_entry_q[4] <= 4'd0;
       late_q[4] <= {LATE_WIDTH{1'b0}};
-    end else if (stage_valid[8]) begin
+    end else begin
       late_solve_q[4] <= late_solve_q[3];
       late_entry_q[4] <= late_entry_q[3];
       late_q[4] <= late_solve_q[3] ? late4_solve : late3;
@@ -983,41 +1029,87 @@ module hfm_quad_solver (
   end
 
   // LATE CONTEXT, CYCLES 10 TO 16
-  always @(posedge clk) begin
+  wire clock_late5;
+
+  hfm_clock_gate u_gate_late5 (
+    .clk         (clk),
+    .enable      (stage_valid[10] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_late5)
+  );
+
+  always @(posedge clock_late5) begin
     if (!rst_n) begin
       late_solve_q[5] <= 1'b0;
       late_entry_q[5] <= 4'd0;
       late_q[5] <= {LATE_WIDTH{1'b0}};
+    end else begin
+      late_solve_q[5] <= late_solve_q[4];
+      late_entry_q[5] <= late_entry_q[4];
+      late_q[5] <= late_q[4];
+    end
+  end
+
+  wire clock_late6;
+
+  hfm_clock_gate u_gate_late6 (
+    .clk         (clk),
+    .enable      (stage_valid[12] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_late6)
+  );
+
+  always @(posedge clock_late6) begin
+    if (!rst_n) begin
       late_solve_q[6] <= 1'b0;
       late_entry_q[6] <= 4'd0;
       late_q[6] <= {LATE_WIDTH{1'b0}};
+    end else begin
+      late_solve_q[6] <= late_solve_q[5];
+      late_entry_q[6] <= late_entry_q[5];
+      late_q[6] <= late_q[5];
+    end
+  end
+
+  wire clock_late7;
+
+  hfm_clock_gate u_gate_late7 (
+    .clk         (clk),
+    .enable      (stage_valid[14] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_late7)
+  );
+
+  always @(posedge clock_late7) begin
+    if (!rst_n) begin
       late_solve_q[7] <= 1'b0;
       late_entry_q[7] <= 4'd0;
       late_q[7] <= {LATE_WIDTH{1'b0}};
+    end else begin
+      late_solve_q[7] <= late_solve_q[6];
+      late_entry_q[7] <= late_entry_q[6];
+      late_q[7] <= late_q[6];
+    end
+  end
+
+  wire clock_late8;
+
+  hfm_clock_gate u_gate_late8 (
+    .clk         (clk),
+    .enable      (stage_valid[16] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_late8)
+  );
+
+  always @(posedge clock_late8) begin
+    if (!rst_n) begin
       late_solve_q[8] <= 1'b0;
       late_entry_q[8] <= 4'd0;
       late_q[8] <= {LATE_WIDTH{1'b0}};
     end else begin
-      if (stage_valid[10]) begin
-        late_solve_q[5] <= late_solve_q[4];
-        late_entry_q[5] <= late_entry_q[4];
-        late_q[5] <= late_q[4];
-      end
-      if (stage_valid[12]) begin
-        late_solve_q[6] <= late_solve_q[5];
-        late_entry_q[6] <= late_entry_q[5];
-        late_q[6] <= late_q[5];
-      end
-      if (stage_valid[14]) begin
-        late_solve_q[7] <= late_solve_q[6];
-        late_entry_q[7] <= late_entry_q[6];
-        late_q[7] <= late_q[6];
-      end
-      if (stage_valid[16]) begin
-        late_solve_q[8] <= late_solve_q[7];
-        late_entry_q[8] <= late_entry_q[7];
-        late_q[8] <= late_q[7];
-      end
+      late_solve_q[8] <= late_solve_q[7];
+      late_entry_q[8] <= late_entry_q[7];
+      late_q[8] <= late_q[7];
     end
   end
 
@@ -1099,10 +1191,6 @@ module hfm_quad_solver (
       quotient14_remainder_q <= 24'd0;
       quotient14_digits_q <= 5'd0;
       quotient14_tail_q <= 4'd0;
-      quotient14_divisor_q <= 24'd0;
-      quotient14_triple_q <= 26'd0;
-      quotient14_zero_hit_q <= 1'b0;
-      quotient14_used_q <= 1'b0;
     end else begin
       if (stage_valid[14]) begin
         quotient14_remainder_q <= remainder_14b;
@@ -1112,11 +1200,31 @@ module hfm_quad_solver (
         quotient14_remainder_q <= first_remainder;
         quotient14_digits_q <= {4'd0, first_bit};
         quotient14_tail_q <= dividend_tail;
-        quotient14_divisor_q <= divisor;
-        quotient14_triple_q <= divisor_triple;
-        quotient14_zero_hit_q <= zero_hit;
-        quotient14_used_q <= quotient_used;
       end
+    end
+  end
+
+  // The divisor and its flags hold through cycle 14.
+  wire clock_divisor14;
+
+  hfm_clock_gate u_gate_divisor14 (
+    .clk         (clk),
+    .enable      (~stage_valid[14] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_divisor14)
+  );
+
+  always @(posedge clock_divisor14) begin
+    if (!rst_n) begin
+      quotient14_divisor_q <= 24'd0;
+      quotient14_triple_q <= 26'd0;
+      quotient14_zero_hit_q <= 1'b0;
+      quotient14_used_q <= 1'b0;
+    end else begin
+      quotient14_divisor_q <= divisor;
+      quotient14_triple_q <= divisor_triple;
+      quotient14_zero_hit_q <= zero_hit;
+      quotient14_used_q <= quotient_used;
     end
   end
 
@@ -1156,10 +1264,6 @@ module hfm_quad_solver (
     if (!rst_n) begin
       quotient16_remainder_q <= 24'd0;
       quotient16_digits_q <= 13'd0;
-      quotient16_divisor_q <= 24'd0;
-      quotient16_triple_q <= 26'd0;
-      quotient16_zero_hit_q <= 1'b0;
-      quotient16_used_q <= 1'b0;
     end else begin
       if (stage_valid[16]) begin
         quotient16_remainder_q <= remainder_16b;
@@ -1167,11 +1271,30 @@ module hfm_quad_solver (
       end else begin
         quotient16_remainder_q <= remainder_14b;
         quotient16_digits_q <= {4'd0, quotient14_digits_q, digit_14a, digit_14b};
-        quotient16_divisor_q <= quotient14_divisor_q;
-        quotient16_triple_q <= quotient14_triple_q;
-        quotient16_zero_hit_q <= quotient14_zero_hit_q;
-        quotient16_used_q <= quotient14_used_q;
       end
+    end
+  end
+
+  wire clock_divisor16;
+
+  hfm_clock_gate u_gate_divisor16 (
+    .clk         (clk),
+    .enable      (~stage_valid[16] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clock_divisor16)
+  );
+
+  always @(posedge clock_divisor16) begin
+    if (!rst_n) begin
+      quotient16_divisor_q <= 24'd0;
+      quotient16_triple_q <= 26'd0;
+      quotient16_zero_hit_q <= 1'b0;
+      quotient16_used_q <= 1'b0;
+    end else begin
+      quotient16_divisor_q <= quotient14_divisor_q;
+      quotient16_triple_q <= quotient14_triple_q;
+      quotient16_zero_hit_q <= quotient14_zero_hit_q;
+      quotient16_used_q <= quotient14_used_q;
     end
   end
 

@@ -445,6 +445,7 @@ module hfm_tile #(
   hfm_quad_solver u_solver (
     .clk          (clk),
     .rst_n        (reset_solver),
+    .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_solve  (issue_solve),
     .issue_entry  (issue_entry),
