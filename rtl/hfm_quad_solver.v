@@ -665,9 +665,28 @@ module hfm_quad_solver (
   // LATE CONTEXT
   // Bits 31:0 hold t0 and the clamped span of a solve or the scaled z of a slab,
   // and keep their place to the outputs. A slab result fills all 131 bits.
-  reg                  late_solve_q [2:8];
-  reg [3:0]            late_entry_q [2:8];
-  reg [LATE_WIDTH-1:0] late_q [2:8];
+  // One register set a stage, not an array, since each stage has its own clock gate.
+  reg                  late_stage2_solve_q;
+  reg [3:0]            late_stage2_entry_q;
+  reg [LATE_WIDTH-1:0] late_stage2_q;
+  reg                  late_stage3_solve_q;
+  reg [3:0]            late_stage3_entry_q;
+  reg [LATE_WIDTH-1:0] late_stage3_q;
+  reg                  late_stage4_solve_q;
+  reg [3:0]            late_stage4_entry_q;
+  reg [LATE_WIDTH-1:0] late_stage4_q;
+  reg                  late_stage5_solve_q;
+  reg [3:0]            late_stage5_entry_q;
+  reg [LATE_WIDTH-1:0] late_stage5_q;
+  reg                  late_stage6_solve_q;
+  reg [3:0]            late_stage6_entry_q;
+  reg [LATE_WIDTH-1:0] late_stage6_q;
+  reg                  late_stage7_solve_q;
+  reg [3:0]            late_stage7_entry_q;
+  reg [LATE_WIDTH-1:0] late_stage7_q;
+  reg                  late_stage8_solve_q;
+  reg [3:0]            late_stage8_entry_q;
+  reg [LATE_WIDTH-1:0] late_stage8_q;
 
   wire [LATE_WIDTH-1:0] late2_solve = {75'd0, b_coefficient, stage3_span_q, stage3_t0_q};
   wire [LATE_WIDTH-1:0] late2_slab = {slab_misses, slab3_cell_y_q, slab3_cell_x_q, exit_y, exit_x, slab_t_end_full[15:0], slab4_t_in_q[15:0], slab4_dz_h_q, slab4_oz_h_q};
@@ -683,13 +702,13 @@ module hfm_quad_solver (
 
   always @(posedge clock_late2) begin
     if (!rst_n) begin
-      late_solve_q[2] <= 1'b0;
-      late_entry_q[2] <= 4'd0;
-      late_q[2] <= {LATE_WIDTH{1'b0}};
+      late_stage2_solve_q <= 1'b0;
+      late_stage2_entry_q <= 4'd0;
+      late_stage2_q <= {LATE_WIDTH{1'b0}};
     end else begin
-      late_solve_q[2] <= stage3_solve_q;
-      late_entry_q[2] <= stage3_entry_q;
-      late_q[2] <= stage3_solve_q ? late2_solve : late2_slab;
+      late_stage2_solve_q <= stage3_solve_q;
+      late_stage2_entry_q <= stage3_entry_q;
+      late_stage2_q <= stage3_solve_q ? late2_solve : late2_slab;
     end
   end
 
@@ -773,7 +792,7 @@ module hfm_quad_solver (
 
   // LATE CONTEXT, CYCLE 6
   // -a and 4c sit in the squaring operands during cycle 6.
-  wire [LATE_WIDTH-1:0] late2 = late_q[2];
+  wire [LATE_WIDTH-1:0] late2 = late_stage2_q;
   wire [23:0]           late2_b = late2[55:32];
   wire [23:0]           b_magnitude = late2_b[23] ? (24'd0 - late2_b) : late2_b;
   wire [23:0]           a_magnitude = square_x_q[23] ? (24'd0 - square_x_q) : square_x_q;
@@ -790,13 +809,13 @@ module hfm_quad_solver (
 
   always @(posedge clock_late3) begin
     if (!rst_n) begin
-      late_solve_q[3] <= 1'b0;
-      late_entry_q[3] <= 4'd0;
-      late_q[3] <= {LATE_WIDTH{1'b0}};
+      late_stage3_solve_q <= 1'b0;
+      late_stage3_entry_q <= 4'd0;
+      late_stage3_q <= {LATE_WIDTH{1'b0}};
     end else begin
-      late_solve_q[3] <= late_solve_q[2];
-      late_entry_q[3] <= late_entry_q[2];
-      late_q[3] <= late_solve_q[2] ? late3_solve : late2;
+      late_stage3_solve_q <= late_stage2_solve_q;
+      late_stage3_entry_q <= late_stage2_entry_q;
+      late_stage3_q <= late_stage2_solve_q ? late3_solve : late2;
     end
   end
 
@@ -883,7 +902,7 @@ module hfm_quad_solver (
   );
 
   // LATE CONTEXT, CYCLE 8
-  wire [LATE_WIDTH-1:0] late3 = late_q[3];
+  wire [LATE_WIDTH-1:0] late3 = late_stage3_q;
   wire [LATE_WIDTH-1:0] late4_solve = {late3[130:103], root8_negative_q, late3[101:0]};
 
   wire clock_late4;
@@ -897,13 +916,13 @@ module hfm_quad_solver (
 
   always @(posedge clock_late4) begin
     if (!rst_n) begin
-      late_solve_q[4] <= 1'b0;
-      late_entry_q[4] <= 4'd0;
-      late_q[4] <= {LATE_WIDTH{1'b0}};
+      late_stage4_solve_q <= 1'b0;
+      late_stage4_entry_q <= 4'd0;
+      late_stage4_q <= {LATE_WIDTH{1'b0}};
     end else begin
-      late_solve_q[4] <= late_solve_q[3];
-      late_entry_q[4] <= late_entry_q[3];
-      late_q[4] <= late_solve_q[3] ? late4_solve : late3;
+      late_stage4_solve_q <= late_stage3_solve_q;
+      late_stage4_entry_q <= late_stage3_entry_q;
+      late_stage4_q <= late_stage3_solve_q ? late4_solve : late3;
     end
   end
 
@@ -1040,13 +1059,13 @@ module hfm_quad_solver (
 
   always @(posedge clock_late5) begin
     if (!rst_n) begin
-      late_solve_q[5] <= 1'b0;
-      late_entry_q[5] <= 4'd0;
-      late_q[5] <= {LATE_WIDTH{1'b0}};
+      late_stage5_solve_q <= 1'b0;
+      late_stage5_entry_q <= 4'd0;
+      late_stage5_q <= {LATE_WIDTH{1'b0}};
     end else begin
-      late_solve_q[5] <= late_solve_q[4];
-      late_entry_q[5] <= late_entry_q[4];
-      late_q[5] <= late_q[4];
+      late_stage5_solve_q <= late_stage4_solve_q;
+      late_stage5_entry_q <= late_stage4_entry_q;
+      late_stage5_q <= late_stage4_q;
     end
   end
 
@@ -1061,13 +1080,13 @@ module hfm_quad_solver (
 
   always @(posedge clock_late6) begin
     if (!rst_n) begin
-      late_solve_q[6] <= 1'b0;
-      late_entry_q[6] <= 4'd0;
-      late_q[6] <= {LATE_WIDTH{1'b0}};
+      late_stage6_solve_q <= 1'b0;
+      late_stage6_entry_q <= 4'd0;
+      late_stage6_q <= {LATE_WIDTH{1'b0}};
     end else begin
-      late_solve_q[6] <= late_solve_q[5];
-      late_entry_q[6] <= late_entry_q[5];
-      late_q[6] <= late_q[5];
+      late_stage6_solve_q <= late_stage5_solve_q;
+      late_stage6_entry_q <= late_stage5_entry_q;
+      late_stage6_q <= late_stage5_q;
     end
   end
 
@@ -1082,13 +1101,13 @@ module hfm_quad_solver (
 
   always @(posedge clock_late7) begin
     if (!rst_n) begin
-      late_solve_q[7] <= 1'b0;
-      late_entry_q[7] <= 4'd0;
-      late_q[7] <= {LATE_WIDTH{1'b0}};
+      late_stage7_solve_q <= 1'b0;
+      late_stage7_entry_q <= 4'd0;
+      late_stage7_q <= {LATE_WIDTH{1'b0}};
     end else begin
-      late_solve_q[7] <= late_solve_q[6];
-      late_entry_q[7] <= late_entry_q[6];
-      late_q[7] <= late_q[6];
+      late_stage7_solve_q <= late_stage6_solve_q;
+      late_stage7_entry_q <= late_stage6_entry_q;
+      late_stage7_q <= late_stage6_q;
     end
   end
 
@@ -1103,13 +1122,13 @@ module hfm_quad_solver (
 
   always @(posedge clock_late8) begin
     if (!rst_n) begin
-      late_solve_q[8] <= 1'b0;
-      late_entry_q[8] <= 4'd0;
-      late_q[8] <= {LATE_WIDTH{1'b0}};
+      late_stage8_solve_q <= 1'b0;
+      late_stage8_entry_q <= 4'd0;
+      late_stage8_q <= {LATE_WIDTH{1'b0}};
     end else begin
-      late_solve_q[8] <= late_solve_q[7];
-      late_entry_q[8] <= late_entry_q[7];
-      late_q[8] <= late_q[7];
+      late_stage8_solve_q <= late_stage7_solve_q;
+      late_stage8_entry_q <= late_stage7_entry_q;
+      late_stage8_q <= late_stage7_q;
     end
   end
 
@@ -1118,7 +1137,7 @@ module hfm_quad_solver (
   // One quotient is enough. For b < 0 the root is s_a = 2c * 1024 / |Q2|, because s_b is at least s_a when a > 0
   // (4ac <= Q2 * Q2) and can only be 0 when a < 0. For b >= 0, s_a can only be 0, and s_b = |Q2| * 1024 / 2|a|
   // is the root when a < 0. A root of 0 is found by comparison.
-  wire [LATE_WIDTH-1:0] late6 = late_q[6];
+  wire [LATE_WIDTH-1:0] late6 = late_stage6_q;
   wire [15:0]           late6_span = late6[31:16];
   wire [22:0]           late6_b = late6[54:32];
   wire                  late6_b_negative = late6[55];
@@ -1300,7 +1319,7 @@ module hfm_quad_solver (
 
   // ROOT SELECTION, CYCLE 17
   // The span test and t0 + s are prepared from the first 13 quotient bits while the last digit settles.
-  wire [LATE_WIDTH-1:0] late8 = late_q[8];
+  wire [LATE_WIDTH-1:0] late8 = late_stage8_q;
   wire [15:0]           late8_t0 = late8[15:0];
   wire [15:0]           late8_span = late8[31:16];
   wire [12:0]           head = quotient16_digits_q;
@@ -1331,8 +1350,8 @@ module hfm_quad_solver (
   // OUTPUTS
   // Slab results leave from the last late context register, loaded a cycle ahead of done_valid.
   assign done_valid = stage_valid[LATENCY];
-  assign done_solve = late_solve_q[8];
-  assign done_entry = late_entry_q[8];
+  assign done_solve = late_stage8_solve_q;
+  assign done_entry = late_stage8_entry_q;
   assign slab_oz_h = late8[15:0];
   assign slab_dz_h = late8[31:16];
   assign slab_t_in = late8[47:32];
