@@ -529,6 +529,15 @@ SRAMs, M7 straps onto the tiles' M6 pins, and an M8 and M9 mesh fed at package b
 3% static drop is shared as 1% inside the tile and 2% at the top, since the drops add. For IR analysis an SRAM draws 1.8 mW
 (256 x 64) or 1.2 mW (128 x 64).
 
+Power on the sustained workload is the sign-off power figure at TT (0.7 V, 25 C), with the activity of the workload run on the
+routed netlist. Release 1.0 drew 18.48 mW in a tile and 340.8 mW at the top with its twelve tiles. Release 1.1 must draw at most
+14.8 mW in a tile and 300 mW at the top, with the function, the cycle count of every run and every other target unchanged.
+
+Registers that hold their value between loads stand behind a clock gate (``hfm_clock_gate``), not behind a multiplexer that feeds
+them back. A gate's enable is the load condition of its registers, is decoded from registers, and is held open during reset so that
+the synchronous reset still reaches them. Every gate takes ``scan_en`` as its test enable, so the chains shift through gated
+registers.
+
 Throughput
 ----------
 
