@@ -94,10 +94,10 @@ The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``. They s
 5 ns period of the shift mode's constraints. Clock gates pass the clock while ``scan_en`` is high. ``scan_en`` must be low in the
 functional mode.
 
-In release 1.0 each chain threads three tile chains of 2,901 flip-flops and 557 or 558 flip-flops of the top, so the longest
-holds 3 x 2,901 + 558 = 9,261. The sixteen chains shift together, and one load takes as many shift cycles as the longest chain
-has flip-flops, 9,261 x 5 ns = 46.3 us at 200 MHz. These chain lengths and the load time are release 1.0's and will be brought to
-release 1.1 after its rebuild.
+Each chain threads three tile chains of 2,901 flip-flops and 557 or 558 flip-flops of the top, so the longest holds
+3 x 2,901 + 558 = 9,261. The sixteen chains shift together, and one load takes as many shift cycles as the longest chain has
+flip-flops, 9,261 x 5 ns = 46.3 us at 200 MHz. The lengths are those of release 1.0 and of the release 1.1 build (the stitching
+logs of the tile and the top at commit adc6505), since the clock gates of release 1.1 added no flip-flop.
 
 Use
 ---

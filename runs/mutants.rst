@@ -219,3 +219,50 @@ The figures are those of R10 and R11, since the bench did not change. Run M4 (``
 the two limits files, which differ from their locked copies, and is not part of this record. The arguments above are read
 from the RTL and backed by M3's counts, not proved. The sign-off's own proof gave no verdict at the top, where the design is
 too large for it, and none within its time at the tile.
+
+Release 1.1
+-----------
+
+The clock gates of release 1.1 changed the text of the stepper, hit, fetch, dispatch and solver, so the draw moved. The check ran
+alone on commit 45e50e6 (tile) and adc6505 (top, the same RTL), each with its own output folder.
+
+.. code-block:: text
+
+    tile  FAIL  mutants      1 of 2 items passed, 382 s
+    tile        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    tile        control: 15 of 20 caught, one of them by a hang
+    top   PASS  mutants      2 of 2 items passed, 1157 s
+    top         all: 28 of 30 caught, two of them by a hang; control: 14 of 20 caught
+
+The tile misses its bar by one mutant, so ``hfm_tile:mutants:all`` stands open in ``signoff/pending``. The survivors of the
+"all" draw at the tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - mutant
+     - finding
+   * - 6
+     - ``u_stepper.op_steps[4]`` stuck at 0
+     - Newly drawn; the same fault survives on the 1.0 RTL. It shows only on a ray that runs out of a step limit of 16 or
+       more, which no run of the locked testbench has. A weakness of the bench.
+   * - 13
+     - ``u_solver.u_root_4.triple_up[0]`` stuck at 0 (square-root step)
+     - Not examined in full. Listed as a weakness.
+   * - 22
+     - the solver's ``rst_n`` stuck at 1 in the reset of the operand registers (``dir_y_q``), which now stand behind the issue
+       gate
+     - Argued to change no output: the operand registers reload on every issue before any reader. The prover did not decide it
+       within its time, so it counts as a survivor. Not proved.
+   * - 23
+     - ``u_sched.u_step_arbiter.last[0]`` inverted
+     - 1.0's survivor 23 under a new number: only the pick order of the stepper's arbiter changes.
+   * - 28
+     - in the scheduler, the hit flag of an entry that is dispatched while a solve returns
+     - Not examined in full. Listed as a weakness.
+
+The first attempt at the tile draw found no survivor tried for equivalence at all: the solver's late-context stages, an array
+written under seven gated clocks, became a memory that the prover cannot model. Commit 45e50e6 writes them as one register set a
+stage, after which the prover ran and replaced one mutant. The testbench is locked for this release, so none of the survivors gets
+a better test here.

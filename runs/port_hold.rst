@@ -110,8 +110,10 @@ Run R16 rebuilt the top of release 1.0 (the same tile views and netlist) from it
 Slacks are in ps. The whole top read setup +46.4 ps and hold +9.2 ps in R16, against +8.9 and +5.9 ps in R15. The route stage
 inserted 1,924 hold buffers where 1.0's inserted 3,267.
 
-Not checked here
-----------------
+Release 1.1
+-----------
 
-R16 timed slack only, and on the 1.0 tile. Release 1.1 rebuilds both levels with the fixed flow, and its sign-off runs carry the
-figures that the README gives.
+The release 1.1 top (commit adc6505, on the gated tile's views) was built with the fixed flow and timed with the same check. The
+path from ``fill_addr[0]`` runs through a rebuffer, a slew buffer and four hold buffers, at +84.0 ps of setup at SS and +47.6 ps
+of hold at FF. The whole top reads setup +35.6 ps (at ``hit_ready``) and hold +8.7 ps. The port input groups read setup +35.6 to
++137.0 ps and hold +22.2 to +54.7 ps (``scan_in`` +130.8 ps), against +8.9 to +41.8 ps and +38.2 to +69.2 ps in 1.0.

@@ -24,6 +24,52 @@ Last changes before the freeze
 No run on the frozen RTL has shown a reason for another change. The top's control mutants, short of their bar until the
 bench's drain check (13 of 20, then 14), were a test matter, and the design was not changed for them.
 
+Changes for release 1.1
+-----------------------
+
+Release 1.1 reopened the RTL for power alone. Each change names the line of the 1.0 power table (runs/power.rst, run P1) that
+motivates it. Function and cycles stay as in 1.0: the locked testbench gives every hit equal to the model and 10,226 cycles on the
+workload, at RTL and on both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - power-table line
+     - equivalence with release 1.0
+   * - 36842c3
+     - Grid stepper: operand, first and write stages (691 registers) behind gates on the valid bit that feeds each stage.
+     - ``u_stepper``, 1,974 registers, 1.39 mW
+     - not equal as a module, by design: between operations the stages hold the last operation's fields, which every reader
+       qualifies by its valid bit. Shown in two parts outside ``make equiv-release``: the outputs under their valid bits by
+       k-induction, and the 1.0 tile with arbitrary values on those outputs while their valid bits are low.
+   * - c30e41f
+     - Hit unit: tag table, operands, point and hit data and products (474 registers) behind gates on their load conditions.
+     - ``u_hit``, 0.65 mW
+     - proved equal
+   * - fe7310e
+     - Fetch: the bank request fields of all entries (168 registers) behind one gate.
+     - ``u_fetch``, 0.53 mW
+     - proved equal
+   * - a658958
+     - Dispatch: the packet register (160) and the settings registers (30) behind gates.
+     - ``u_dispatch``, 0.33 mW
+     - not equal as a module, by design: the packet register holds between packets; shown in two parts as for the stepper
+   * - de3213b, 45e50e6
+     - Solver: operand registers behind a gate on the issue, stage and late-context registers behind gates on the stage valid
+       bits that 1.0 decoded into recirculating multiplexers; the late-context stages become one register set a stage.
+     - ``u_solver``, 2,648 registers, 4.38 mW, no gate
+     - de3213b proved equal; after the renaming in 45e50e6 the proof finds no pairing of the late-context registers and ends
+       undecided
+   * - 0f36327, de3213b
+     - Tile: ``scan_en`` to the solver, stepper, hit, fetch and dispatch, as the gates' test enable.
+     - as above
+     - the whole tile ends undecided at its 30-minute budget, with no difference found
+
+The two-part proofs of the stepper and the dispatch unit ran as separate equivalence and k-induction jobs whose scripts are not
+in the repository; ``make equiv-release`` reports both units as not equal, as it must.
+
 Outline
 -------
 
