@@ -1,5 +1,6 @@
 # CORE SIZE
-# The core holds the synthesized cells at the planned utilization, in the plan's aspect, on whole rows and sites.
+# The core is fixed at the size that the frozen RTL of release 1.0 gave at the planned utilization (386 rows of 2,349
+# sites, 126.85 x 104.22 um), since the top places the tiles on that outline. Later RTL may not grow past it.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -10,12 +11,14 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {$cell_area / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: %.1f um2 of cells, core %.2f x %.2f um, %d rows" $cell_area $core_width $core_height $rows]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set filled [expr {$cell_area / ($core_width * $core_height)}]
+puts [format "floorplan: %.1f um2 of cells, core %.2f x %.2f um, %d rows, %.1f%% utilization" $cell_area $core_width $core_height \
+  $core_rows [expr {100 * $filled}]]
+if {$filled > $utilization} {
+  error "floorplan: the cells fill [format %.1f [expr {100 * $filled}]]% of the fixed core, above the planned [expr {100 * $utilization}]%"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

@@ -4,6 +4,8 @@ set macros {}
 
 # FLOORPLAN
 set utilization 0.58
+set core_rows 386                 ;# fixed outline, 129.01 x 106.38 um with the margin
+set core_sites 2349
 set aspect [expr {81.0 / 99.0}]   ;# height over width
 set core_margin 1.08              ;# die edge to core, room for the pins' first tracks
 set min_layer M2
