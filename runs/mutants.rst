@@ -224,7 +224,7 @@ Release 1.1
 -----------
 
 The clock gates of release 1.1 changed the text of the stepper, hit, fetch, dispatch and solver, so the draw moved. The check ran
-alone on commit 45e50e6 (tile) and adc6505 (top, the same RTL), each with its own output folder.
+alone on commit 45e50e6 (tile, run M5) and adc6505 (top, run M6, the same RTL), each with its own output folder.
 
 .. code-block:: text
 

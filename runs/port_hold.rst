@@ -113,7 +113,8 @@ inserted 1,924 hold buffers where 1.0's inserted 3,267.
 Release 1.1
 -----------
 
-The release 1.1 top (commit adc6505, on the gated tile's views) was built with the fixed flow and timed with the same check. The
-path from ``fill_addr[0]`` runs through a rebuffer, a slew buffer and four hold buffers, at +84.0 ps of setup at SS and +47.6 ps
-of hold at FF. The whole top reads setup +35.6 ps (at ``hit_ready``) and hold +8.7 ps. The port input groups read setup +35.6 to
-+137.0 ps and hold +22.2 to +54.7 ps (``scan_in`` +130.8 ps), against +8.9 to +41.8 ps and +38.2 to +69.2 ps in 1.0.
+The release 1.1 top (commit 49381d2, on the gated tile's views, run R20) was built with the fixed flow and timed with the same
+check. The path from ``fill_addr[0]`` runs through a rebuffer and three hold buffers, at +138.1 ps of setup at SS and +26.7 ps of
+hold at FF. The whole top reads setup +34.2 ps (``ray_valid`` into the intake's clock gate) and hold +9.4 ps. The port input
+groups read setup +34.2 to +138.3 ps and hold +21.7 to +47.4 ps (``scan_in`` +134.9 ps), against +8.9 to +41.8 ps and +38.2 to
++69.2 ps in 1.0.

@@ -27,7 +27,7 @@ bench's drain check (13 of 20, then 14), were a test matter, and the design was 
 Changes for release 1.1
 -----------------------
 
-Release 1.1 reopened the RTL for power alone. Each change names the line of the 1.0 power table (runs/power.rst, run P1) that
+Release 1.1 reopened the RTL for power alone. Each change names the line of the 1.0 power table (runs/power.rst, run W1) that
 motivates it. Function and cycles stay as in 1.0: the locked testbench gives every hit equal to the model and 10,226 cycles on the
 workload, at RTL and on both netlists.
 
