@@ -437,9 +437,109 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - release.rst
+   * - K4
+     - 67b6fe9
+     - tile and top
+     - ``--only lock`` on a clean clone beside the locked limits: PASS, 3 of 3 items each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release.rst
+   * - W1
+     - 1edd167
+     - tile, release 1.0 rebuilt
+     - whole sign-off, SIGNOFF PASS, 28 passed; power 18.477 mW
+     - +23.1 ps (sign-off)
+     - 0
+     - +6.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,172 um2
+     - power.rst
+   * - W2
+     - 1edd167
+     - top, release 1.0 rebuilt
+     - ``--only power`` and ``--only slack``: 340.78 mW, slack as R15
+     - +8.9 ps (sign-off)
+     - 0
+     - +5.9 ps (FF)
+     - -
+     - -
+     - -
+     - power.rst
+   * - R16
+     - f0988c2
+     - top of release 1.0, flow with rule-based estimates and per-corner port references
+     - clock tree to ECO from the 1.0 placement, ``--only slack``
+     - +46.4 ps (sign-off)
+     - 0
+     - +9.2 ps (FF)
+     - 0
+     - -
+     - -
+     - port_hold.rst
+   * - M5
+     - 45e50e6
+     - tile, release 1.1 RTL
+     - ``--only mutants``: 25 of 30 (bar 26), control 15 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - M6
+     - adc6505
+     - top, release 1.1 RTL
+     - ``--only mutants``: 28 of 30, control 14 of 20, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - R17
+     - adc6505
+     - tile, release 1.1 RTL, core sized from the gated netlist
+     - whole sign-off with --record, SIGNOFF OPEN (mutants), 26 passed; 13.526 mW; die 13,534 um2, off the frozen outline
+     - +20.3 ps (sign-off)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,121 um2
+     - power.rst
+   * - R19
+     - 49381d2
+     - tile, release 1.1, frozen outline
+     - whole sign-off with --record, SIGNOFF OPEN (mutants), 26 passed; 13.377 mW; die 13,724 um2
+     - +21.9 ps (sign-off)
+     - 0
+     - +6.0 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,981 um2
+     - power.rst
+   * - R20
+     - 49381d2
+     - top, release 1.1, on R19's views
+     - ``--only`` slack, power, placement, size, clocks, electrical, sdc, constrained, exceptions, parasitics, corners: all pass;
+       117.8 mW without the tiles' own power
+     - +34.2 ps (sign-off)
+     - 0
+     - +9.4 ps (FF)
+     - -
+     - not run
+     - -
+     - port_hold.rst, power.rst
 
 The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` from the routed twelve-entry tile, and ``hfm_top_route.png`` from the top routed on the tile's views from
-sign-off's extraction, the layout of R12 and R15.
+sign-off's extraction, the layout of R12 and R15. They show release 1.0; the layouts of release 1.1 (R19, R20) were not drawn.
 
 Release 1.0 is commit 67b6fe9 (runs R14, R15 and F3, ``release.rst``). ``release_manifest.csv`` is the manifest that
 ``make handoff`` wrote in that run, copied unchanged.

@@ -5,18 +5,18 @@ hfm_tile,bench_mip_bank_occupancy,0.549
 hfm_tile,bench_mip_reads_per_test,0.347
 hfm_tile,bench_mip_tests_per_cycle,6.321
 hfm_tile,bench_mip_tests_per_cycle_whole_run,6.197
-hfm_tile,cell_area_um2,9172.28
+hfm_tile,cell_area_um2,8981.44
 hfm_tile,core_area_um2,13219.9
 hfm_tile,die_area_um2,13723.7
 hfm_tile,excepted_endpoints,0
 hfm_tile,exceptions,2
-hfm_tile,hold_slack_ns,0.006357
+hfm_tile,hold_slack_ns,0.006017
 hfm_tile,period_ns,0.909
-hfm_tile,power_mw,18.4775
-hfm_tile,setup_slack_ns,0.023065
-hfm_tile,synth_cells,50925
-hfm_tile,timed_endpoints,46866
-hfm_tile,wire_length_um,319320
+hfm_tile,power_mw,13.3772
+hfm_tile,setup_slack_ns,0.021916
+hfm_tile,synth_cells,49720
+hfm_tile,timed_endpoints,46910
+hfm_tile,wire_length_um,304600
 hfm_top,bench_burst_packets_per_cycle,1
 hfm_top,bench_cycles,10226
 hfm_top,bench_mip_bank_occupancy,0.549

@@ -7,13 +7,56 @@ for the first hit. Twelve hardened marcher tiles (`hfm_tile`) sit under a top le
 
 ![Top level routed at 1056 x 264 um: twelve tiles facing the spine, the SRAM banks and crossbar in the centre](runs/hfm_top_route.png)
 
-**Release 1.0 at commit 67b6fe9.** The RTL is frozen at commit 01d517d, and the outline is fixed at 1056 x 264 um
+**Release 1.1, power recovery, at commit adc6505: not released.** The RTL, reopened for power alone, puts the registers of the
+solver, stepper, hit, fetch and dispatch units behind valid-based clock gates (runs/rtl_freeze.rst), and the flow now estimates
+wires from the extraction rules and references each corner's port budgets to its own register (runs/port_hold.rst). Both levels
+were rebuilt on the frozen outline, and the tile was signed off whole in run R19. The tile draws 13.38 mW on the sustained workload, against
+18.48 mW in 1.0 and a target of 14.8 mW, with the same cycles and hits. The tile's mutant check reaches 25 of 30 against a bar of
+26, and the testbench is locked for this release, so `hfm_tile:mutants:all` stands open in `signoff/pending` and no run with
+`--release` can pass. The release run and `make handoff` of 1.1 have therefore not been made.
+
+**Release 1.0 at commit 67b6fe9.** The RTL was frozen at commit 01d517d, and the outline is fixed at 1056 x 264 um
 (0.2788 mm<sup>2</sup>, runs/rtl_freeze.rst). From a fresh clone of 67b6fe9 with an empty build folder, `make signoff` rebuilt both
 levels to GDS and gave SIGNOFF PASS at both levels with `--release`: the tile's run R14 and the top's run R15, which holds the
 tile's verdict on the same GDS. Flat timing (F3) and the own checks passed in the same run, and `make handoff` built the hand-off
-folder from it (runs/release.rst). `signoff/pending` is empty: nothing is open.
+folder from it (runs/release.rst). `git checkout 67b6fe9 && make signoff` rebuilds it.
 
-## Targets and results
+## Release 1.1 targets
+
+Figures name the run. R19 is the whole sign-off run of the tile at commit 49381d2, R20 the top's checks named below on the same
+commit; W1 and W2 rebuilt release 1.0 (runs/power.rst).
+
+| target | specification | 1.1 | run | 1.0 (R14, R15) | status |
+| --- | --- | --- | --- | --- | --- |
+| tile power, sustained workload, TT | at most 14.8 mW | 13.38 mW | R19 | 18.48 mW | met |
+| top power with its tiles | at most 300 mW | 278.3 mW, an estimate: R20's 117.8 mW plus twelve times R19's 13.377 mW | R20 | 340.8 mW | estimated, not signed off |
+| cycles and hits | as in 1.0 | bench_cycles 10,226, 6.321 mip tests per cycle sustained, every hit equal to the model | R19, R20 | the same | met |
+| setup at SS | at least +15 ps | tile +21.9 ps, top +34.2 ps | R19, R20 | +23.1 ps, +8.9 ps | met |
+| hold at FF | at least +5 ps | tile +6.0 ps, top +9.4 ps | R19, R20 | +6.4 ps, +5.9 ps | met |
+| registers behind a clock gate, tile | reported | 9,920 of 11,604 (85.5%) | R19 | 6,828 of 11,604 (58.8%) | reported |
+| mutants | 26 of 30, 14 of 20 control | tile 25 of 30, control 15 of 20; top 28 of 30, control 14 of 20 | R19, R20 | 26/30, 29/30 | tile open |
+| equivalence of each changed unit with 1.0 | where the tool decides | hit, fetch, 1.0 solver arrays proved; stepper and dispatch differ by design between operations, shown in two parts; renamed solver and whole tile undecided | `make equiv-release` | - | see runs/rtl_freeze.rst |
+| SIGNOFF PASS with `--release` | both levels | not run: the tile's mutant bar is open | - | PASS | open |
+
+R19 passed every check of the tile but the open mutant bar, on the frozen outline, so the tile's other targets of 1.0 below
+hold for 1.1 too. At the top only the checks that R20 names were run on the 1.1 layout; the top's drc, IR drop, routing and
+LVS checks, the flat timing, the own checks and the hand-off of 1.1 were not run. Run R17, the first 1.1 tile, sized its core from
+the smaller gated netlist and came out at 13,534 um<sup>2</sup>; the floorplan now fixes the core at the 1.0 size.
+
+Open in release 1.1:
+
+- `hfm_tile:mutants:all`: 25 of 30 against 26 (runs/mutants.rst). The locked testbench has no ray that reaches the stepper's step
+  limit, and the prover did not decide a lost reset behind the solver's new issue gate.
+- The top's power with its tiles is an estimate. The sign-off power check counts a tile only beside a passing tile run, so R20's
+  117.8 mW holds the top's own cells, the SRAMs and what the tiles' views state. Adding twelve times R19's 13.377 mW, as the
+  check composed 1.0's 340.8 mW, gives 278.3 mW (runs/power.rst).
+- `make equiv-release` proves hit, fetch and the solver as first gated; the stepper and dispatch differ from 1.0 between
+  operations by design and were shown equal at their valid outputs by separate proofs whose scripts are not committed; the
+  solver after its register renaming and the whole tile end undecided (runs/rtl_freeze.rst).
+- The solver's multipliers still switch on every issue; operand isolation was not tried.
+- The release run with `--release`, flat timing and `make handoff` of 1.1 were not made.
+
+## Release 1.0 targets and results
 
 Figures name the run (records under `runs/`). R14, R15 and F3 are the release run at 67b6fe9.
 
