@@ -55,6 +55,8 @@ Open in release 1.1:
   solver after its register renaming and the whole tile end undecided (runs/rtl_freeze.rst).
 - The solver's multipliers still switch on every issue; operand isolation was not tried.
 - The release run with `--release`, flat timing and `make handoff` of 1.1 were not made.
+- On the frozen outline the gated tile fills 57.2% of the core with synthesized cells, against the plan's 58% (the floorplan
+  check allows one point).
 
 ## Release 1.0 targets and results
 
