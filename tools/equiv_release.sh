@@ -1,6 +1,7 @@
 #!/bin/bash
-# Usage: tools/equiv_release.sh MODULE BASE_COMMIT [PARAMETER=VALUE...]
-# Proves MODULE of the working tree's RTL equal to MODULE of BASE_COMMIT's RTL in the functional mode.
+# Usage: [NEW_COMMIT=C] tools/equiv_release.sh MODULE BASE_COMMIT [PARAMETER=VALUE...]
+# Proves MODULE of the working tree's RTL, or of commit NEW_COMMIT's, equal to MODULE of BASE_COMMIT's RTL in the
+# functional mode.
 set -euo pipefail
 module=$1 base=$2
 shift 2
@@ -8,11 +9,16 @@ platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 threads=${EQUIV_THREADS:-4}
 
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder, inputs one below.
-work=$(realpath -m build/equiv_release/$module)
+new_commit=${NEW_COMMIT:-}
+work=$(realpath -m build/equiv_release/$module${new_commit:+.$new_commit})
 rm -rf "$work"
 mkdir -p "$work/in" "$work/base" "$work/new"
 git archive "$base" rtl | tar -x -C "$work/base"
-cp rtl/*.v "$work/new/"
+if [ -n "$new_commit" ]; then
+  git archive "$new_commit" rtl | tar -x -C "$work/new" --strip-components=1
+else
+  cp rtl/*.v "$work/new/"
+fi
 libs=()
 for vt in LVT RVT; do
   for lib in "$platform"/lib/NLDM/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_${vt}_SS_nldm_2[12]*.lib.gz "$platform"/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib; do
