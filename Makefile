@@ -7,6 +7,7 @@
 #   signoff-tile signoff-top signoff   sign-off of each level; signoff builds every level first and runs the own checks
 #   equiv-tile                         the placed tile's netlist proved against the RTL
 #   equiv-release                      each RTL file changed since release 1.0 proved against its 1.0 version
+#   equiv-release-steps                the solver proved against release 1.0 in two steps, through its version before a renaming
 #   check-floorplan                    placed designs held to the floorplan and scan targets
 #   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
 #   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
@@ -206,6 +207,20 @@ equiv-release:
 	  if $(EQUIVALENCE_RELEASE) $$module $(RELEASE_BASE) $$parameters > build/equiv_release_$$module.log 2>&1; \
 	  then echo "PASS $$module: $$(tail -n 1 build/equiv_release_$$module.log | cut -c1-120)"; \
 	  else echo "FAIL $$module: $$(tail -n 1 build/equiv_release_$$module.log | cut -c1-160)"; status=1; fi; \
+	done; exit $$status
+
+# The solver's late stages were renamed after its gates went in (45e50e6). The direct proof then finds no pairing for
+# them and ends undecided, so the solver is proved in two steps through commit de3213b, the gated version before the renaming.
+EQUIV_STEPS := hfm_quad_solver:01d517d:de3213b hfm_quad_solver:de3213b:
+.PHONY: equiv-release-steps
+equiv-release-steps:
+	@mkdir -p build
+	@status=0; for step in $(EQUIV_STEPS); do \
+	  module=$${step%%:*}; rest=$${step#*:}; base=$${rest%%:*}; new=$${rest#*:}; \
+	  log=build/equiv_steps_$${module}_$${base}_$${new:-tree}.log; \
+	  if NEW_COMMIT=$$new $(EQUIVALENCE_RELEASE) $$module $$base > $$log 2>&1; \
+	  then echo "PASS $$module $$base to $${new:-the working tree}: $$(tail -n 1 $$log | cut -c1-100)"; \
+	  else echo "FAIL $$module $$base to $${new:-the working tree}: $$(tail -n 1 $$log | cut -c1-160)"; status=1; fi; \
 	done; exit $$status
 
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
