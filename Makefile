@@ -7,6 +7,7 @@
 #   signoff-tile signoff-top signoff   sign-off of each level; signoff builds every level first and runs the own checks
 #   equiv-tile                         the placed tile's netlist proved against the RTL
 #   equiv-release                      each RTL file changed since release 1.0 proved against its 1.0 version
+#   equiv-release-valid                the stepper and dispatch unit proved against 1.0 under their valid bits
 #   check-floorplan                    placed designs held to the floorplan and scan targets
 #   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
 #   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
@@ -206,6 +207,18 @@ equiv-release:
 	  if $(EQUIVALENCE_RELEASE) $$module $(RELEASE_BASE) $$parameters > build/equiv_release_$$module.log 2>&1; \
 	  then echo "PASS $$module: $$(tail -n 1 build/equiv_release_$$module.log | cut -c1-120)"; \
 	  else echo "FAIL $$module: $$(tail -n 1 build/equiv_release_$$module.log | cut -c1-160)"; status=1; fi; \
+	done; exit $$status
+
+# The stepper and the dispatch unit hold their fields between operations, so equiv-release finds them unequal. Here
+# each is proved by k-induction to give the 1.0 outputs wherever the valid bit that their readers use is set.
+VALID_UNITS := hfm_grid_stepper hfm_tile_dispatch
+.PHONY: equiv-release-valid
+equiv-release-valid:
+	@mkdir -p build
+	@status=0; for module in $(VALID_UNITS); do \
+	  if scripts/equiv_valid $$module $(RELEASE_BASE) > build/equiv_valid_$$module.log 2>&1; \
+	  then echo "PASS $$module: $$(tail -n 1 build/equiv_valid_$$module.log | cut -c1-120)"; \
+	  else echo "FAIL $$module: $$(tail -n 1 build/equiv_valid_$$module.log | cut -c1-200)"; status=1; fi; \
 	done; exit $$status
 
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
