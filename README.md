@@ -35,7 +35,7 @@ commit; W1 and W2 rebuilt release 1.0 (runs/power.rst).
 | hold at FF | at least +5 ps | tile +6.0 ps, top +9.4 ps | R19, R20 | +6.4 ps, +5.9 ps | met |
 | registers behind a clock gate, tile | reported | 9,920 of 11,604 (85.5%) | R19 | 6,828 of 11,604 (58.8%) | reported |
 | mutants | 26 of 30, 14 of 20 control | tile 25 of 30, control 15 of 20; top 28 of 30, control 14 of 20 | R19, R20 | 26/30, 29/30 | tile open |
-| equivalence of each changed unit with 1.0 | where the tool decides | hit, fetch, 1.0 solver arrays proved; stepper and dispatch differ by design between operations, shown in two parts; renamed solver and whole tile undecided | `make equiv-release` | - | see runs/rtl_freeze.rst |
+| equivalence of each changed unit with 1.0 | where the tool decides | hit, fetch, 1.0 solver arrays proved; stepper and dispatch differ by design between operations, proved under their valid bits with the readers argued; renamed solver and whole tile undecided | `make equiv-release`, `make equiv-release-valid` | - | see runs/rtl_freeze.rst |
 | SIGNOFF PASS with `--release` | both levels | not run: the tile's mutant bar is open | - | PASS | open |
 
 R19 passed every check of the tile but the open mutant bar, on the frozen outline, so the tile's other targets of 1.0 below
@@ -50,9 +50,10 @@ Open in release 1.1:
 - The top's power with its tiles is an estimate. The sign-off power check counts a tile only beside a passing tile run, so R20's
   117.8 mW holds the top's own cells, the SRAMs and what the tiles' views state. Adding twelve times R19's 13.377 mW, as the
   check composed 1.0's 340.8 mW, gives 278.3 mW (runs/power.rst).
-- `make equiv-release` proves hit, fetch and the solver as first gated; the stepper and dispatch differ from 1.0 between
-  operations by design and were shown equal at their valid outputs by separate proofs whose scripts are not committed; the
-  solver after its register renaming and the whole tile end undecided (runs/rtl_freeze.rst).
+- `make equiv-release` proves hit, fetch and the solver as first gated. The stepper and dispatch differ from 1.0 between
+  operations by design, and `make equiv-release-valid` proves their outputs equal to 1.0's under their valid bits. That the
+  tile reads them only under those bits is argued from the RTL. The solver after its register renaming and the whole tile end
+  undecided (runs/rtl_freeze.rst).
 - The solver's multipliers still switch on every issue; operand isolation was not tried.
 - The release run with `--release`, flat timing and `make handoff` of 1.1 were not made.
 - On the frozen outline the gated tile fills 57.2% of the core with synthesized cells, against the plan's 58% (the floorplan
