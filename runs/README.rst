@@ -503,6 +503,28 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - mutants.rst
+   * - M7
+     - df94703
+     - tile, release 1.1 RTL, ``patience = 4`` in a scratch configuration
+     - ``--only mutants``: 25 of 30, control 15 of 20, OPEN
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - M8
+     - df94703
+     - tile, as M7 with an unmerged solver variant
+     - ``--only mutants``: 25 of 30, control 15 of 20, OPEN
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
    * - R17
      - adc6505
      - tile, release 1.1 RTL, core sized from the gated netlist
@@ -537,9 +559,20 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - not run
      - -
      - port_hold.rst, power.rst
+   * - R21
+     - df94703
+     - top, release 1.1, R20's layout
+     - whole sign-off with --record, SIGNOFF OPEN (levels: the tile's R19 is OPEN), 28 passed; 278.3 mW with its tiles
+     - +34.2 ps (sign-off)
+     - 0
+     - +9.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,969 um2
+     - power.rst
 
-The pictures ``hfm_tile_place.png`` and ``hfm_top_place.png`` are written by ``make images`` from runs P3 and T5; ``hfm_tile_route.png`` from the routed twelve-entry tile, and ``hfm_top_route.png`` from the top routed on the tile's views from
-sign-off's extraction, the layout of R12 and R15. They show release 1.0; the layouts of release 1.1 (R19, R20) were not drawn.
+The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
+``make images`` from the placed and routed databases of release 1.1, the layouts of R19 (tile) and R20 and R21 (top).
 
 Release 1.0 is commit 67b6fe9 (runs R14, R15 and F3, ``release.rst``). ``release_manifest.csv`` is the manifest that
 ``make handoff`` wrote in that run, copied unchanged.

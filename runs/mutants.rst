@@ -266,3 +266,29 @@ The first attempt at the tile draw found no survivor tried for equivalence at al
 written under seven gated clocks, became a memory that the prover cannot model. Commit 45e50e6 writes them as one register set a
 stage, after which the prover ran and replaced one mutant. The testbench is locked for this release, so none of the survivors gets
 a better test here.
+
+Two more attempts on the tile drew the same five survivors (runs M7 and M8, ``--only mutants -j 7``, each with its own output
+folder, on commit df94703):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against M5
+     - all
+     - control
+   * - M7
+     - ``patience = 4`` in a scratch copy of the tile's configuration, to give the prover more time on survivors 13 and 22
+     - 25 of 30
+     - 15 of 20
+   * - M8
+     - as M7, with a solver variant, not merged, that keeps the late-context stages as an array read through whole-array
+       copies
+     - 25 of 30
+     - 15 of 20
+
+In M7 the prover's time limits stayed as in M5 (``prlimit --cpu=20`` for the proof and ``--cpu=17`` for the spread step in
+``proofs/proof22.log.cmd`` and ``spread22.log.cmd``), and neither run wrote a verdict for 13 or 22. The mutants section of
+the sign-off help gives its prover about a minute, and patience did not change that limit. With the RTL as landed, the
+solver variant and a longer proof tried, the tile's bar stays open at 25 of 30. What limits it is the locked testbench, which
+has no ray that reaches the stepper's step limit, and the prover's fixed time on the tile.

@@ -63,12 +63,16 @@ workload, at RTL and on both netlists.
      - Solver: operand registers behind a gate on the issue, stage and late-context registers behind gates on the stage valid
        bits that 1.0 decoded into recirculating multiplexers; the late-context stages become one register set a stage.
      - ``u_solver``, 2,648 registers, 4.38 mW, no gate
-     - de3213b proved equal; after the renaming in 45e50e6 the proof finds no pairing of the late-context registers and ends
-       undecided
+     - proved equal in two steps by ``make equiv-release-steps``: de3213b against 01d517d, then the working tree against
+       de3213b (EQUIVALENT, about 10 minutes each at 3 threads). The direct proof of the renamed solver against 01d517d finds
+       no pairing of the late-context registers and ends undecided.
    * - 0f36327, de3213b
      - Tile: ``scan_en`` to the solver, stepper, hit, fetch and dispatch, as the gates' test enable.
      - as above
      - the whole tile ends undecided at its 30-minute budget, with no difference found
+
+For the solver's first step, ``tools/equiv_release.sh`` takes the new side from a commit (``NEW_COMMIT``). That path was
+tried once on a scratch commit whose solver inverts bit 0 of ``slope_x_q``, against de3213b, and ended NOT-EQUIVALENT (exit 1).
 
 ``make equiv-release`` reports the stepper and the dispatch unit as not equal, as it must. ``make equiv-release-valid``
 proves them against 01d517d in the form in which the tile uses them. ``scripts/equiv_valid`` reads both versions of the unit
@@ -109,8 +113,8 @@ The following stays argued rather than proved:
   The earlier check of the 1.0 tile with arbitrary values on these outputs while their valid bits are low has no script in the
   repository and was not repeated.
 - The whole tile. The scheduler, the ray-state file and the word buffers are unchanged since 1.0, and ``make equiv-release``
-  proves the 1.1 fetch and hit units equal to theirs. The renamed solver and the whole tile still end undecided, so the tile's
-  outputs are unchanged by argument and not by a proof of the tile.
+  proves the 1.1 fetch and hit units equal to theirs, and ``make equiv-release-steps`` the solver. The whole tile still ends
+  undecided, so the tile's outputs are unchanged by argument and not by a proof of the tile.
 - Scan mode. The claim holds with ``scan_en`` at 0, and the scan shift has its own check.
 
 .. list-table::

@@ -23,15 +23,15 @@ hfm_top,bench_mip_bank_occupancy,0.549
 hfm_top,bench_mip_reads_per_test,0.347
 hfm_top,bench_mip_tests_per_cycle,6.321
 hfm_top,bench_mip_tests_per_cycle_whole_run,6.197
-hfm_top,cell_area_um2,9281.26
+hfm_top,cell_area_um2,8969.06
 hfm_top,core_area_um2,275708
 hfm_top,die_area_um2,278784
 hfm_top,excepted_endpoints,16
 hfm_top,exceptions,3
-hfm_top,hold_slack_ns,0.005942
+hfm_top,hold_slack_ns,0.009431
 hfm_top,period_ns,0.909
-hfm_top,power_mw,340.775
-hfm_top,setup_slack_ns,0.008923
-hfm_top,synth_cells,32777
+hfm_top,power_mw,278.325
+hfm_top,setup_slack_ns,0.034219
+hfm_top,synth_cells,32942
 hfm_top,timed_endpoints,44908
-hfm_top,wire_length_um,1.28605e+06
+hfm_top,wire_length_um,1.29654e+06
