@@ -570,6 +570,39 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - 0 beyond stock rules
      - 8,969 um2
      - power.rst
+   * - R22
+     - f66cc51
+     - tile, release 1.1 run, fresh clone
+     - whole sign-off with --release, SIGNOFF FAIL (mutants, 25 of 30), 27 passed
+     - +21.9 ps (sign-off)
+     - 0
+     - +6.0 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,981 um2
+     - release.rst
+   * - R23
+     - f66cc51
+     - top, release 1.1 run, fresh clone
+     - whole sign-off with --release, SIGNOFF FAIL (levels: R22 is not a PASS), 29 passed; 278.3 mW
+     - +34.2 ps (sign-off)
+     - 0
+     - +9.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,969 um2
+     - release.rst
+   * - F4
+     - f66cc51
+     - flat, release 1.1 run
+     - flat timing of both levels, PASS
+     - +21.7 ps (flat)
+     - 0
+     - +7.5 ps (FF)
+     - -
+     - -
+     - -
+     - release.rst
 
 The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
 ``make images`` from the placed and routed databases of release 1.1, the layouts of R19 (tile) and R20 and R21 (top).

@@ -16,7 +16,8 @@ Runs
 * W1: the tile of release 1.0, rebuilt from commit 1edd167 with an identical netlist (the routed netlist's checksum equals the 1.0
   hand-off's), whole sign-off, SIGNOFF PASS, 18.477 mW as in R14.
 * W2: the top of release 1.0 rebuilt the same way, ``--only power`` beside W1, 340.78 mW as in R15.
-* R17 and R18: release 1.1, whole sign-off of the tile and the top.
+* R17: the first 1.1 tile, whose core was sized from the gated netlist (off the frozen outline). R19 and R21: release 1.1 on
+  the frozen outline, whole sign-off of the tile and the top; R20, the top's checks named in the table of runs.
 
 Where the power was
 -------------------
@@ -197,7 +198,48 @@ longer close. The solver remains the largest unit, 5.97 mW, of which 3.2 mW is l
 multipliers is the next step if more power is needed; it was not tried.
 
 At the top, R20 reads 117.8 mW: 84.2 mW for the top's own cells and the SRAMs in the instance table (W2: 85.45 mW) and 33.6 mW
-from the tiles' timing views. The route stage's rule-based estimates left 5,280 hold buffers where 1.0 had 6,234. The check adds
-each tile's own power only beside a passing tile run, and the tile's mutant bar is open, so R20 has no figure for the top with its
-tiles. Composed as 1.0's figure was (W2: 85.45 + 33.6 + 12 x 18.48 = 340.8 mW), release 1.1 gives 117.8 + 12 x 13.377 =
-278.3 mW, under the target of 300 mW. This is an estimate from two sign-off runs, not a sign-off figure.
+from the tiles' timing views. The route stage's rule-based estimates left 5,280 hold buffers where 1.0 had 6,234. R20 ran with
+its own output folder, so the check found no run of the tile beside it and left out the tiles' own power. The whole run R21 on the
+same layout, beside R19 in the build's sign-off folder, counts each tile with R19's 13.38 mW (the check's note) and gives
+278.33 mW for the top with its tiles, under the target of 300 mW. That equals 1.0's composition (W2: 85.45 + 33.6 + 12 x 18.48 =
+340.8 mW) applied to 1.1: 117.8 + 12 x 13.377 = 278.3 mW. R21 is SIGNOFF OPEN only for its levels check, which asks the tile's
+run to be a PASS.
+
+Gate enable paths
+-----------------
+
+An enable must settle before the clock edge at its gate, so the enable pins were read at SS in the sign-off timing tables of
+R19 and R21 (``timing/func/SS/sta.tsv``, every endpoint with its slack). The tile has 155 gate enable pins. The worst of each
+unit:
+
+.. list-table:: Worst setup slack at a gate's enable pin, SS (R19)
+   :header-rows: 1
+
+   * - unit
+     - slack
+     - gate, from
+   * - fetch
+     - +100.6 ps
+     - ``u_request_gate``, from the stepper's ``s1_product_0``
+   * - word buffers
+     - +136.0 ps
+     - ``g_entry[10].u_gate_1``, from the fetch unit's ``returned_ray``
+   * - ray-state file
+     - +141.1 ps
+     - ``g_entry[6].u_gate_scaled``, from the dispatch unit's ``packet_valid``
+   * - dispatch
+     - +150.8 ps
+     - ``u_packet_gate``, from the port ``disp_valid``
+   * - stepper
+     - +194.4 ps
+     - ``u_coarse.g_word[4].u_gate``, from ``returned_ray``
+   * - solver
+     - +264.8 ps
+     - ``u_gate_late6``, from the reset register
+   * - hit
+     - +346.4 ps
+     - ``u_product_gate``, from the reset register
+
+At FF the worst hold at an enable pin is +73.3 ps (``u_dispatch.u_packet_gate``). At the top, whose RTL is unchanged, 203 enable
+pins are timed and the worst is the top's worst path, +34.2 ps from the port ``ray_valid`` to ``u_intake.u_packet_gate``; the
+next are the crossbar's corner-queue head gates at +43.1 ps.

@@ -126,3 +126,98 @@ Not checked in this run
 * Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
 * The lock check is not applicable in a clone that has no locked limits beside it. The lock was compared in the project's
   own tree (LOCK PASS) at the commit that copied the limits, and on 67b6fe9 by run K4 (Verdicts).
+
+Release 1.1 run
+===============
+
+The release run of 1.1 started from a fresh clone of commit f66cc51 in a folder beside the locked limits, with an empty build
+folder and an empty HOME, and ran ``make signoff SIGNOFF_FLAGS="-j 14 --release"``. It rebuilt both levels from the RTL to GDS
+with netlists, placements and clock trees identical to those of R19 and R20 (equal sha256), then ran the tile's whole sign-off
+(R22), the top's (R23), flat timing (F4) and the own checks. The lock was compared in both runs. ``make handoff`` was not run,
+since it needs SIGNOFF PASS at both levels.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+    R22  SIGNOFF FAIL hfm_tile (not signed off): 27 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt,
+         levels, faults
+    R22  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    R23  SIGNOFF FAIL hfm_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+    R23  fail hfm_tile: build/signoff/hfm_tile/report.json says FAIL
+
+With ``--release`` the open row ``hfm_tile:mutants:all`` no longer holds the tile open, and its mutant bar fails. Every other
+check of the tile passed, its record among them (20 of 20 figures within 2% of R19's). The top passed every check but levels, which asks the tile's run to be a PASS, and its record
+matched R21's (20 of 20). The layouts equal those of R19 and R20 (the routed DEF files have equal sha256), so R22 and R23 repeat
+the figures of R19 and R21.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, R22
+     - top, R23
+   * - setup slack at SS
+     - +21.9 ps
+     - +34.2 ps
+   * - hold slack at FF
+     - +6.0 ps
+     - +9.4 ps
+   * - port skew, SS
+     - 8.3 ps
+     - 18.5 ps
+   * - clock slew at registers, TT
+     - 29.6 ps
+     - 31.6 ps
+   * - static drop, VDD and VSS
+     - 0.22%, 0.21%
+     - 1.32%, 1.64%
+   * - power on the workload, TT
+     - 13.38 mW
+     - 278.3 mW with its tiles
+   * - mip tests per cycle, sustained and whole run
+     - 6.321, 6.197
+     - 6.321, 6.197
+   * - synthesized cells, cell area
+     - 49,720, 8,981 um\ :sup:`2`
+     - 32,942, 8,969 um\ :sup:`2`
+   * - die area
+     - 13,724 um\ :sup:`2`
+     - 278,784 um\ :sup:`2`
+   * - coverage, lines and branches
+     - 99.7%, 99.4%
+     - 99.8%, 99.5%
+   * - mutants, all and control
+     - 25 of 30, 15 of 20
+     - 28 of 30, 14 of 20
+
+Flat timing and own checks
+--------------------------
+
+.. code-block:: text
+
+    flat_timing: func SS setup WNS 21.67 ps, hold WNS 18.32 ps
+    flat_timing: func FF setup WNS 217.20 ps, hold WNS 7.54 ps
+    flat_timing: shift SS setup WNS 1766.22 ps; shift FF hold WNS 7.54 ps
+    flat_timing: 333 s in all, PASS
+    targets hfm_tile: all met
+    targets hfm_top: all met
+    check_floorplan hfm_tile: all passed   (57.2% synthesized, 67.9% placed; 4 chains of 2901 flops)
+    check_floorplan hfm_top: all passed    (16 chains of 557 and 558 flops)
+    PASS scan shift hfm_tile: every chain shows its pattern after exactly its length
+    PASS scan shift hfm_top: every chain shows its pattern after exactly its length
+    PASS xcheck reset: no control output unknown after reset
+
+The boundary comparison of F2 (tile and top within 2 ps on paths between them) was not repeated for 1.1.
+
+Not checked in this run
+-----------------------
+
+* ``make handoff``, which stops without SIGNOFF PASS at both levels. No hand-off folder of 1.1 exists.
+* drc ran on the windows that the sign-off command draws, a fifth of each level.
+* The SRAMs are black boxes in drc and LVS, with typical timing only.
+* Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.

@@ -7,13 +7,15 @@ for the first hit. Twelve hardened marcher tiles (`hfm_tile`) sit under a top le
 
 ![Top level routed at 1056 x 264 um: twelve tiles facing the spine, the SRAM banks and crossbar in the centre](runs/hfm_top_route.png)
 
-**Release 1.1, power recovery, at commit adc6505: not released.** The RTL, reopened for power alone, puts the registers of the
-solver, stepper, hit, fetch and dispatch units behind valid-based clock gates (runs/rtl_freeze.rst), and the flow now estimates
-wires from the extraction rules and references each corner's port budgets to its own register (runs/port_hold.rst). Both levels
-were rebuilt on the frozen outline, and the tile was signed off whole in run R19. The tile draws 13.38 mW on the sustained workload, against
-18.48 mW in 1.0 and a target of 14.8 mW, with the same cycles and hits. The tile's mutant check reaches 25 of 30 against a bar of
-26, and the testbench is locked for this release, so `hfm_tile:mutants:all` stands open in `signoff/pending` and no run with
-`--release` can pass. The release run and `make handoff` of 1.1 have therefore not been made.
+**Release 1.1, power recovery: not released.** The RTL, reopened for power alone, puts the registers of the solver, stepper,
+hit, fetch and dispatch units behind valid-based clock gates (runs/rtl_freeze.rst), and the flow now estimates wires from the
+extraction rules and references each corner's port budgets to its own register (runs/port_hold.rst). Both levels were rebuilt
+on the frozen outline. The tile draws 13.38 mW on the sustained workload (18.48 mW in 1.0, target 14.8 mW) and the top
+278.3 mW with its tiles (340.8 mW in 1.0, target 300 mW), with the same cycles and hits. The release run of commit f66cc51, from a fresh clone beside the locked limits with `--release`, passed every
+check but one at each level (tile R22, 27 passed; top R23, 29 passed), and flat timing (F4) and the own checks passed.
+The one check that fails is the tile's mutant bar: 25 of 30 against 26. The testbench is locked for this release and the
+prover leaves two survivors undecided, so `hfm_tile:mutants:all` stands open in `signoff/pending`, the top's levels check
+fails with it, and `make handoff`, which needs SIGNOFF PASS at both levels, was not made.
 
 **Release 1.0 at commit 67b6fe9.** The RTL was frozen at commit 01d517d, and the outline is fixed at 1056 x 264 um
 (0.2788 mm<sup>2</sup>, runs/rtl_freeze.rst). From a fresh clone of 67b6fe9 with an empty build folder, `make signoff` rebuilt both
@@ -23,41 +25,40 @@ folder from it (runs/release.rst). `git checkout 67b6fe9 && make signoff` rebuil
 
 ## Release 1.1 targets
 
-Figures name the run. R19 is the whole sign-off run of the tile at commit 49381d2, R20 the top's checks named below on the same
-commit; W1 and W2 rebuilt release 1.0 (runs/power.rst).
+Figures name the run. R22 and R23 are the release run, with `--release`, of commit f66cc51 from a fresh clone (runs/release.rst).
+R19 and R21 are the whole runs with `--record` on the same layouts, and W1 and W2 rebuilt release 1.0 (runs/power.rst).
 
 | target | specification | 1.1 | run | 1.0 (R14, R15) | status |
 | --- | --- | --- | --- | --- | --- |
-| tile power, sustained workload, TT | at most 14.8 mW | 13.38 mW | R19 | 18.48 mW | met |
-| top power with its tiles | at most 300 mW | 278.3 mW, an estimate: R20's 117.8 mW plus twelve times R19's 13.377 mW | R20 | 340.8 mW | estimated, not signed off |
-| cycles and hits | as in 1.0 | bench_cycles 10,226, 6.321 mip tests per cycle sustained, every hit equal to the model | R19, R20 | the same | met |
-| setup at SS | at least +15 ps | tile +21.9 ps, top +34.2 ps | R19, R20 | +23.1 ps, +8.9 ps | met |
-| hold at FF | at least +5 ps | tile +6.0 ps, top +9.4 ps | R19, R20 | +6.4 ps, +5.9 ps | met |
+| tile power, sustained workload, TT | at most 14.8 mW | 13.38 mW | R19, R22 | 18.48 mW | met |
+| top power with its tiles | at most 300 mW | 278.3 mW | R21, R23 | 340.8 mW | met |
+| cycles and hits | as in 1.0 | bench_cycles 10,226, 6.321 mip tests per cycle sustained, every hit equal to the model | R22, R23 | the same | met |
+| setup at SS | at least +15 ps | tile +21.9 ps, top +34.2 ps; flat +21.7 ps | R22, R23, F4 | +23.1 ps, +8.9 ps | met |
+| hold at FF | at least +5 ps | tile +6.0 ps, top +9.4 ps; flat +7.5 ps | R22, R23, F4 | +6.4 ps, +5.9 ps | met |
 | registers behind a clock gate, tile | reported | 9,920 of 11,604 (85.5%) | R19 | 6,828 of 11,604 (58.8%) | reported |
-| mutants | 26 of 30, 14 of 20 control | tile 25 of 30, control 15 of 20; top 28 of 30, control 14 of 20 | R19, R20 | 26/30, 29/30 | tile open |
-| equivalence of each changed unit with 1.0 | where the tool decides | hit, fetch, 1.0 solver arrays proved; stepper and dispatch differ by design between operations, proved under their valid bits with the readers argued; renamed solver and whole tile undecided | `make equiv-release`, `make equiv-release-valid` | - | see runs/rtl_freeze.rst |
-| SIGNOFF PASS with `--release` | both levels | not run: the tile's mutant bar is open | - | PASS | open |
+| gate enables at SS | settle before the edge | worst enable pin +100.6 ps in the tile, +34.2 ps at the top | R19, R21 | - | met |
+| mutants | 26 of 30, 14 of 20 control | tile 25 of 30, control 15 of 20; top 28 of 30, control 14 of 20 | R22, R23 | 26/30, 29/30 | tile open |
+| equivalence of each changed unit with 1.0 | where the tool decides | hit, fetch and solver proved; stepper and dispatch proved under their valid bits, their readers argued; whole tile undecided | `make equiv-release`, `equiv-release-steps`, `equiv-release-valid` | - | see runs/rtl_freeze.rst |
+| SIGNOFF PASS with `--release` | both levels | SIGNOFF FAIL: tile on its mutant bar alone, top on levels alone (the tile is not a PASS) | R22, R23 | PASS | open |
 
-R19 passed every check of the tile but the open mutant bar, on the frozen outline, so the tile's other targets of 1.0 below
-hold for 1.1 too. At the top only the checks that R20 names were run on the 1.1 layout; the top's drc, IR drop, routing and
-LVS checks, the flat timing, the own checks and the hand-off of 1.1 were not run. Run R17, the first 1.1 tile, sized its core from
-the smaller gated netlist and came out at 13,534 um<sup>2</sup>; the floorplan now fixes the core at the 1.0 size.
+Every other target of release 1.0 below was held again by R22 and R23 on the 1.1 layouts: static drop (tile 0.22%, top 1.64%), die areas,
+layers, SLVT share, channels, scan chains, coverage and the register-file report.
 
 Open in release 1.1:
 
-- `hfm_tile:mutants:all`: 25 of 30 against 26 (runs/mutants.rst). The locked testbench has no ray that reaches the stepper's step
-  limit, and the prover did not decide a lost reset behind the solver's new issue gate.
-- The top's power with its tiles is an estimate. The sign-off power check counts a tile only beside a passing tile run, so R20's
-  117.8 mW holds the top's own cells, the SRAMs and what the tiles' views state. Adding twelve times R19's 13.377 mW, as the
-  check composed 1.0's 340.8 mW, gives 278.3 mW (runs/power.rst).
-- `make equiv-release` proves hit, fetch and the solver as first gated. The stepper and dispatch differ from 1.0 between
-  operations by design, and `make equiv-release-valid` proves their outputs equal to 1.0's under their valid bits. That the
-  tile reads them only under those bits is argued from the RTL. The solver after its register renaming and the whole tile end
-  undecided (runs/rtl_freeze.rst).
+- `hfm_tile:mutants:all`: 25 of 30 against 26 (runs/mutants.rst). Three attempts drew the same five survivors: the RTL as landed
+  (M5, R19, R22), a solver variant that keeps its late stages as an array (M8), and more prover time (M7, patience 4, which left
+  the prover's limits unchanged). The locked testbench has no ray that reaches the stepper's step limit, and the prover did not
+  decide a lost reset behind the solver's new issue gate within its time. Without a PASS of the tile, the top's levels check
+  is open, `--release` fails at both levels, and no hand-off was built.
+- The whole tile is not proved equal to 1.0. Each changed unit is: hit and fetch directly, the solver in two steps through its
+  first gated version, and the stepper and dispatch unit under their valid bits, where that the tile reads them only under
+  those bits is argued from the RTL (runs/rtl_freeze.rst).
 - The solver's multipliers still switch on every issue; operand isolation was not tried.
-- The release run with `--release`, flat timing and `make handoff` of 1.1 were not made.
 - On the frozen outline the gated tile fills 57.2% of the core with synthesized cells, against the plan's 58% (the floorplan
   check allows one point).
+- Run R17, the first 1.1 tile, sized its core from the smaller gated netlist and came out at 13,534 um<sup>2</sup>; the
+  floorplan now fixes the core at the 1.0 size.
 
 ## Release 1.0 targets and results
 
@@ -114,7 +115,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the tile through synthesis and
 placement with its constraint, macro and supply checks, the equivalence proof of the placed tile against the RTL, the top's
 placement on the routed tile's views, the floorplan and scan rules on both placed levels, and the early sign-off of both levels.
-It took 759 s on a clean clone of c2b08e5. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off
+It took 2,741 s on a clean clone of f66cc51, beside the release run on the same machine (12 of 12 passed). `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off
 command at each level (the tile first, since the top reads its verdict), the flat timing across the hierarchy and the own checks
 on the routed databases; `make handoff` then builds the hand-off folder. Other targets: `make synth-tile place-tile views-tile
 synth-top place-top images targets register-file scan-shift xcheck`.
