@@ -70,7 +70,8 @@
       "+test=fill_traffic",
       "+test=reset",
       "+test=random",
-      "+test=workload"
+      "+test=workload",
+      "+test=step_limit"
     ]
   },
   "spec": "doc/plan.rst",

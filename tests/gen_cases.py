@@ -612,8 +612,75 @@ def case_reset(seed=101, count=200, held=300):
     return case
 
 
+def terrain_valley(low=0.1, high=0.9, wall=None):
+    """A low band three points wide along the diagonal between high ground, so that every block above level 0 reads
+    high and a ray along the band solves cell after cell. A wall point raised in the band ends such rays with a hit."""
+    grid = [[unorm(low if abs(x - y) <= 1 else high) for x in range(33)] for y in range(33)]
+    if wall is not None:
+        grid[wall][wall] = unorm(high)
+    return grid
+
+
+def case_step_limit(seed=111):
+    case = Case("step_limit")
+    rng = random.Random(seed)
+    case.fill_slot(terrain_valley(), 0)
+    case.fill_slot(terrain_valley(wall=24), 1)
+    case.fill_slot(terrain_bumps(seed, count=5, base=0.02), 2)
+    case.configure(0x1000, 0x7, 1023)
+
+    # Candidate rays by step count (tests and solves) and kind: fine walks along the valleys, coarse skips from above.
+    found = {"fine": {}, "coarse": {}}
+
+    def keep(kind, packet):
+        probe = hm.march(case.model.memory, hm.decode_ray(packet), 0x7, 0x1000, 1023, trace=True)
+        steps = probe.tests + probe.solves
+        if kind == "coarse" and (probe.tests <= probe.solves or not any(level >= 3 for level, *_ in probe.trace)):
+            return
+        found[kind].setdefault(steps, {}).setdefault(probe.status, packet)
+
+    for _ in range(6000):
+        start = rng.uniform(-1.5, 31.0)
+        offset = rng.uniform(0.35, 0.65)
+        drift = rng.uniform(-0.004, 0.004)
+        keep("fine", ray(rng.randrange(2), 0, (start, start - offset, rng.uniform(0.18, 0.25)),
+                         (1.0 + drift, 1.0 - drift, -rng.uniform(0.0, 0.001))))
+    for _ in range(6000):
+        angle = rng.uniform(0, 2 * math.pi)
+        keep("coarse", ray(2, 0, (rng.uniform(0.5, 31.5), rng.uniform(0.5, 31.5), rng.uniform(0.8, 1.6)),
+                           (math.cos(angle), math.sin(angle), -rng.uniform(0.02, 0.15))))
+
+    tag = 0
+
+    def send(packet):
+        nonlocal tag
+        tag += 1
+        case.send((packet & ~(0x1FFF << 160)) | (tag << 160))
+
+    # Each limit with rays that end one step before it, at it and one step past it, for every kind that has them.
+    limits = [0, 1, 2, 3, 4, 7, 8, 9, 15, 16, 17, 23, 24, 31, 32, 33, 47, 48, 49, 63, 64, 65, 79, 80, 95, 96]
+    for limit in limits:
+        case.configure(0x1000, 0x7, limit)
+        for kind in ("fine", "coarse"):
+            for steps in (limit - 1, limit, limit + 1):
+                statuses = found[kind].get(steps, {})
+                for status in sorted(statuses)[:1 + (steps == limit)]:
+                    send(statuses[status])
+
+    # No ray of a tile takes many more steps than the valley walks, so the largest limits are shown with the longest rays.
+    longest = sorted(found["fine"])[-4:]
+    for limit in (97, 127, 128, 255, 256, 511, 512, 767, 1022, 1023):
+        case.configure(0x1000, 0x7, limit)
+        for steps in longest:
+            for packet in found["fine"][steps].values():
+                send(packet)
+        send(found["coarse"][max(found["coarse"])][min(found["coarse"][max(found["coarse"])])])
+    case.configure(0x1000, 0x7, 1023)
+    return case
+
+
 CASES = [case_directed, case_random, case_workload, case_coherent, case_burst, case_fill_traffic,
-         case_conflict, case_config, case_shallow, case_backpressure, case_reset]
+         case_conflict, case_config, case_shallow, case_backpressure, case_reset, case_step_limit]
 
 
 def main():
