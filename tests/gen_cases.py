@@ -612,8 +612,87 @@ def case_reset(seed=101, count=200, held=300):
     return case
 
 
+def column_ray(rng, slot, tag):
+    """Enters across the tile's low x or y edge with the zero reciprocal code on the other axis, although its direction
+    there is near 32. The march keeps it in one column of cells while each cell solve takes its far point."""
+    across = rng.choice((-1, 1)) * 2.0 ** rng.uniform(4.7, 4.99)
+    along = 2.0 ** rng.uniform(3.5, 4.5)
+    slope = -2.0 ** rng.uniform(-4, 2)
+    start = rng.uniform(0, 32)
+    distance = rng.uniform(20, 31.9)
+    height = min(rng.uniform(0, 1) - slope * distance / along, 31.9)
+    if rng.random() < 0.5:
+        origin, direction, stepping = (start, -distance, height), (across, along, slope), (0, along)
+    else:
+        origin, direction, stepping = (-distance, start, height), (along, across, slope), (along, 0)
+    d = [qs(v) for v in direction]
+    rec = [hm.encode_reciprocal(qs(stepping[0])), hm.encode_reciprocal(qs(stepping[1])), hm.encode_reciprocal(d[2])]
+    return hm.ray_packet(slot, tag, qs(31.9), rec, [v & 0xFFFF for v in d], [q(v) for v in origin])
+
+
+def hit_radicand(case, packet):
+    """The radicand of the cell solve that gave the ray its hit, or None."""
+    # The model keeps D to itself, so its solve and root are wrapped for this one march.
+    radicands = []
+    solve, root = hm.solve_cell, hm.isqrt
+
+    def watch_solve(*args):
+        radicands.append(None)
+        return solve(*args)
+
+    def watch_root(value):
+        radicands[-1] = value
+        return root(value)
+
+    hm.solve_cell, hm.isqrt = watch_solve, watch_root
+    try:
+        model = case.model
+        probe = hm.march(model.memory, hm.decode_ray(packet), model.slot_valid, model.scale, model.step_limit)
+    finally:
+        hm.solve_cell, hm.isqrt = solve, root
+    if probe.status != hm.STATUS_HIT or not radicands:
+        return None
+    return radicands[-1]
+
+
+def digit_path(radicand):
+    """Sorts radicands whose fourth root digit is 3 by the parity of the root after three digits. An odd one is "window"
+    when the fifth digit's value lies less than 32 below its trial 24Q + 9, with Q the root after four digits."""
+    root = hm.isqrt(radicand >> 32)
+    if root < 7 or root % 4 != 3:
+        return None
+    if root % 8 == 3:
+        return "even"
+    value = (radicand >> 28) - 16 * root * root
+    bound = 24 * root + 9
+    return "window" if bound - 32 <= value < bound else "odd"
+
+
+def case_root_digits(seed=111, window=48, odd=16, even=16):
+    case = Case("root_digits")
+    rng = random.Random(seed)
+    case.fill_slot(terrain_noise(seed), 0)
+    case.fill_slot(terrain_noise(seed + 1), 1)
+    case.configure(0x1000, 0x3, 1023)
+
+    # A ray whose reciprocals match its direction keeps floor(sqrt(D)) below 328 x 2^10, and a fourth digit 3 on an odd root
+    # needs 448 x 2^10, so these rays step on one axis only.
+    wanted = {"window": window, "odd": odd, "even": even}
+    tag = 0
+    while any(wanted.values()):
+        packet = column_ray(rng, rng.randrange(2), tag + 1)
+        radicand = hit_radicand(case, packet)
+        path = digit_path(radicand) if radicand is not None else None
+        if path is None or not wanted[path]:
+            continue
+        wanted[path] -= 1
+        tag += 1
+        case.send(packet)
+    return case
+
+
 CASES = [case_directed, case_random, case_workload, case_coherent, case_burst, case_fill_traffic,
-         case_conflict, case_config, case_shallow, case_backpressure, case_reset]
+         case_conflict, case_config, case_shallow, case_backpressure, case_reset, case_root_digits]
 
 
 def main():
