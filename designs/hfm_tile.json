@@ -71,7 +71,8 @@
       "+test=reset",
       "+test=random",
       "+test=workload",
-      "+test=step_limit"
+      "+test=step_limit",
+      "+test=root_digits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -70,7 +70,8 @@
       "+test=reset",
       "+test=random",
       "+test=workload",
-      "+test=step_limit"
+      "+test=step_limit",
+      "+test=root_digits"
     ]
   },
   "spec": "doc/plan.rst",
