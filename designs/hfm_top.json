@@ -70,8 +70,7 @@
       "+test=reset",
       "+test=random",
       "+test=workload",
-      "+test=step_limit",
-      "+test=root_digits"
+      "+test=step_root"
     ]
   },
   "spec": "doc/plan.rst",

@@ -621,19 +621,13 @@ def terrain_valley(low=0.1, high=0.9, wall=None):
     return grid
 
 
-def case_step_limit(seed=111):
-    case = Case("step_limit")
-    rng = random.Random(seed)
-    case.fill_slot(terrain_valley(), 0)
-    case.fill_slot(terrain_valley(wall=24), 1)
-    case.fill_slot(terrain_bumps(seed, count=5, base=0.02), 2)
-    case.configure(0x1000, 0x7, 1023)
-
+def step_limit_rays(case, rng, tag):
+    """Slots 0 and 1 hold the valley without and with its wall, slot 2 low bumps."""
     # Candidate rays by step count (tests and solves) and kind: fine walks along the valleys, coarse skips from above.
     found = {"fine": {}, "coarse": {}}
 
     def keep(kind, packet):
-        probe = hm.march(case.model.memory, hm.decode_ray(packet), 0x7, 0x1000, 1023, trace=True)
+        probe = hm.march(case.model.memory, hm.decode_ray(packet), case.model.slot_valid, 0x1000, 1023, trace=True)
         steps = probe.tests + probe.solves
         if kind == "coarse" and (probe.tests <= probe.solves or not any(level >= 3 for level, *_ in probe.trace)):
             return
@@ -650,8 +644,6 @@ def case_step_limit(seed=111):
         keep("coarse", ray(2, 0, (rng.uniform(0.5, 31.5), rng.uniform(0.5, 31.5), rng.uniform(0.8, 1.6)),
                            (math.cos(angle), math.sin(angle), -rng.uniform(0.02, 0.15))))
 
-    tag = 0
-
     def send(packet):
         nonlocal tag
         tag += 1
@@ -660,7 +652,7 @@ def case_step_limit(seed=111):
     # Each limit with rays that end one step before it, at it and one step past it, for every kind that has them.
     limits = [0, 1, 2, 3, 4, 7, 8, 9, 15, 16, 17, 23, 24, 31, 32, 33, 47, 48, 49, 63, 64, 65, 79, 80, 95, 96]
     for limit in limits:
-        case.configure(0x1000, 0x7, limit)
+        case.configure(0x1000, case.model.slot_valid, limit)
         for kind in ("fine", "coarse"):
             for steps in (limit - 1, limit, limit + 1):
                 statuses = found[kind].get(steps, {})
@@ -670,13 +662,13 @@ def case_step_limit(seed=111):
     # No ray of a tile takes many more steps than the valley walks, so the largest limits are shown with the longest rays.
     longest = sorted(found["fine"])[-4:]
     for limit in (97, 127, 128, 255, 256, 511, 512, 767, 1022, 1023):
-        case.configure(0x1000, 0x7, limit)
+        case.configure(0x1000, case.model.slot_valid, limit)
         for steps in longest:
             for packet in found["fine"][steps].values():
                 send(packet)
         send(found["coarse"][max(found["coarse"])][min(found["coarse"][max(found["coarse"])])])
-    case.configure(0x1000, 0x7, 1023)
-    return case
+    case.configure(0x1000, case.model.slot_valid, 1023)
+    return tag
 
 
 def column_ray(rng, slot, tag):
@@ -735,19 +727,12 @@ def digit_path(radicand):
     return "window" if bound - 32 <= value < bound else "odd"
 
 
-def case_root_digits(seed=111, window=48, odd=16, even=16):
-    case = Case("root_digits")
-    rng = random.Random(seed)
-    case.fill_slot(terrain_noise(seed), 0)
-    case.fill_slot(terrain_noise(seed + 1), 1)
-    case.configure(0x1000, 0x3, 1023)
-
+def root_digit_rays(case, rng, slot, tag, window=48, odd=16, even=16):
     # A ray whose reciprocals match its direction keeps floor(sqrt(D)) below 328 x 2^10, and a fourth digit 3 on an odd root
     # needs 448 x 2^10, so these rays step on one axis only.
     wanted = {"window": window, "odd": odd, "even": even}
-    tag = 0
     while any(wanted.values()):
-        packet = column_ray(rng, rng.randrange(2), tag + 1)
+        packet = column_ray(rng, slot, tag + 1)
         radicand = hit_radicand(case, packet)
         path = digit_path(radicand) if radicand is not None else None
         if path is None or not wanted[path]:
@@ -755,12 +740,25 @@ def case_root_digits(seed=111, window=48, odd=16, even=16):
         wanted[path] -= 1
         tag += 1
         case.send(packet)
+    return tag
+
+
+def case_step_root(seed=111):
+    """Step limits on either side of each counter bit, and square roots through the fourth digit's carry. The bench takes
+    twelve runs at most, so both share one."""
+    case = Case("step_root")
+    rng = random.Random(seed)
+    case.fill_slot(terrain_valley(), 0)
+    case.fill_slot(terrain_valley(wall=24), 1)
+    case.fill_slot(terrain_bumps(seed, count=5, base=0.02), 2)
+    case.fill_slot(terrain_noise(seed), 3)
+    case.configure(0x1000, 0xF, 1023)
+    tag = step_limit_rays(case, rng, 0)
+    root_digit_rays(case, random.Random(seed + 1), 3, tag)
     return case
 
-
 CASES = [case_directed, case_random, case_workload, case_coherent, case_burst, case_fill_traffic,
-         case_conflict, case_config, case_shallow, case_backpressure, case_reset, case_step_limit,
-         case_root_digits]
+         case_conflict, case_config, case_shallow, case_backpressure, case_reset, case_step_root]
 
 
 def main():
