@@ -602,7 +602,7 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - -
-     - release.rst
+     - release.rst, flat_timing.rst
 
 The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
 ``make images`` from the placed and routed databases of release 1.1, the layouts of R19 (tile) and R20 and R21 (top).

@@ -295,6 +295,137 @@ The top's shift mode is timed on the same views as its functional mode. ``scan_e
 both modes, so its new arcs are carried by the views but judged in neither. Shift setup and hold agree with flat timing as
 the table shows.
 
+Boundary of release 1.1, run F4
+-------------------------------
+
+Run F4 timed the layouts of the release run flat, the tile of R22 and the top of R23 with both runs' SPEFs, in 333 s. These are
+the layouts of R19 and R20. The top's views of the tile come from the sign-off extraction, as in F2. Each cell gives the flat
+worst slack and, in brackets, flat minus the level's own sign-off figure (R22 inside a tile, R23 on the tile's views
+elsewhere), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - tile to top
+     - top to tile
+     - inside a tile
+     - tile to tile
+     - top only
+   * - func, SS, setup
+     - +86.47 (+2.34)
+     - +72.59 (-1.82)
+     - +21.67 (-0.25)
+     - +192.11 (+0.99)
+     - +32.07 (-2.15)
+   * - func, FF, hold
+     - +31.46 (-0.46)
+     - +45.37 (+1.00)
+     - +7.54 (+0.01)
+     - +72.83 (+2.92)
+     - +9.44 (+0.01)
+   * - shift, SS, setup
+     - +4,177.47 (+2.34)
+     - +1,766.22 (+0.81)
+     - +4,112.86 (-0.06)
+     - +4,283.11 (+0.99)
+     - +2,487.65 (+2.43)
+   * - shift, FF, hold
+     - +31.46 (-0.46)
+     - +45.37 (+1.00)
+     - +7.54 (+0.01)
+     - +72.83 (+2.92)
+     - +9.44 (+0.01)
+
+There are 277,891 endpoints inside the tiles, 1,225 from tiles to the top, 2,273 from the top into tiles, 32 between tiles and
+18,381 in the top alone (func, SS, setup).
+
+A class figure sets the worst flat path of the class against the worst path of the class at the top, and the two need not be
+the same path. The boundary classes were therefore also compared endpoint by endpoint. Every endpoint of R23's timing table in
+these classes was matched with the flat slack of the paths through the same tile port: for a path out of a tile, from that port
+to the same top endpoint, and for a path into a tile, the worst path through the port. The flat sessions were rebuilt from F4's
+inputs in the router's timer and give F4's worst slacks exactly. The ranges are flat minus R23, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - tile to top: endpoints, range
+     - beyond 2 ps
+     - top to tile: endpoints, range
+     - beyond 2 ps
+   * - func, SS, setup
+     - 1,225, -6.42 to +3.44
+     - 997
+     - 2,808, -2.63 to -1.02
+     - 225
+   * - func, FF, hold
+     - 987, -1.46 to -0.34
+     - 0
+     - 2,824, -1.21 to +1.84
+     - 0
+   * - shift, SS, setup
+     - 1,225, -6.42 to +3.44
+     - 999
+     - 2,824, -2.63 to +1.38
+     - 224
+   * - shift, FF, hold
+     - 987, -1.46 to -0.34
+     - 0
+     - 2,824, -1.21 to +1.84
+     - 0
+
+In F2 the boundary classes agreed within 1.7 ps. In F4, hold at FF is within 2 ps on every boundary endpoint in both modes.
+Setup at SS is not. The worst path out of a tile differs by 2.34 ps, and 997 of the 1,225 endpoints out of the tiles differ by
+more than 2 ps. The boundary of 1.1 is therefore not held to 2 ps at SS. Hold at SS, which is not in the table, is outside 2 ps
+as well. Out of the tiles, 48 endpoints read up to 2.37 ps worse flat, and into the tiles 1,079 read up to 3.01 ps better.
+
+The worst path out of a tile is the same path flat and at R23, ``u_tile_11/u_fetch.req_row[4]`` to
+``u_xbar.gen_tile[11].u_spine_stage.req_bank[1]``, at +86.47 against +84.13 ps. Its capture side agrees within 0.04 ps. The
+launch reaches ``load_slew26509/A``, the first top cell after the port, at 794.21 ps flat and 796.72 ps at R23. Of these 2.5
+ps, 2.2 ps lie in the top's leaf clock buffer ``clkbuf_leaf_11_clk``, which drives ``u_tile_11/clk``. It takes 26.50 ps on the
+tile's view and 24.27 ps flat. The view puts the clock pin's 9.59 fF at the pin, so the buffer drives an effective load of 9.84
+fF of its 11.8 fF. Flat, the same capacitance lies partly behind the resistance of the tile's own clock wire (1.09 against 0.32
+kohm in the net's pi model), and the effective load falls (5.3 fF in the FF session). The remaining 0.3 ps lie in the view's
+clock-to-output arc against the tile's own cells and wires. The top's sign-off is the pessimistic side on this path.
+
+The same buffer is 1.4 to 2.7 ps slower on the view than flat for every tile at SS, and 0.7 to 2.1 ps at FF. The tile's clock
+therefore arrives late in R23. That is pessimistic for setup out of a tile and for hold into a tile, and optimistic for setup
+into a tile and for hold out of a tile. Against the router's own timing of the views (below), every boundary endpoint follows
+this sign at both corners, except the scan paths from the top's ``scan_in`` ports, whose budgets move with the mean clock
+arrival. On the optimistic side, R23 overstates setup into the tiles by at most 2.63 ps at SS (``u_tile_3/ret_data[53]``),
+where that class keeps +72.59 ps flat, and hold out of the tiles by at most 2.37 ps, where that class keeps +76.84 ps. No check
+fails flat because of it.
+
+The wide range out of the tiles at SS has a second cause, the two timers. The router's timer on R23's own inputs, with the
+tile's views, gives R23's slack on the path above within 0.01 ps. On 44 endpoints out of the tiles, however, it reads up to
+9.19 ps less setup slack than sign-off (``u_xbar.gen_tile[1].u_spine_stage.req_row[2]``, +118.99 against +128.18 ps). The
+router's timer adds a delay for multi-input switching, 8.7 ps before derate on the top's ``AO32x1`` cell ``_56904_``, and
+sign-off's timer adds none. Sign-off's timer, run again on R23's inputs, reproduces R23's table within 0.001 ps on every
+boundary endpoint of the functional mode at SS. Flat timing runs in the router's timer, so these endpoints read up to 6.42 ps
+worse flat than R23 for reasons unrelated to the boundary. Against the router's own timing of the top on the views, flat timing
+reads 1.93 to 3.42 ps better on each of the 1,225 setup endpoints out of the tiles at SS, and 1.22 to 2.10 ps worse on the
+endpoints into them. The top-only figure at SS in the functional mode (-2.15 ps) also lies between the two timers, since the
+router's timer gives +32.07 ps on the views as well. Its cause was not traced. In the shift mode the top's worst path is the
+port path ``ray_valid`` to ``u_intake.u_packet_gate.u_icg/ENA``, and it reads 2.43 ps better flat. Port budgets count from the
+mean clock arrival, which is 553.89 ps at R23 and 550.63 ps flat. This is taken to be the cause (not traced further).
+
+Hold between tiles reads 2.92 ps better flat at FF in both modes, which is outside 2 ps on the safe side. The worst path of the
+class leaves a tile at ``scan_out[0]`` and enters the same tile at ``scan_in[1]`` (``u_tile_3/u_dispatch.packet_high[52]`` to
+``u_tile_3/u_ray_state/g_entry[4].dir_z[0]``). Launch and capture share the tile's own clock tree. Flat timing removes the
+reconvergence pessimism of that shared part. The view carries the tile's clock latency inside its arcs, so the top removes only
+the part up to the tile's clock pin. Per endpoint, the chains that return to the same tile read 2.89 to 2.94 ps better flat
+from ``scan_out[0]``, 5.24 to 5.30 ps from ``scan_out[1]`` and 13.57 to 13.60 ps from ``scan_out[2]``. For ``u_tile_5``, the
+credit is 38.86 ps flat against 25.46 ps on the view. Chains from one tile into the next read -0.79 to +0.85 ps.
+
+Not checked for 1.1:
+
+* the endpoints inside the tiles and in the top alone, one by one
+* the effective load of the tiles' clock buffers flat at SS (it was read at FF)
+* the multi-input switching delay on endpoints other than the one through ``_56904_``, where it is inferred from the two
+  timers' difference on the same inputs
+* flat timing in sign-off's timer, which would separate the boundary from the timers on every endpoint directly
+
 Failures and open points
 ------------------------
 
