@@ -525,6 +525,61 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - mutants.rst
+   * - M9
+     - 4bdf7b6
+     - tile, bench with the step-limit rays
+     - ``--only mutants``: 26 of 30, control 15 of 20; fails only on the pending row, then removed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - M10
+     - 19fb3fa
+     - tile, bench with ``step_root``
+     - ``--only mutants``: 27 of 30, control 15 of 20, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - M11
+     - 19fb3fa
+     - top, bench with ``step_root``
+     - ``--only mutants``: 29 of 30, control 14 of 20, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - B5
+     - 19fb3fa
+     - tile, bench with ``step_root``
+     - ``--only lock,design,bench,coverage``: PASS; twelve runs 35.2 s together, loaded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - B6
+     - 19fb3fa
+     - top, bench with ``step_root``
+     - ``--only lock,design,bench,coverage``: PASS; twelve runs 34.0 s together, loaded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
    * - R17
      - adc6505
      - tile, release 1.1 RTL, core sized from the gated netlist

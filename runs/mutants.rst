@@ -292,3 +292,196 @@ In M7 the prover's time limits stayed as in M5 (``prlimit --cpu=20`` for the pro
 the sign-off help gives its prover about a minute, and patience did not change that limit. With the RTL as landed, the
 solver variant and a longer proof tried, the tile's bar stays open at 25 of 30. What limits it is the locked testbench, which
 has no ray that reaches the stepper's step limit, and the prover's fixed time on the tile.
+
+Release 1.1, bench runs for the survivors
+-----------------------------------------
+
+Two of the tile's survivors lie within reach of the bench's inputs, so the bench has a twelfth run, ``step_root``. Its case
+folder is written by ``tests/gen_cases.py`` from the reference model, beside the thirteen locked folders, which regenerate
+byte-identical (sha256 of their 55 files before and after). The testbench is unchanged. The sign-off takes twelve bench runs
+at most, and a first version with two new runs failed the design check (``13 runs (at most 12)``), so the step-limit rays and
+the square-root rays share one case. All 274 rays are checked hit for hit against the model: 154 hits, 85 misses and 35
+step-limit ends, in 7,134 cycles.
+
+Step limits
+~~~~~~~~~~~
+
+The configuration packets set the step limits 0 to 4, 7 to 9, 15 to 17, 23, 24, 31 to 33, 47 to 49, 63 to 65, 79, 80, 95 and
+96. Under each limit the case sends rays whose march takes one step fewer, exactly as many and one step more, with steps counted
+as in the model (mip tests and cell solves), and with a hit and a miss where both were found. Two kinds of ray are used:
+
+* Fine walks run along a diagonal valley, three height points wide between high ground, so that every block above level 0
+  reads high and the ray solves cell after cell. A second copy of the valley has a wall point that ends the walk with a hit.
+  These cover every limit up to 96.
+* Coarse skips descend over low bumps from above, with more tests than solves and tests at levels 3 and 4. They reach 41 steps
+  and cover the limits up to 33.
+
+A straight line crosses at most 63 cells of the tile, and the longest walk found takes 97 steps. The limits 97, 127, 128, 255,
+256, 511, 512, 767, 1022 and 1023, up to the largest that the packet holds, are therefore shown with the longest walks, which
+must complete. A limit with one counter bit set and the bits below it clear (16, 32, 64, 128, 256, 512) reads as 0 when that
+bit is stuck at 0, so those rays end at once.
+
+Square root
+~~~~~~~~~~~
+
+Tile 13 hands the fifth root digit a 3Q' + 1 that is 4 too low when the root after three digits is odd and the fourth digit is
+3, that is, when floor(sqrt(D >> 32)) is 7 modulo 8, which needs D of at least 49 x 2\ :sup:`32`. Each later digit multiplies
+the deficit by 4, and a digit 3 taken with a low trial carries the excess into the remainder, so the root comes out wrong in
+82% of such radicands (random D). The bound given above for tile 13 holds for rays whose reciprocals match their direction, whose
+root stays below 328 x 2\ :sup:`10`. The packet carries the reciprocal apart from the direction, however, and the plan's
+reciprocal format defines the zero code as an axis that the ray never crosses. A ray with the zero code on one axis and a
+direction near 32 on that axis stays in one column of cells, while each cell solve takes its far point, and D reaches
+2\ :sup:`37.6` to 2\ :sup:`40`.
+
+The case sends 80 such rays over a noise terrain and picks them by the radicand of the solve that gives the hit: 48 whose fifth
+digit sees a value less than 32 below its trial 24Q + 9, 16 more on an odd root and 16 on an even root. Under the mutant the root
+of the first group is about 2\ :sup:`13` too high, and where that moves t by one LSB the hit changes. No ray with consistent
+reciprocals was found above D = 2\ :sup:`34.4`.
+
+Runs
+~~~~
+
+The case was run on the simulators that the sign-off runs R19 (tile) and R21 (top) built, which hold the same RTL and
+netlists, from the working tree at 19fb3fa, eight at a time on the 15-core machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulator
+     - verdict
+     - seconds
+   * - tile RTL
+     - BENCH PASS, 274 hits
+     - 2.3
+   * - tile mutant 6 (``op_steps[4]`` stuck at 0)
+     - BENCH FAIL, 77 errors, the first a hit returned as a step-limit end
+     - 3.5
+   * - tile mutant 13 (``triple_up[0]`` stuck at 0)
+     - BENCH FAIL, 11 hits wrong, each with t one LSB low
+     - 3.5
+   * - tile mutants 22, 23 and 28
+     - BENCH PASS
+     - 2.4 to 3.8
+   * - tile gate level, routed and synthesized netlists, seeds 1 to 3 and all ones
+     - BENCH PASS, 8 of 8
+     - 35 to 40 (routed), 8 to 12 (synthesized)
+   * - top RTL
+     - BENCH PASS
+     - 1.9
+   * - top mutant 5 (``u_tile_3.u_stepper.advance_x_early`` stuck at 0)
+     - BENCH FAIL, 1 hit wrong (tag 40 ends at its step limit instead of its hit)
+     - 3.8
+   * - top mutant 20 (``operand_origin`` reset in ``u_tile_1.u_hit``)
+     - BENCH PASS
+     - 4.2
+   * - top gate level, routed and synthesized netlists, seeds 1 to 3 and all ones
+     - BENCH PASS, 8 of 8
+     - 6 to 8 (routed), 2.6 to 3.6 (synthesized)
+
+The first catch of mutant 13:
+
+.. code-block:: text
+
+    ERROR cycle 5395: hit mismatch, tag 206
+        got      tag 206 hit t 1.9385 (07c1) x 0.2314 (00ed) y 31.9990 (7fff) z 0.9346 (03bd)
+        expected tag 206 hit t 1.9395 (07c2) x 0.2461 (00fc) y 31.9990 (7fff) z 0.9316 (03ba)
+
+The top's survivor 5 is caught by the step-limit part alone, with one ray. Top 20 is a lost reset of the hit unit's operand
+origin, which loads at every retirement (its clock gate opens with ``retire_valid``) and is read only in the three product
+cycles that follow ``operand_valid``, which keeps its reset. No case can show it.
+
+The remaining survivors of the tile are unchanged: 22 and 28 are argued under "Lost resets" and "Conditions that other logic
+implies", and 23 only reorders the stepper arbiter's picks (see "Weaknesses").
+
+Mutant checks
+~~~~~~~~~~~~~
+
+Each level ran ``--only mutants -j 6`` with its own output folder on the bench with ``step_root``. M9 is the tile with the
+step-limit rays alone (commit 4bdf7b6), M10 and M11 are the tile and the top on commit 19fb3fa. The draws did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all
+     - control
+     - survivors
+     - seconds
+   * - M9
+     - tile
+     - 26 of 30
+     - 15 of 20
+     - 13, 22, 23, 28; 93, 97, 99, 103, 107
+     - 437
+   * - M10
+     - tile
+     - 27 of 30
+     - 15 of 20
+     - 22, 23, 28; 93, 97, 99, 103, 107
+     - 426
+   * - M11
+     - top
+     - 29 of 30
+     - 14 of 20
+     - 20; 91, 93, 98, 105, 106, 107
+     - 784
+
+M9 failed only on its pending row, which nothing under it failed any more, and the row was removed from
+``signoff/pending``. The tile passes its bar of 26 of 30 in M10. The top keeps 14 of 20 in control logic, exactly its bar,
+with the same six control survivors as R21.
+
+Bench time
+~~~~~~~~~~
+
+The sign-off keeps all bench runs under 40 s together. B5 and B6 (``--only lock,design,bench,coverage``, commit 19fb3fa) ran
+while the machine also ran the mutant checks M10 and M11 (load 7 to 10 on 15 cores). The simulator's own wall time of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tile, B5, s
+     - top, B6, s
+   * - directed
+     - 2.15
+     - 2.44
+   * - shallow
+     - 1.47
+     - 1.54
+   * - config
+     - 3.21
+     - 1.27
+   * - conflict
+     - 4.28
+     - 4.70
+   * - coherent
+     - 0.84
+     - 1.37
+   * - burst
+     - 1.40
+     - 1.29
+   * - backpressure
+     - 3.25
+     - 2.94
+   * - fill_traffic
+     - 3.74
+     - 3.64
+   * - reset
+     - 2.51
+     - 2.44
+   * - random
+     - 2.89
+     - 3.12
+   * - workload
+     - 6.28
+     - 6.20
+   * - step_root
+     - 3.18
+     - 3.09
+   * - all twelve
+     - 35.2
+     - 34.0
+
+``step_root`` adds 3.2 s at the tile and 3.1 s at the top. The check starts the runs together, so
+the wall time of the bench step is the build and the workload run.

@@ -97,7 +97,8 @@ Open, or left as it is:
 - The top's worst setup path is the fill port input `fill_addr[0]`, at +8.9 ps on the tile's views and +13.3 ps flat.
 - drc runs on a fifth of each level's windows, as the command draws them. The SRAMs are black boxes in drc and LVS, and their timing
   views are typical only.
-- The bench check takes about 40 s when the machine is loaded, at the bench's limit of 40 s (the runs alone take 13 s).
+- The bench's twelve runs take 35.2 s together at the tile and 34.0 s at the top on a loaded machine (runs B5 and B6), under the
+  sign-off's 40 s; the run `step_root` takes 3.2 s of that (runs/mutants.rst, "Bench time").
 
 ## Hand-off
 
