@@ -9,6 +9,7 @@
 #   equiv-release                      each RTL file changed since release 1.0 proved against its 1.0 version
 #   equiv-release-steps                the solver proved against release 1.0 in two steps, through its version before a renaming
 #   equiv-release-valid                the stepper and dispatch unit proved against 1.0 under their valid bits
+#   mutant-proof                       survivors of the sign-off's mutant draw proved to change no output under legal inputs
 #   check-floorplan                    placed designs held to the floorplan and scan targets
 #   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
 #   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
@@ -234,6 +235,19 @@ equiv-release-valid:
 	  if scripts/equiv_valid $$module $(RELEASE_BASE) > build/equiv_valid_$$module.log 2>&1; \
 	  then echo "PASS $$module: $$(tail -n 1 build/equiv_valid_$$module.log | cut -c1-120)"; \
 	  else echo "FAIL $$module: $$(tail -n 1 build/equiv_valid_$$module.log | cut -c1-200)"; status=1; fi; \
+	done; exit $$status
+
+# Survivors that the sign-off's prover leaves undecided, each proved by k-induction against the working tree under the
+# unit's own checks of its inputs. A time-out or an unknown verdict fails.
+MUTANT_PROOFS := hfm_tile:28
+.PHONY: mutant-proof
+mutant-proof:
+	@mkdir -p build
+	@status=0; for mutant in $(MUTANT_PROOFS); do \
+	  level=$${mutant%:*}; number=$${mutant#*:}; log=build/mutant_proof_$${level}_$$number.log; \
+	  if scripts/mutant_proof $$level $$number > $$log 2>&1; \
+	  then echo "PASS $$level $$number: $$(tail -n 1 $$log | cut -c1-120)"; \
+	  else echo "FAIL $$level $$number: $$(tail -n 1 $$log | cut -c1-200)"; status=1; fi; \
 	done; exit $$status
 
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
