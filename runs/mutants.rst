@@ -485,3 +485,32 @@ while the machine also ran the mutant checks M10 and M11 (load 7 to 10 on 15 cor
 
 ``step_root`` adds 3.2 s at the tile and 3.1 s at the top. The check starts the runs together, so
 the wall time of the bench step is the build and the workload run.
+
+Survivor 28 proved
+~~~~~~~~~~~~~~~~~~
+
+Tile survivor 28 is proved to change no output of the scheduler. ``make mutant-proof`` rebuilds the mutant from
+``rtl/hfm_tile_sched.v`` as one exact text change (a slab pass that ends without a miss also clears ``event_hit_found``) and
+proves the mutated unit equal to the working tree by k-induction at depth 3, at the tile's 12 entries. The scheduler's own
+checks of its inputs are taken as assumptions while ``rst_n`` is high:
+
+* dispatch only into a free entry
+* a slab result only for an entry in its slab pass, and a solve result only for an entry with a solve in flight
+* stepper results and continues only for entries with the stepper
+* returns only for entries that wait for a word
+
+Three invariants are proved with the claim. No solve is in flight for an entry that is free, or before or in its slab pass,
+the hit flag of such an entry is clear, and an entry taken for retirement has no solve in flight. Every register and
+registered output agrees on every cycle. ``retire_take``, which is combinational, is compared only while ``rst_n`` is high.
+During reset the input checks do not hold, and the hit unit, its only reader, is held in reset by the same register stage.
+That exception is argued, not proved: a run that also compared it during reset, at 8 entries, ended undecided.
+
+.. code-block:: text
+
+    PASS hfm_tile 28: proved by k-induction at depth 3 against rtl in 127 s
+
+The claim fails where it should. The same spot stuck at 1 ends in a counterexample at step 2 on ``retire_take``, with legal
+inputs (entry 10 dispatched, then a slab result without a miss), and so does the proof with the assumption on solver results
+dropped. That the tile's other units keep the scheduler's input checks rests on those checks, which are assertions in the RTL
+and run in every bench run. The sign-off counts only its own prover's verdicts, so 28 stays a survivor in M10 and in the
+release run.
