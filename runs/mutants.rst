@@ -378,7 +378,9 @@ netlists, from the working tree at 19fb3fa, eight at a time on the 15-core machi
      - BENCH PASS, 8 of 8
      - 6 to 8 (routed), 2.6 to 3.6 (synthesized)
 
-The first catch of mutant 13:
+The check's own runs in M10 give the same verdicts: ``mutants/runs/6.log`` ends in ``hfm_tb: 77 errors`` and ``BENCH FAIL``,
+and ``13.log`` in ``hfm_tb: 11 errors``, each from the run command in the ``.log.cmd`` beside it (``+test=step_root
++signoff_mutant=13`` on the mutated simulator). The first catch of mutant 13:
 
 .. code-block:: text
 
