@@ -21,9 +21,9 @@ foreach command {at_mean_arrival mean_clock_arrival read_constraints} {
 lassign $::env(HANDOFF_EXPECT) setup hold
 set setup_here [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_here [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "sdc check %s: setup %.3f ps (database with the original SDC %.3f), hold %.3f ps (%.3f)" \
+puts [format "sdc check %s: setup %.3f ps (netlist with the committed SDC %.3f), hold %.3f ps (%.3f)" \
   [file tail $::env(HANDOFF_SDC)] $setup_here $setup $hold_here $hold]
 if {abs($setup_here - $setup) > 0.01 || abs($hold_here - $hold) > 0.01} {
-  error "sdc check: [file tail $::env(HANDOFF_SDC)] times differently from the original SDC"
+  error "sdc check: [file tail $::env(HANDOFF_SDC)] times differently from the committed SDC on the same netlist"
 }
 puts "sdc check [file tail $::env(HANDOFF_SDC)]: PASS"
