@@ -658,9 +658,56 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - release.rst, flat_timing.rst
+   * - R24
+     - e9caa2a
+     - tile, release 1.1 run, fresh clone
+     - whole sign-off with --release, SIGNOFF PASS, 28 passed; 13.38 mW; mutants 27 of 30, 15 of 20
+     - +21.9 ps (sign-off)
+     - 0
+     - +6.0 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,981 um2
+     - release.rst
+   * - R25
+     - e9caa2a
+     - top, release 1.1 run, fresh clone
+     - whole sign-off with --release, SIGNOFF PASS, 30 passed; 278.3 mW; mutants 29 of 30, 14 of 20
+     - +34.2 ps (sign-off)
+     - 0
+     - +9.4 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 8,969 um2
+     - release.rst
+   * - F5
+     - e9caa2a
+     - flat, release 1.1 run
+     - flat timing of both levels, PASS; class figures equal to F4's
+     - +21.7 ps (flat)
+     - 0
+     - +7.5 ps (FF)
+     - -
+     - -
+     - -
+     - release.rst, flat_timing.rst
+   * - H1
+     - d9412a5
+     - both levels, hand-off of the release 1.1 run
+     - ``make handoff`` on the build of R24 and R25: PASS, 22 files (at e9caa2a it stopped in its SDC check)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release.rst
 
 The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
 ``make images`` from the placed and routed databases of release 1.1, the layouts of R19 (tile) and R20 and R21 (top).
 
 Release 1.0 is commit 67b6fe9 (runs R14, R15 and F3, ``release.rst``). ``release_manifest.csv`` is the manifest that
 ``make handoff`` wrote in that run, copied unchanged.
+
+Release 1.1 is commit e9caa2a (runs R24, R25 and F5, ``release.rst``). ``release_1_1_manifest.csv`` is the manifest that
+``make handoff`` wrote on that run's build with the scripts of d9412a5 (H1), copied unchanged.

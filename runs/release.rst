@@ -127,8 +127,8 @@ Not checked in this run
 * The lock check is not applicable in a clone that has no locked limits beside it. The lock was compared in the project's
   own tree (LOCK PASS) at the commit that copied the limits, and on 67b6fe9 by run K4 (Verdicts).
 
-Release 1.1 run
-===============
+Release 1.1, first run (f66cc51)
+================================
 
 The release run of 1.1 started from a fresh clone of commit f66cc51 in a folder beside the locked limits, with an empty build
 folder and an empty HOME, and ran ``make signoff SIGNOFF_FLAGS="-j 14 --release"``. It rebuilt both levels from the RTL to GDS
@@ -212,12 +212,125 @@ Flat timing and own checks
     PASS scan shift hfm_top: every chain shows its pattern after exactly its length
     PASS xcheck reset: no control output unknown after reset
 
-The boundary comparison of F2 (tile and top within 2 ps on paths between them) was not repeated for 1.1.
+The boundary comparison of F2 (tile and top within 2 ps on paths between them) was not part of this run. It was made
+afterwards from F4's logs (``flat_timing.rst``, "Boundary of release 1.1, run F4").
 
 Not checked in this run
 -----------------------
 
 * ``make handoff``, which stops without SIGNOFF PASS at both levels. No hand-off folder of 1.1 exists.
+* drc ran on the windows that the sign-off command draws, a fifth of each level.
+* The SRAMs are black boxes in drc and LVS, with typical timing only.
+* Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
+
+Release 1.1
+===========
+
+Release 1.1 is commit e9caa2a. It adds the bench run ``step_root`` to f66cc51 (``mutants.rst``) and removes the tile's pending
+row; the RTL, constraints and flow are those of f66cc51. The release run started from a fresh clone of e9caa2a in a folder
+beside the locked limits, with an empty build folder and an empty HOME, and ran ``make signoff SIGNOFF_FLAGS="-j 14 --release"``
+(15:40 to 18:02 UTC). It rebuilt both levels to GDS in 9 minutes, with routed DEF files equal to those of R19, R20 and R22
+(sha256), then ran the tile's whole sign-off (R24, 41 minutes), the top's (R25, 86 minutes, of which drc took 5,194 s), flat
+timing (F5) and the own checks. The lock was compared in both runs. A clean clone of e9caa2a ran CI beside it at a lower
+priority and passed 12 of 12 in 1,845 s.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+    R24  SIGNOFF PASS hfm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    R24  all: 90 % (at least 85), 27 of 30 caught; control: 75 % (at least 70), 15 of 20 caught
+    R25  SIGNOFF PASS hfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    R25  all: 96.667 % (at least 85), 29 of 30 caught; control: 70 % (at least 70), 14 of 20 caught
+    lock (both runs): 0 of 60 locked files are missing or changed; 0 pending rows are not on the locked list
+
+Both records matched (20 of 20 figures within 2% of ``runs/signoff.csv``), so the record was not renewed. The bench figures did
+not move with the added run, since ``bench_cycles`` and the throughput figures come from the workload run.
+
+Main figures
+------------
+
+The layouts equal those of R22 and R23, and so do every timing, drop, power and area figure of the first run's table above.
+Only these changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, R24
+     - top, R25
+   * - bench runs
+     - 12
+     - 12
+   * - coverage, lines and branches
+     - 99.7%, 99.4%
+     - 99.8%, 99.5%
+   * - mutants, all and control
+     - 27 of 30, 15 of 20
+     - 29 of 30, 14 of 20
+
+Setup at SS is +21.9 ps in the tile and +34.2 ps at the top, hold at FF +6.0 and +9.4 ps, static drop 0.22% and 1.64%, power
+13.38 mW and 278.3 mW with the tiles. Both ECO stages found setup and hold met and changed nothing.
+
+Flat timing and own checks
+--------------------------
+
+.. code-block:: text
+
+    flat_timing: func SS setup WNS 21.67 ps, hold WNS 18.32 ps
+    flat_timing: func FF setup WNS 217.20 ps, hold WNS 7.54 ps
+    flat_timing: shift SS setup WNS 1766.22 ps; shift FF hold WNS 7.54 ps
+    flat_timing: 233 s in all, PASS
+    targets hfm_tile: all met
+    targets hfm_top: all met
+    check_floorplan hfm_tile: all passed     (4 chains of 2901 flops)
+    check_floorplan hfm_top: all passed      (16 chains of 557 and 558 flops)
+    PASS scan shift hfm_tile: every chain shows its pattern after exactly its length
+    PASS scan shift hfm_top: every chain shows its pattern after exactly its length
+    PASS xcheck reset: no control output unknown after reset
+
+F5's class figures equal F4's line for line, so the boundary comparison of ``flat_timing.rst`` holds for this run: hold at FF
+within 2 ps on every boundary endpoint, setup at SS not.
+
+Hand-off
+--------
+
+``make handoff`` at e9caa2a, in the release clone right after the run, stopped in its own SDC check:
+
+.. code-block:: text
+
+    sdc check hfm_tile.func.sdc: setup 21.667 ps (database with the original SDC 21.861), hold 18.320 ps (18.320)
+    Error: handoff_sdc_check.tcl, 28 sdc check: hfm_tile.func.sdc times differently from the original SDC
+
+The check compared the written SDC on the routed netlist with the committed SDC on the routed database. Both SDCs give 21.861
+ps on the database and 21.667 ps on the netlist: the timer reads the worst path's inverter ``_62613_`` 0.13 ps slower from the
+netlist, with the same loads and parasitics. The written SDC was faithful, and the check mixed two inputs. Commit d9412a5 sets
+the written SDC against the committed one on the same netlist and still reports the database's slack. It changes
+``scripts/handoff``, ``handoff_sdc_check.tcl`` and a new ``handoff_sdc_reference.tcl``, none of which the sign-off or the
+build reads. Between e9caa2a and d9412a5 main also took the records and ``make mutant-proof`` (``mutants.rst``). The release
+clone was brought to d9412a5 and ``make handoff`` ran again on the same build, rebuilding nothing:
+
+.. code-block:: text
+
+    sdc check hfm_tile.func.sdc: setup 21.667 ps (netlist with the committed SDC 21.667), hold 18.320 ps (18.320)
+    sdc check hfm_tile.shift.sdc: setup 2678.286 ps (netlist with the committed SDC 2678.286), hold 18.320 ps (18.320)
+    sdc check hfm_top.func.sdc: setup 32.068 ps (netlist with the committed SDC 32.068), hold 26.246 ps (26.246)
+    sdc check hfm_top.shift.sdc: setup 1766.325 ps (netlist with the committed SDC 1766.325), hold 26.246 ps (26.246)
+    handoff: PASS, 22 files in build/handoff
+
+The folder holds 533 MB. Its manifest, ``release_1_1_manifest.csv`` beside this record, is copied from
+``build/handoff/manifest.csv`` as written: each file with its source, the sign-off run's report and its sha256 (tile
+6540e0aa..., top 91a0b7b0...), the commit of the scripts (d9412a5) and the file's sha256. The corrected check fails on a bad
+SDC: the written tile SDC with its period cut to 908 ps gives ``setup 20.667 ps (netlist with the committed SDC 21.667)`` and
+the error above, exit 1. The register-file report, written in the same step, gives the file 25.2% of the tile's cell area
+and its ports +205.9, +382.5, +382.9, +141.1 and +303.9 ps at SS, equal in all twelve tiles of the top.
+
+Not checked in this run
+-----------------------
+
+* The hand-off was built by the scripts of d9412a5, not of e9caa2a, on the build of e9caa2a's release run. No run from a
+  fresh clone of d9412a5 was made.
 * drc ran on the windows that the sign-off command draws, a fifth of each level.
 * The SRAMs are black boxes in drc and LVS, with typical timing only.
 * Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
