@@ -319,7 +319,8 @@ clone was brought to d9412a5 and ``make handoff`` ran again on the same build, r
     sdc check hfm_top.shift.sdc: setup 1766.325 ps (netlist with the committed SDC 1766.325), hold 26.246 ps (26.246)
     handoff: PASS, 22 files in build/handoff
 
-The folder holds 533 MB. Its manifest, ``release_1_1_manifest.csv`` beside this record, is copied from
+The folder holds 533 MB. It has one SPEF per level that serves every corner, where 1.0's had one per corner, hence 22 files
+against 26. Its manifest, ``release_1_1_manifest.csv`` beside this record, is copied from
 ``build/handoff/manifest.csv`` as written: each file with its source, the sign-off run's report and its sha256 (tile
 6540e0aa..., top 91a0b7b0...), the commit of the scripts (d9412a5) and the file's sha256. The corrected check fails on a bad
 SDC: the written tile SDC with its period cut to 908 ps gives ``setup 20.667 ps (netlist with the committed SDC 21.667)`` and
