@@ -538,6 +538,54 @@ them back. A gate's enable is the load condition of its registers, is decoded fr
 the synchronous reset still reaches them. Every gate takes ``scan_en`` as its test enable, so the chains shift through gated
 registers.
 
+Spare cells
+-----------
+
+Each tile goes into 128 copies on the GPU, so a late functional fix must be possible in the metal layers alone. Both levels carry
+spare cells in the base layers from release 1.2 on. A fix most likely touches control, not the datapath: at the top the intake's
+packet decode and configuration registers, the fill writer, the crossbar arbiters and the hit collector; in the tile the scheduler,
+the stepper's control and the hit formatting. A typical fix of such logic is a few to a few tens of gates and up to a few registers:
+a missed condition (an AND or OR term more), an inverted or swapped select, a qualifier on a valid, a counter bit or a delayed copy
+of a flag.
+
+Mix. One cluster holds 36 spares of the regular threshold (they leak little, and a fix is rarely on the worst path):
+
+* inverters and buffers of two drives: four INVx2, two INVx4, two BUFx2 and two BUFx4, for polarity, fan-out and repeaters;
+* NAND and NOR: four NAND2x1, four NOR2x1, one NAND3x1 and one NOR3x1, for the missed terms;
+* AOI and OAI: two each of AOI21x1, OAI21x1, AOI22x1 and OAI22x1, for a term in a decoded condition or a qualified select;
+* XOR2x1 and XNOR2x1, one each, for a compare or a counter bit;
+* two AO22x1 as two-input multiplexers with an inverter on the select, since the library has no multiplexer cell;
+* one TIEHIx1 and one TIELOx1, for a constant that the fix needs;
+* two SDFHx1 scan flip-flops, for up to two registers a cluster, or more from neighbouring clusters.
+
+Count and spread. About 2% of each level's cells:
+
+* Tile: 30 clusters on a 6 x 5 grid over the core, 1,080 spares, so no point of the tile lies more than about 15 um from a cluster.
+* Top: 38 clusters, 1,368 spares: two lines of fourteen along the spine (at a quarter and three quarters of its height, about 75 um
+  apart), one in the logic channel of each of the eight corner-bank pairs, and one at each mip pair, the north one beside the fill
+  writer. Every unit along the spine, the intake and collector at its ends among them, has a cluster within about 40 um.
+
+Ties and outputs. The gates' inputs are tied low by tie cells of the cluster's own (one TIELOx1 for each 24 inputs), so that
+no input floats and the gates draw only leakage. Their outputs stay open. Gates and ties are dont_touch, so that repair neither sizes
+nor removes them. A fix cuts a spare input from its tie net and joins it to a signal, in metal only.
+
+Flip-flops. The spare flops are scan flops (SDFHx1) and are treated like the others: the clock pin is on the clock tree, SE on
+``scan_en``, D tied low, and they join the scan chains stitched by location. The choice and its costs:
+
+* Clock on the tree, not tied: a fix then needs no clock wire of its own, which would be long and would skew the new register
+  against its neighbours. The cost is about 0.5 fF of clock pin a flop, 60 flops in a tile and 76 at the top, some microwatts of
+  clock power at 1.1 GHz, and a few more sinks for the tree. A tied clock would cost nothing until used, but a used flop would
+  then hang on a leaf net by a new wire, unbalanced.
+* Hold: D is a constant, so no data path starts or ends at a spare flop in the functional mode. In the shift mode the spare flops
+  are ordinary chain stages, with hold repaired on their scan inputs like the rest.
+* In the chains, not beside them: the chains test the spare flops before a fix uses them, and a used spare stays scannable, since only
+  its D and output gain new wires. The chains grow by 15 stages each in a tile and about five at the top.
+
+A plain flop outside the chains would need a listing in every check that expects all flops scanned.
+
+Placement. The clusters are laid in the rows nearest their centres after the floorplan and the scan flop swap, before global placement,
+and fixed there, so that placement, the clock tree and repair work around them. They count in the tile's utilization.
+
 Throughput
 ----------
 

@@ -29,7 +29,10 @@ set figures {}
 set file [open $build/floorplan.tsv]
 foreach line [split [string trim [read $file]] \n] { dict set figures {*}[split $line \t] }
 close $file
-set synth_utilization [expr {[dict get $figures synth_cell_area_um2] / [dict get $figures core_area_um2]}]
+# Spare cells count with the synthesized ones (specification, Spare cells).
+if {![dict exists $figures spare_cell_area_um2]} { fault "utilization: no spare area in $build/floorplan.tsv" }
+set spare_area [expr {[dict exists $figures spare_cell_area_um2] ? [dict get $figures spare_cell_area_um2] : 0.0}]
+set synth_utilization [expr {([dict get $figures synth_cell_area_um2] + $spare_area) / [dict get $figures core_area_um2]}]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -40,9 +43,9 @@ set placed_utilization [expr {$placed_area / [um [$core dx]] / [um [$core dy]]}]
 if {$design eq "hfm_tile"} {
   if {abs($utilization - 0.58) > 1e-9} { fault "utilization: the flow sets $utilization, the plan 0.58" }
   if {abs($synth_utilization - $utilization) > 0.01} {
-    fault [format "utilization: synthesized cells fill %.1f%% of the core, not %.1f%%" [expr {100 * $synth_utilization}] [expr {100 * $utilization}]]
+    fault [format "utilization: synthesized and spare cells fill %.1f%% of the core, not %.1f%%" [expr {100 * $synth_utilization}] [expr {100 * $utilization}]]
   } else {
-    pass [format "utilization: %.1f%% synthesized, %.1f%% placed" [expr {100 * $synth_utilization}] [expr {100 * $placed_utilization}]]
+    pass [format "utilization: %.1f%% synthesized with spares (%.1f um2 of spares), %.1f%% placed" [expr {100 * $synth_utilization}] $spare_area [expr {100 * $placed_utilization}]]
   }
 } else {
   pass [format "utilization: %.1f%% of the core's area in standard cells" [expr {100 * $placed_utilization}]]

@@ -50,3 +50,14 @@ source [file join [file dirname [info script]] pin_order.tcl]
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 place_ordered_pins bottom $pin_layer $pin_pitch $pin_order $pin_centre_group $middle
+
+# SPARE CLUSTERS
+# A 6 x 5 grid of clusters over the core (specification, Spare cells): no point of the core lies more than about
+# 15 um from one.
+set spare_centres {}
+for {set column 0} {$column < 6} {incr column} {
+  for {set row 0} {$row < 5} {incr row} {
+    lappend spare_centres [list [expr {$core_margin + ($column + 0.5) * $core_width / 6}] \
+      [expr {$core_margin + ($row + 0.5) * $core_height / 5}]]
+  }
+}

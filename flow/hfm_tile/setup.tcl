@@ -20,6 +20,9 @@ set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0}
 
+# SPARES
+set spare_window 6.0             ;# um, width of the rows that a spare cluster takes
+
 # SCAN
 set scan_chains 4
 set scan_enable scan_en

@@ -151,3 +151,21 @@ place_ordered_pins left M4 $pin_pitch [dict create ray [dict get $pin_order ray]
 place_ordered_pins right M4 $pin_pitch [dict create hit [dict get $pin_order hit]] hit $spine_middle
 place_ordered_pins top M5 $pin_pitch [dict create fill [dict get $pin_order fill]] fill $centre_middle
 place_ordered_pins bottom M5 $pin_pitch [dict create clock [dict get $pin_order clock]] clock $centre_middle
+
+# SPARE CLUSTERS
+# Two lines of fourteen clusters along the spine, one in the logic channel of each corner-bank pair, and one at each
+# mip pair, the north one beside the fill writer (specification, Spare cells).
+set spare_centres {}
+for {set column 0} {$column < 14} {incr column} {
+  set x [expr {$core_left + ($column + 0.5) * ($core_right - $core_left) / 14}]
+  foreach part {0.25 0.75} {
+    lappend spare_centres [list $x [expr {$spine_bottom + $part * ($spine_top - $spine_bottom)}]]
+  }
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set middle [expr {$centre_left + ($pair + 0.5) * $pair_step}]
+  lappend spare_centres [list $middle [expr {$spine_top + $sram_halo + $corner_height / 2}]]
+  lappend spare_centres [list $middle [expr {$spine_bottom - $sram_halo - $corner_height / 2}]]
+}
+lappend spare_centres [list $centre_middle [expr {$rows_top - $mip_height / 2}]]
+lappend spare_centres [list $centre_middle [expr {$core_bottom + $mip_height / 2}]]

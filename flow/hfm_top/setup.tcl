@@ -35,6 +35,9 @@ set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
 set strap_m8 {-width 1.6 -spacing 1.45 -pitch 6.25 -offset 5.17 -starts_with POWER}
 set strap_m9 {-width 1.6 -spacing 1.45 -pitch 6.25 -offset 6.77 -starts_with POWER}
 
+# SPARES
+set spare_window 6.0             ;# um, width of the rows that a spare cluster takes
+
 # SCAN
 set scan_chains 16
 set scan_enable scan_en

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source flow/$::env(LEVEL)/setup.tcl
 read_platform $flavours $macros
 
@@ -30,7 +31,15 @@ close $figures
 
 # SCAN FLOPS
 puts "scan: [swap_scan_flops $scan_enable] flip-flops swapped"
+
+# SPARES
+# Laid and fixed before placement at the centres that the level's floorplan gives; the utilization counts them.
+puts "spares: [place_spare_clusters $spare_centres $spare_window $scan_enable clk] cells in [llength $spare_centres] clusters"
 global_connect
+lassign [report_spares $build/spares_floorplan.tsv] spare_count spare_area
+set figures [open $build/floorplan.tsv a]
+puts $figures "spare_cell_area_um2\t[format %.3f $spare_area]"
+close $figures
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def
