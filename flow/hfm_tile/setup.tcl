@@ -31,6 +31,7 @@ set scan_enable scan_en
 set place_density 0.66
 
 # CLOCK TREE AND REPAIR
+set clock_input_buffer BUFx6f_ASAP7_75t_L   ;# at the clock pin, ahead of the tree
 set hold_margin 6                 ;# ps past zero, for what flat timing at the top reads worse
 
 # ROUTING
