@@ -15,6 +15,7 @@
 #   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
 #   flat-timing                        the top timed flat with the tiles' netlists and parasitics, from the sign-off runs
 #   handoff register-file              the hand-off folder build/handoff from both sign-off runs; the register-file report alone
+#   eco-metal                          a metal-only ECO on a routed level's spares (ECO_LEVEL, ECO_CHANGE, ECO_OUT)
 #   ci                                 what CI runs
 # A stage runs again when the content of its inputs changes (build/LEVEL/STAGE.inputs), not their dates.
 
@@ -336,6 +337,26 @@ ci-early-top: $(TOP)/synth.v views-tile
 
 clean:
 	rm -rf $(TILE) $(TOP)
+
+# METAL-ONLY ECO
+# A change on a routed level's base made by rewiring its spares: make eco-metal ECO_LEVEL=hfm_top ECO_CHANGE=FILE
+# ECO_OUT=FOLDER. Only the touched nets are routed again; the GDS is merged as for the base. Its sign-off is
+# signoff/LEVEL.eco.toml with -D layout=FOLDER, whose frozen check holds the base layers, ports, pins and outline.
+ECO_LEVEL ?= hfm_top
+ECO_OUT ?= build/$(ECO_LEVEL)_eco
+.PHONY: eco-metal
+eco-metal: build/$(ECO_LEVEL)/final.odb
+	@test -n "$(ECO_CHANGE)" || { echo "eco-metal: name the change script in ECO_CHANGE"; exit 1; }
+	@mkdir -p $(ECO_OUT)
+	LEVEL=$(ECO_LEVEL) BUILD_DIR=build/$(ECO_LEVEL) ECO_BASE=build/$(ECO_LEVEL) ECO_OUT=$(ECO_OUT) ECO_CHANGE=$(ECO_CHANGE) \
+	  $(PLACE_AND_ROUTE) flow/lib/stage_metal_eco.tcl 2>&1 | tee $(ECO_OUT)/eco.log
+	if [ $(ECO_LEVEL) = hfm_top ]; then \
+	  $(MERGE_GDS) -rd lefs="$(TOP_LEFS)" -rd cells="$(CELL_GDS) $(TILE)/final.gds" -rd empty='fakeram' \
+	    -rd def=$(ECO_OUT)/final.def -rd top=hfm_top -rd out=$(ECO_OUT)/final.gds 2>&1 | tee $(ECO_OUT)/gds.log; \
+	else \
+	  $(MERGE_GDS) -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)" -rd def=$(ECO_OUT)/final.def -rd top=hfm_tile \
+	    -rd out=$(ECO_OUT)/final.gds 2>&1 | tee $(ECO_OUT)/gds.log; \
+	fi
 
 # HAND-OFF
 # The top's SPEF for its own timing views, extracted with sign-off's rules as the tile's is.

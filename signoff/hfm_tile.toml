@@ -1,10 +1,14 @@
 include = "signoff/hfm_tile.limits.toml"
 design = "designs/hfm_tile.json"
 
+# The layout's folder: the routed base, or a metal-only ECO's output with -D layout=FOLDER (signoff/hfm_tile.eco.toml).
+[vars]
+layout = "build/hfm_tile"
+
 [files]
 synth = "build/hfm_tile/synth.v"
-def = "build/hfm_tile/final.def"
-gds = "build/hfm_tile/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/hfm_top.limits.toml"
 design = "designs/hfm_top.json"
 
+# The layout's folder: the routed base, or a metal-only ECO's output with -D layout=FOLDER (signoff/hfm_top.eco.toml).
+[vars]
+layout = "build/hfm_top"
+
 [files]
 synth = "build/hfm_top/synth.v"
-def = "build/hfm_top/final.def"
-gds = "build/hfm_top/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
