@@ -13,6 +13,7 @@
 #   check-floorplan                    placed designs held to the floorplan and scan targets
 #   targets scan-shift xcheck          own checks; targets-final, check-floorplan-final and scan-shift-final on the routed levels
 #   images ir-images                   placement and routing pictures, and the top's drop map, under runs/
+#   spares                             spare cells of both routed levels: counts and pictures under runs/
 #   flat-timing                        the top timed flat with the tiles' netlists and parasitics, from the sign-off runs
 #   handoff register-file              the hand-off folder build/handoff from both sign-off runs; the register-file report alone
 #   eco-metal                          a metal-only ECO on a routed level's spares (ECO_LEVEL, ECO_CHANGE, ECO_OUT)
@@ -188,6 +189,16 @@ runs/%_route.png: build/%/final.odb flow/lib/image.tcl
 	LEVEL=$* BUILD_DIR=build/$* IMAGE_DEF=build/$*/final.def IMAGE=build/$*/route_full.png IMAGE_ROUTING=1 $(DRAW) flow/lib/image.tcl
 	convert build/$*/route_full.png -colors 32 PNG8:$@
 images: runs/hfm_tile_place.png runs/hfm_top_place.png runs/hfm_tile_route.png runs/hfm_top_route.png
+
+# Spare cells of each routed level: count by kind and a picture with the spares in red.
+runs/spares_%.tsv: build/%/final.odb scripts/spares_table.tcl flow/lib/spares.tcl
+	LEVEL=$* BUILD_DIR=build/$* SPARES_DEF=build/$*/final.def SPARES_TABLE=$@ $(EXTRACT) scripts/spares_table.tcl
+runs/hfm_tile_spares.png: build/hfm_tile/final.odb scripts/spare_picture
+	scripts/spare_picture build/hfm_tile/final.def 1000 $@ $(CELL_LEFS)
+runs/hfm_top_spares.png: build/hfm_top/final.odb scripts/spare_picture
+	scripts/spare_picture build/hfm_top/final.def 2048 $@ $(TOP_LEFS)
+.PHONY: spares
+spares: runs/spares_hfm_tile.tsv runs/spares_hfm_top.tsv runs/hfm_tile_spares.png runs/hfm_top_spares.png
 
 # Static drop of the top's rails from its last sign-off run, at the typical corner's 0.7 V.
 runs/hfm_top_ir_%.png: build/signoff/hfm_top/ir/%.voltage.csv scripts/ir_picture

@@ -39,7 +39,8 @@ set slvt_share [expr {100.0 * $slvt / $cells}]
 result "SLVT share of cells" "at most 25%" [format "%.1f%% (%d of %d)" $slvt_share $slvt $cells] [expr {$slvt_share <= 25.0}]
 
 # TILE UTILIZATION
-# The specification sizes the core for the synthesized cells; the placed figure adds scan flops, taps and repair.
+# The specification sizes the core for the synthesized cells and the spares; the placed figure adds scan flops, taps
+# and repair.
 if {$design eq "hfm_tile"} {
   set figures {}
   set file [open $build/floorplan.tsv]
@@ -47,9 +48,11 @@ if {$design eq "hfm_tile"} {
   close $file
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-  set synthesized [expr {100.0 * [dict get $figures synth_cell_area_um2] / $core_area}]
+  # Spare cells count with the synthesized ones (specification, Spare cells); a floorplan without the figure fails.
+  if {![dict exists $figures spare_cell_area_um2]} { error "targets: no spare area in $build/floorplan.tsv" }
+  set synthesized [expr {100.0 * ([dict get $figures synth_cell_area_um2] + [dict get $figures spare_cell_area_um2]) / $core_area}]
   result "tile utilization" "58% of the core" \
-    [format "%.1f%% synthesized, %.1f%% %s" $synthesized [expr {100.0 * $cell_area / $core_area}] [expr {$routed ? "routed" : "placed"}]] \
+    [format "%.1f%% synthesized with spares, %.1f%% %s" $synthesized [expr {100.0 * $cell_area / $core_area}] [expr {$routed ? "routed" : "placed"}]] \
     [expr {abs($synthesized - 58.0) <= 1.0}]
 }
 
