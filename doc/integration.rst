@@ -94,10 +94,21 @@ The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``. They s
 5 ns period of the shift mode's constraints. Clock gates pass the clock while ``scan_en`` is high. ``scan_en`` must be low in the
 functional mode.
 
-Each chain threads three tile chains of 2,901 flip-flops and 557 or 558 flip-flops of the top, so the longest holds
-3 x 2,901 + 558 = 9,261. The sixteen chains shift together, and one load takes as many shift cycles as the longest chain has
-flip-flops, 9,261 x 5 ns = 46.3 us at 200 MHz. The lengths are those of release 1.0 and of the release 1.1 build (the stitching
-logs of the tile and the top at commit adc6505), since the clock gates of release 1.1 added no flip-flop.
+Each chain threads three tile chains of 2,916 flip-flops and 561 or 562 flip-flops of the top, so the longest holds
+3 x 2,916 + 562 = 9,310. The sixteen chains shift together, and one load takes as many shift cycles as the longest chain has
+flip-flops, 9,310 x 5 ns = 46.6 us at 200 MHz. The lengths are those of release 1.2, whose spare flip-flops (60 in a tile, 76
+at the top) are scan flops on the chains (the stitching logs of the tile and the top, and ``make scan-shift-final``). Releases
+1.0 and 1.1 had 2,901 and 557 or 558.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells for a metal-only fix (specification, Spare cells): 30 clusters in each tile
+and 38 at the top, instances named ``spare_<cluster>_<cell>_<n>``, with their input ties ``spare_<cluster>_tie_<n>``. Their
+gates' inputs are tied low and their outputs open; their flip-flops are on the clock tree and the scan chains. They are part
+of the base layers: keep them, and count them in any cell or power figure taken from the netlist. A later fix rewires them in
+metal only with ``make eco-metal`` and is signed off with ``signoff/LEVEL.eco.toml``, whose frozen check holds the base
+layers, ports, pins and outline.
 
 Use
 ---
