@@ -10,6 +10,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 
 # laypnr runs the OpenROAD Tcl of flow/; openroad itself draws the pictures, which laypnr can't.
 PLACE_AND_ROUTE = laypnr -exit
+
+# laypnr's settings for flat timing, so that its timer reads as the sign-off's.
+FLAT_TIMER_HOOK = tools/flat_timer_hook.tcl
 DRAW = QT_QPA_PLATFORM=offscreen openroad -exit
 
 # openroad extracts for the timing views: laypnr's extract_parasitics read 11% more capacitance than sign-off's extraction
