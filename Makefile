@@ -293,10 +293,16 @@ targets: $(TILE)/place.odb $(TOP)/place.odb
 targets-final: $(TILE)/final.odb $(TILE)/final.spef $(TOP)/final.odb
 	@$(call targets_of,final)
 
-# Flat timing of the routed top with the tiles' own netlists and parasitics, set against each level's sign-off slack.
-.PHONY: flat-timing
+# Flat timing of the routed top with the tiles' own netlists and parasitics, set against each level's sign-off slack,
+# and the boundary between a tile and the top endpoint by endpoint; the four sessions run side by side. The router's
+# timer takes two minutes a session, with the inputs of a gate timed one by one as sign-off times them.
+# flat-timing-signoff-timer times the functional mode at SS in OpenROAD, the timer that sign-off runs, which takes
+# far longer on the whole design (runs/flat_timing.rst, "Boundary of release 1.2").
+.PHONY: flat-timing flat-timing-signoff-timer
 flat-timing:
-	TIMER="$(PLACE_AND_ROUTE)" scripts/flat_timing
+	TIMER="$(PLACE_AND_ROUTE)" FLAT_TIMER_HOOK=$(FLAT_TIMER_HOOK) scripts/flat_timing
+flat-timing-signoff-timer:
+	TIMER="openroad -no_init -exit" FLAT_TIME_LIMIT=5400 FLAT_OUT=build/flat_timing_openroad scripts/flat_timing func:SS
 
 # CI
 # Each step runs whatever the others gave; the list ends with a count of passed and failed steps.

@@ -1,5 +1,5 @@
 set platform $::env(PLATFORM_DIR)
-set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 2}]
+if {[info commands set_thread_count] ne ""} { set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 2}] }
 
 # EXTRACTION
 # A level's layout, for a corner whose SPEF its sign-off run lacks, in a session of its own. The technology LEF has no
@@ -33,6 +33,8 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 
 proc ps {value} { format %.2f $value }
+set ::began [clock seconds]
+proc phase {name} { puts "phase $name at [expr {[clock seconds] - $::began}] s" }
 
 # Each line of a report must match one of the patterns, or the run stops.
 proc unparsed {file number line} {
@@ -40,6 +42,16 @@ proc unparsed {file number line} {
 }
 
 # LIBRARIES
+# The timer: the router's, whose hook FLAT_TIMER_HOOK names (tools/), OpenROAD, which sign-off runs, or OpenSTA alone.
+if {[info exists ::env(FLAT_TIMER_HOOK)]} {
+  set timer router
+} elseif {[namespace exists ::ord]} {
+  set timer openroad
+} else {
+  set timer opensta
+}
+puts "flat timer $timer"
+
 # The session only times, so the cells link from Liberty alone. The sequential views are the run-time copies whose
 # clock gates pass the clock whatever their enables hold, as at sign-off.
 foreach vt {LVT RVT} {
@@ -58,9 +70,23 @@ read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 # No Liberty view of the tile is read, so each tile instance links to the tile's routed netlist. The router's own
 # netlists also list fill, decap and tap cells, which have no view and no pins and stay empty boxes; any other cell
 # without a view stops the run.
+# OpenROAD builds its database from the netlists and wants the cells' physical views for that.
+if {$timer eq "openroad"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeram7_128x64.lef
+}
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier hfm_top
+# OpenROAD and the router keep the hierarchy with -hier, OpenSTA of its own; OpenROAD names each tile's module after
+# the instance.
+if {$timer eq "opensta"} { link_design hfm_top } else { link_design -hier hfm_top }
+# The router's timer delays a gate whose inputs switch together, which sign-off's does not. Its hook has it time them
+# one by one, as sign-off does (runs/flat_timing.rst, "Boundary of release 1.2").
+if {$timer eq "router"} { source $::env(FLAT_TIMER_HOOK) }
 set refs {}
 foreach cell [get_cells -hierarchical *] {
   dict set refs [get_property $cell ref_name] $cell
@@ -72,24 +98,29 @@ dict for {ref cell} $refs {
   lappend boxes $ref
 }
 puts "empty boxes: [lsort $boxes]"
-set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == hfm_tile" *] { get_full_name $cell }]]
+set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name =~ hfm_tile*" *] { get_full_name $cell }]]
 if {![llength $tiles]} { error "no hfm_tile instance in $::env(FLAT_TOP_NETLIST)" }
 puts "flat tiles [llength $tiles] [join $tiles ,]"
 
 # PARASITICS
+phase parasitics
 read_spef $::env(FLAT_TOP_PARASITICS)
 foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_PARASITICS)
 }
 
 # CONSTRAINTS
+phase constraints
 # The top's SDC as sign-off reads it, after the tree. Its port budgets count from the mean clock arrival of all
 # registers, here the tiles' registers too.
 set ::clock_tree_built 1
 read_sdc constraints/hfm_top.$mode.sdc
 set_propagated_clock [all_clocks]
-# The SDC sets the output loads after the parasitics were read; the top's port nets see them once read again.
-read_spef $::env(FLAT_TOP_PARASITICS)
+# The SDC sets the output loads after the parasitics were read. The router's timer applies them to the top's port
+# nets only once the SPEF is read again; OpenSTA applies them as they come, and a second reading there takes longer
+# than the rest of the session.
+if {$timer eq "router"} { read_spef $::env(FLAT_TOP_PARASITICS) }
+phase timing
 
 # A script named in FLAT_THEN takes over the linked, annotated and constrained session, and ends it.
 if {[info exists ::env(FLAT_THEN)]} {
@@ -137,6 +168,7 @@ puts "flat annotation [llength $loaded] $unloaded $partial"
 foreach name [lrange $loaded 0 9] { puts "unannotated driver with loads: $name" }
 
 # WORST PATHS
+phase paths
 foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded -digits 2 > $out/$check.rpt
 
@@ -257,5 +289,68 @@ foreach {check side} {setup max hold min} {
     set ends [expr {[dict exists $count $name] ? [dict get $count $name] : 0}]
     set where [expr {[dict exists $worst $name] ? [join [lrange [dict get $worst $name] 1 2] { }] : "- -"}]
     puts "flat split $check $name $ends $flat $own $difference $where"
+  }
+}
+
+# BOUNDARY, ENDPOINT BY ENDPOINT
+phase boundary
+# Every endpoint of the top's own sign-off table whose worst path crosses a tile's pins is timed flat through the same
+# pins: out of a tile, from its output pin to the same top endpoint; into a tile, the worst path through its input pin;
+# between tiles, through both; from a top port into a tile, from that port through the pin. boundary_CHECK.tsv lists each endpoint with both slacks and flat minus level, in ps.
+proc tile_pin {name} { regexp {^u_tile_\d+/[^/]+$} $name }
+foreach {check side} {setup max hold min} {
+  set stream [open $::env(FLAT_TOP_FIGURES)]
+  set table [open $out/boundary_$check.tsv w]
+  puts $table "class\tstart\tend\tlevel_ps\tflat_ps\tdifference_ps"
+  set number 0
+  set stats {}
+  while {[gets $stream line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} continue
+    lassign $fields - - - - slack end start
+    set out_of [tile_pin $start]
+    set into [tile_pin $end]
+    if {!$out_of && !$into} continue
+    # A path from one of the top's input ports into a tile is a port path: its budget counts from the mean clock
+    # arrival, which flat includes the tiles' registers. It is listed apart from the register paths of the boundary.
+    if {$into && [string first / $start] < 0} {
+      set class port_to_tile
+      set through [list -from [get_ports $start] -through [get_pins $end]]
+    } elseif {$out_of && $into} {
+      set class tile_to_tile
+      set through [list -through [get_pins $start] -through [get_pins $end]]
+    } elseif {$out_of} {
+      set class tile_to_top
+      set through [list -through [get_pins $start] -to [get_pins -quiet $end]]
+      if {[string first / $end] < 0} { set through [list -through [get_pins $start] -to [get_ports $end]] }
+    } else {
+      set class top_to_tile
+      set through [list -through [get_pins $end]]
+    }
+    set paths [find_timing_paths -path_delay $side {*}$through -group_path_count 1]
+    if {![llength $paths]} { error "no flat $side path for $start -> $end (line $number of $::env(FLAT_TOP_FIGURES))" }
+    set flat [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+    set level [expr {$slack * 1000.0}]
+    set difference [expr {$flat - $level}]
+    puts $table "$class\t$start\t$end\t[ps $level]\t[ps $flat]\t[ps $difference]"
+    if {![dict exists $stats $class]} { dict set stats $class [list 0 $difference $difference 0] }
+    lassign [dict get $stats $class] count low high beyond
+    dict set stats $class [list [incr count] [expr {min($low, $difference)}] [expr {max($high, $difference)}] \
+      [expr {$beyond + (abs($difference) > 2.0)}]]
+  }
+  close $stream
+  close $table
+  foreach class {tile_to_top top_to_tile tile_to_tile port_to_tile} {
+    # The register classes must be there; the functional mode times no path from the scan ports into the tiles.
+    if {![dict exists $stats $class] && $class in {tile_to_top top_to_tile}} {
+      error "no $class endpoint for $check in $::env(FLAT_TOP_FIGURES)"
+    }
+    if {![dict exists $stats $class]} {
+      puts "flat boundary $check $class 0 - - 0"
+      continue
+    }
+    lassign [dict get $stats $class] count low high beyond
+    puts "flat boundary $check $class $count [ps $low] [ps $high] $beyond"
   }
 }
