@@ -50,7 +50,8 @@ if {[info exists ::env(FLAT_TIMER_HOOK)]} {
 } else {
   set timer opensta
 }
-puts "flat timer $timer"
+# The log names the command that runs the session, which the kind above cannot tell from OpenROAD without the hook.
+puts "flat timer [expr {[info exists ::env(FLAT_TIMER_NAME)] ? $::env(FLAT_TIMER_NAME) : $timer}]"
 
 # The session only times, so the cells link from Liberty alone. The sequential views are the run-time copies whose
 # clock gates pass the clock whatever their enables hold, as at sign-off.
