@@ -5,7 +5,7 @@ hfm_tile,bench_mip_bank_occupancy,0.549
 hfm_tile,bench_mip_reads_per_test,0.347
 hfm_tile,bench_mip_tests_per_cycle,6.321
 hfm_tile,bench_mip_tests_per_cycle_whole_run,6.197
-hfm_tile,cell_area_um2,8981.44
+hfm_tile,cell_area_um2,9156.66
 hfm_tile,core_area_um2,13219.9
 hfm_tile,die_area_um2,13723.7
 hfm_tile,excepted_endpoints,0
@@ -23,7 +23,7 @@ hfm_top,bench_mip_bank_occupancy,0.549
 hfm_top,bench_mip_reads_per_test,0.347
 hfm_top,bench_mip_tests_per_cycle,6.321
 hfm_top,bench_mip_tests_per_cycle_whole_run,6.197
-hfm_top,cell_area_um2,8969.06
+hfm_top,cell_area_um2,9181.24
 hfm_top,core_area_um2,275708
 hfm_top,die_area_um2,278784
 hfm_top,excepted_endpoints,16
