@@ -702,9 +702,100 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - release.rst
+   * - R26
+     - bc729e4
+     - tile, 1.2 layouts with spares and the clock input buffer
+     - whole sign-off, SIGNOFF PASS, 28 passed (frozen n/a); 13.51 mW; record 20 of 20
+     - +24.9 ps (sign-off)
+     - 0
+     - +7.05 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,157 um2
+     - spares_eco.rst
+   * - R27
+     - bc729e4
+     - top, 1.2 layouts with spares, on R26's views
+     - ``--only structure,size,placement,slack,electrical,clocks,equiv,crossings``: 8 passed, PARTIAL
+     - +30.4 ps (sign-off)
+     - 0
+     - +8.05 ps (FF)
+     - 0
+     - -
+     - 9,181 um2
+     - spares_eco.rst
+   * - E1
+     - ad5590a
+     - top, metal-only ECO trial in a scratch folder
+     - ``make eco-metal`` with a throw-away change of three gates and a register: 29 s, 8 nets routed again, 0 markers;
+       frozen check PASS (base layers, ports, pins, outline: 0 changes)
+     - +11.9 ps (router)
+     - 0
+     - +8.3 ps
+     - -
+     - 0 markers
+     - -
+     - spares_eco.rst
+   * - F6
+     - 264e674
+     - flat, R26 and R27
+     - flat timing with the timer hook; every register endpoint between a tile and the top within 2 ps
+     - +22.07 ps (flat)
+     - 0
+     - +7.09 ps (FF)
+     - -
+     - -
+     - -
+     - flat_timing.rst
+   * - F6n
+     - 264e674
+     - flat, R26 and R27, func SS
+     - as F6 without the timer hook: 47 endpoints out of the tiles up to 7.86 ps worse flat
+     - +22.07 ps (flat)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - flat_timing.rst
+   * - R28
+     - 264e674
+     - tile, release run, fresh clone
+     - whole sign-off with --release, SIGNOFF PASS, 28 passed; 13.51 mW; mutants 27 of 30, 15 of 20
+     - +24.9 ps (sign-off)
+     - 0
+     - +7.05 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,157 um2
+     - release.rst
+   * - R29
+     - 264e674
+     - top, release run, fresh clone
+     - whole sign-off with --release, SIGNOFF FAIL on the record alone (cell area +2.4%); 29 passed; 280.6 mW
+     - +30.4 ps (sign-off)
+     - 0
+     - +8.05 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,181 um2
+     - release.rst
+   * - F7
+     - 264e674
+     - flat, release run
+     - flat timing PASS; boundary as F6
+     - +22.07 ps (flat)
+     - 0
+     - +7.09 ps (FF)
+     - -
+     - -
+     - -
+     - release.rst, flat_timing.rst
 
 The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
-``make images`` from the placed and routed databases of release 1.1, the layouts of R19 (tile) and R20 and R21 (top).
+``make images`` from the placed and routed databases of release 1.2, the layouts of R26 and R27, which the release run
+rebuilt unchanged. ``hfm_tile_spares.png`` and ``hfm_top_spares.png`` (``make spares``) mark the spare cells of the same
+layouts in red.
 
 Release 1.0 is commit 67b6fe9 (runs R14, R15 and F3, ``release.rst``). ``release_manifest.csv`` is the manifest that
 ``make handoff`` wrote in that run, copied unchanged.

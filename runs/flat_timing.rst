@@ -426,6 +426,85 @@ Not checked for 1.1:
   timers' difference on the same inputs
 * flat timing in sign-off's timer, which would separate the boundary from the timers on every endpoint directly
 
+Boundary of release 1.2, runs F6 and F7
+---------------------------------------
+
+Two changes address the two causes found in F4.
+
+* The tile's clock pin. The tile now has a clock input buffer (``BUFx6f``) beside its clock pin, put there once the tree
+  stands (``flow/hfm_tile/clock.tcl``), so that the whole tree, the long wire to its root included, lies behind it. The
+  view's clock pin carries 1.35 fF, the buffer's input and a short wire, where in 1.1 it lumped 9.59 fF of wire and root
+  buffer at the pin. A Liberty view has no place for the wire's resistance, so the fix moves the wire behind a cell whose
+  delay the view's arcs do carry.
+* The timers. Flat timing runs in the router's timer, which adds a delay where several inputs of a gate switch together;
+  sign-off's timer, OpenSTA inside OpenROAD, adds none. A hook of the flow (``tools/flat_timer_hook.tcl``) now has the
+  router time each input alone. On R25's inputs, OpenSTA run standalone gave sign-off's slack within 0.01 ps on 7,889 of
+  the 7,905 boundary endpoints of the functional mode at SS (the rest are port paths whose budgets the probe referenced
+  differently); the router's timer with the hook gives the flat figures below.
+
+``scripts/flat_timing`` now also compares the boundary endpoint by endpoint in every session. Each endpoint of the top's
+sign-off table whose worst path crosses a tile's pins is timed flat through the same pins, and ``boundary_CHECK.tsv`` in each
+session's folder lists it with both slacks. Classes: tile to top (from a tile's output pin to the same top endpoint), top to
+tile (the worst path through a tile's input pin from a top register), tile to tile (through both pins), and port to tile
+(from a top port through a tile's input pin).
+
+Run F6 timed the 1.2 layouts flat before the release run: the tile of R26 and the top of its partial run R27, with both runs'
+SPEFs, four sessions side by side in 122 s. Ranges are flat minus the top's sign-off, in ps, with the count beyond 2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - tile to top
+     - top to tile
+     - tile to tile
+     - port to tile
+   * - func, SS, setup
+     - 1,223: -0.18 to +1.04, 0
+     - 2,808: -0.48 to +0.33, 0
+     - 32: +0.52 to +18.37, 24
+     - none timed
+   * - func, FF, hold
+     - 986: -0.39 to +0.18, 0
+     - 2,808: -0.10 to +0.32, 0
+     - 32: +0.03 to +10.12, 24
+     - 16: +3.53 to +3.73, 16
+   * - shift, SS, setup
+     - 1,223: -0.18 to +1.04, 0
+     - 2,808: -0.48 to +0.33, 0
+     - 32: +0.52 to +18.37, 24
+     - 16: -8.47 to -8.13, 16
+   * - shift, FF, hold
+     - 986: -0.39 to +0.18, 0
+     - 2,808: -0.10 to +0.32, 0
+     - 32: +0.03 to +10.12, 24
+     - 16: +3.53 to +3.73, 16
+
+Every register endpoint between a tile and the top agrees with the top's sign-off within 2 ps, endpoint by endpoint, at SS
+setup and FF hold in both modes, as F2 did for 1.0: at most 1.04 ps, against 2.63 ps optimistic and 2.34 ps pessimistic in
+F4. The same session without the hook (run F6n, functional mode at SS) read 47 endpoints out of the tiles up to 7.86 ps worse
+flat, the timers' switching delay alone, with every other figure unchanged.
+
+Outside the register classes:
+
+* Tile to tile: the 8 paths from one tile's ``scan_out`` into the next tile's ``scan_in`` agree within 0.22 ps. The 24 paths
+  that leave a tile and come back into the same tile read 4.57 to 18.37 ps better flat: launch and capture share the tile's
+  own clock tree, whose common part flat timing credits and a timing view cannot, since it carries the tree inside its
+  arcs. The top's sign-off is the pessimistic side.
+* Port to tile: the 16 paths from the top's ``scan_in`` ports into the tiles' first chain stages count their budget from
+  the mean clock arrival, which flat includes the tiles' registers (560.75 ps at SS flat against 554.14 ps at the top's
+  sign-off), so they move with that reference, as in F2. They are timed in the shift mode, where they keep over 2 ns.
+
+OpenSTA alone and OpenROAD were also tried on the whole flat design, as sign-off's timer, in the functional mode at SS.
+Neither gave a figure. OpenSTA was still in its constraints step, where the port budgets find the mean clock arrival over
+every register, after 20 minutes and was stopped. OpenROAD, on the 1.2 layouts (R26 and R27), read the netlists and
+parasitics in 8 minutes, the constraints in 14 and finished its first timing after 22, but then the annotation check's
+driver names did not resolve in its hierarchical mode ("net 'NULL' not found") and the session reached its 50-minute
+limit there. The comparison above therefore rests on the router's timer with the hook, and on the standalone probe of
+R25's inputs. ``make flat-timing-signoff-timer`` keeps the OpenROAD session for a later try.
+
+Run F7, the flat timing of the release run (``release.rst``), gave the same figures as F6 line for line.
+
 Failures and open points
 ------------------------
 

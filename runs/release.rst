@@ -223,6 +223,42 @@ Not checked in this run
 * The SRAMs are black boxes in drc and LVS, with typical timing only.
 * Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
 
+Release 1.2, first run (264e674)
+================================
+
+Commit 264e674 adds the spare cells, the tile's clock input buffer, the metal-only ECO stage and the endpoint-by-endpoint
+boundary comparison to release 1.1. Its release run started from one fresh clone in a folder beside the locked limits, with an
+empty build folder and an empty HOME, and ran ``make signoff SIGNOFF_FLAGS="-j 12 --release"`` and then ``make handoff``
+(22:18 to 00:57 UTC). It rebuilt both levels to GDS with routed DEF files equal (sha256) to those of R26 and R27, then ran
+the tile's whole sign-off (R28), the top's (R29, drc 6,274 s), flat timing (F7) and the own checks.
+
+.. code-block:: text
+
+    R28  SIGNOFF PASS hfm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    R28  all: 90 % (at least 85), 27 of 30 caught; control: 75 % (at least 70), 15 of 20 caught
+    R28  record 20 of 20
+    R29  FAIL  record       19 of 20 items passed
+    R29          fail cell_area_um2: 9181.2, recorded as 8969.1 (within 179)
+    R29  SIGNOFF FAIL hfm_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+    R29  all: 96.667 % (at least 85), 29 of 30 caught; control: 70 % (at least 70), 14 of 20 caught
+    lock (both runs): 0 of 60 locked files are missing or changed; 0 pending rows are not on the locked list
+    handoff: FAIL, no signed-off run of hfm_top
+
+Main figures, R28 and R29: power 13.51 mW in the tile and 280.6 mW at the top with its tiles (1.1: 13.38 and 278.3 mW), setup
+at SS +24.9 and +30.4 ps, hold at FF +7.05 and +8.05 ps, static drop 0.26% and 1.64%, cell area 9,156.7 and 9,181.2 um2 (1.1:
+8,981.4 and 8,969.1). The bench figures are 1.1's: bench_cycles 10,226 and 6.321 mip tests per cycle sustained.
+
+The top failed only its record: the spares (168.4 um2 with their ties) and the rebuilt layout moved its cell area 2.4% above
+1.1's record, where 2% is allowed. The tile's moved 2.0% and passed. The record's cell areas of both levels were renewed from
+these layouts by ``signoff run signoff/LEVEL.toml --only placement --record`` on a build with the same DEF files; no other
+figure moved beyond 2%. A release needs a new run of the renewed commit, sign-off and hand-off from one clone; it was not
+made in this session.
+
+Flat timing F7 passed, with the boundary of F6 line for line: every register endpoint between a tile and the top within
+1.04 ps, setup at SS +22.07 ps and hold at FF +7.09 ps flat (``flat_timing.rst``). The own checks passed: targets of both
+levels, the floorplan and scan rules (4 chains of 2,916 in the tile, 16 of 561 or 562 at the top), the scan shift of both
+levels and the reset X check.
+
 Release 1.1
 ===========
 

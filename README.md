@@ -7,6 +7,21 @@ for the first hit. Twelve hardened marcher tiles (`hfm_tile`) sit under a top le
 
 ![Top level routed at 1056 x 264 um: twelve tiles facing the spine, the SRAM banks and crossbar in the centre](runs/hfm_top_route.png)
 
+**Release 1.2, not yet released.** An ECO-ready base with 1.1's function, outline, pins, power grid and targets. Both levels
+carry spare cells for a metal-only fix (specification, Spare cells): 30 clusters in each tile and 38 at the top, 1,080 and
+1,368 spares (about 2% of each level's cells), laid and fixed before placement, inputs tied, outputs open, spare flops on the
+tree and the scan chains (runs/spares_eco.rst, runs/hfm_tile_spares.png, runs/hfm_top_spares.png). `make eco-metal` rewires
+spares on a routed level and routes only the touched nets again; its trial at the top (E1) took 29 s and passed sign-off's
+frozen check with the base layers, ports, pins and outline unchanged. The tile has a clock input buffer beside its clock
+pin, so its timing view carries the clock wire in its arcs, and flat timing reads as sign-off's timer: every register
+endpoint between a tile and the top now agrees within 2 ps (runs/flat_timing.rst, "Boundary of release 1.2"). The release
+run of commit 264e674, from one fresh clone beside the locked limits with an empty HOME and build folder, gave SIGNOFF PASS
+for the tile (R28) and SIGNOFF FAIL for the top (R29) on the record alone: the spares moved the top's cell area 2.4% above
+the record of 1.1 (9,181.2 against 8,969.1 um<sup>2</sup>, 2% allowed), and every other check of R29 passed. Flat timing F7 and
+the own checks passed; `make handoff` then stopped, as it must, on the top's failed run. The record's cell areas of both
+levels are renewed from the same layouts (runs/release.rst). The release run of the renewed commit, sign-off and hand-off
+from one clone, is still to be made, so 1.1 stays the released version.
+
 **Release 1.1 at commit e9caa2a.** The RTL, reopened for power alone, puts the registers of the solver, stepper, hit, fetch
 and dispatch units behind valid-based clock gates (runs/rtl_freeze.rst), and the flow now estimates wires from the extraction
 rules and references each corner's port budgets to its own register (runs/port_hold.rst). Both levels were rebuilt on the
@@ -26,6 +41,49 @@ the tile's mutant bar (25 of 30 against 26).
 levels to GDS and gave SIGNOFF PASS at both levels with `--release`: the tile's run R14 and the top's run R15, which holds the
 tile's verdict on the same GDS. Flat timing (F3) and the own checks passed in the same run, and `make handoff` built the hand-off
 folder from it (runs/release.rst). `git checkout 67b6fe9 && make signoff` rebuilds it.
+
+## Release 1.2 targets
+
+Figures name the run. R28, R29 and F7 are the release run, with `--release`, of commit 264e674 from a fresh clone
+(runs/release.rst). R26, R27 and F6 are the same layouts before it, E1 the ECO trial (runs/spares_eco.rst).
+
+| target | specification | 1.2 | run | 1.1 (R24, R25) | status |
+| --- | --- | --- | --- | --- | --- |
+| function | 1.1's: every bench run as before | bench_cycles 10,226, 6.321 mip tests per cycle sustained, every hit equal to the model; tb/ and the locked cases unchanged, `signoff lock` passes | R28, R29 | the same | met |
+| tile power, sustained workload, TT | at most 14.8 mW | 13.51 mW | R28 | 13.38 mW | met |
+| top power with its tiles | at most 300 mW | 280.6 mW | R29 | 278.3 mW | met |
+| setup at SS | at least +15 ps | tile +24.9 ps, top +30.4 ps; flat +22.07 ps | R28, R29, F7 | +21.9 ps, +34.2 ps | met |
+| hold at FF | at least +5 ps | tile +7.05 ps, top +8.05 ps; flat +7.09 ps | R28, R29, F7 | +6.0 ps, +9.4 ps | met |
+| static drop | tile 1%, top 2% | tile 0.26%, top 1.64% | R28, R29 | 0.22%, 1.64% | met |
+| tile utilization | 58% within one point, spares counted | 58.2% of the core by synthesized and spare cells, 69.2% routed | `make targets-final` in the release run | 57.2% | met |
+| spares | about 2% of each level's cells, clusters over the whole core and along the spine | tile 1,080 in 30 clusters (2.11% of cells with their ties, 1.45% of cell area); top 1,368 in 38 clusters (2.19%, 1.83%) | `make spares` | none | met |
+| spares in the proved netlist | equiv and rtl pass with them, nothing listed for them | pass at both levels, no entry | R28, R29 | - | met |
+| metal-only ECO stage | tried on the routed base, frozen check | 29 s, 8 nets routed again, frozen PASS with 0 changes to base layers, ports, pins and outline | E1 | - | met |
+| boundary, flat against each level | within 2 ps endpoint by endpoint, SS setup and FF hold, both modes | every register endpoint between a tile and the top within 1.04 ps | F6, F7 | up to 2.63 ps (F4) | met |
+| SIGNOFF PASS with `--release`, and the hand-off, from one clone | both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on the record alone (cell area +2.4% from the spares), so `make handoff` stopped; record renewed, run of the renewed commit still to be made | R28, R29 | PASS, hand-off by a later commit | not met |
+
+Held from 1.1 by R28 and R29 on the 1.2 layouts: outline and die areas, pin order, layers, power grid, SLVT share (0%),
+channels, the sixteen scan chains at the ports, coverage, mutants (tile 27 of 30, 15 of 20, top 29 of 30, 14 of 20) and the register-file report.
+
+Open in release 1.2:
+
+- The release run with the renewed record: sign-off with `--release` and `make handoff` from one fresh clone. R29 failed only
+  on the record's cell area, which the spares moved, and the layouts do not change with the record.
+- Flat timing in sign-off's own timer was tried twice and gave no figure (runs/flat_timing.rst, "Boundary of release 1.2"):
+  OpenSTA alone was still reading the constraints after 20 minutes, and OpenROAD timed the design in 22 minutes but stopped
+  at its 50-minute limit in the annotation check, whose driver names did not resolve in its hierarchical mode. Flat timing
+  therefore runs in the router's timer, with a hook that times a gate's inputs one by one as sign-off does; a standalone
+  OpenSTA probe reproduced the top's sign-off within 0.01 ps on 7,889 of 7,905 boundary endpoints of 1.1.
+  `make flat-timing-signoff-timer` keeps the OpenROAD session and fails today.
+- Outside the register boundary: the 24 scan paths that leave a tile and return into it read 4.6 to 18.4 ps better flat, the
+  common clock credit that a timing view cannot carry (the top's sign-off is the safe side), and the 16 paths from the top's
+  `scan_in` ports into the tiles move with the mean clock arrival, which flat includes the tiles' registers (up to 8.5 ps).
+- The ECO stage repairs no timing. In its trial, new loads on a fill writer net that fans out to the crossbar cost 13.2 ps of
+  setup at the router's extraction; a real fix taps such a net through a spare buffer and is signed off in full with
+  `signoff/LEVEL.eco.toml`. A fix inside the tile also needs new tile views and a top run on them; the stage does not chain
+  those.
+- The spares' cost is in the figures: the tile's power moved from 13.38 to 13.51 mW with the spares, the clock input buffer
+  and the rebuilt layout.
 
 ## Release 1.1 targets
 
@@ -57,7 +115,7 @@ Open in release 1.1:
   F4"). The tile's view puts its clock pin's load at the pin, so the top's leaf clock buffers read 1.4 to 2.7 ps slower at
   sign-off than flat. The top's sign-off is therefore pessimistic for setup out of the tiles (2.34 ps on the worst path) and
   optimistic for setup into them, by at most 2.63 ps, where that class keeps +72.59 ps. Hold at FF is within 2 ps on every
-  boundary endpoint. A view that carries the tile's clock wire was not tried.
+  boundary endpoint. A view that carries the tile's clock wire was not tried. (Met in release 1.2.)
 - Mutant survivors: tile 22 and 23, top 20, and the control draws' 93, 97, 99, 103 and 107 (tile) and 91, 93, 98, 105, 106
   and 107 (top) are argued in runs/mutants.rst, some under their 1.0 numbers where the draw renumbered them, not proved. Tile 28 is proved by `make mutant-proof`, which the sign-off does
   not count. Tile 13 is caught only by rays whose reciprocal on one axis is the zero code while their direction there is
@@ -67,7 +125,7 @@ Open in release 1.1:
   those bits is argued from the RTL (runs/rtl_freeze.rst).
 - The solver's multipliers still switch on every issue; operand isolation was not tried.
 - On the frozen outline the gated tile fills 57.2% of the core with synthesized cells, against the plan's 58% (the floorplan
-  check allows one point).
+  check allows one point). With the spares of 1.2 it is 58.2%.
 - Run R17, the first 1.1 tile, sized its core from the smaller gated netlist and came out at 13,534 um<sup>2</sup>; the
   floorplan now fixes the core at the 1.0 size.
 
@@ -127,10 +185,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the tile through synthesis and
 placement with its constraint, macro and supply checks, the equivalence proof of the placed tile against the RTL, the top's
 placement on the routed tile's views, the floorplan and scan rules on both placed levels, and the early sign-off of both levels.
-It took 922 s on a clean clone of ebe838b (12 of 12 passed), and 1,845 s on a clean clone of e9caa2a beside its release run. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off
+It took 2,508 s on a clean clone of 3abe400 (12 of 12 passed) beside the 1.2 release run, 922 s on a clean clone of ebe838b, and 1,845 s on a clean clone of e9caa2a beside its release run. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off
 command at each level (the tile first, since the top reads its verdict), the flat timing across the hierarchy and the own checks
 on the routed databases; `make handoff` then builds the hand-off folder. Other targets: `make synth-tile place-tile views-tile
-synth-top place-top images targets register-file scan-shift xcheck mutant-proof`.
+synth-top place-top images spares targets register-file scan-shift xcheck mutant-proof eco-metal`.
 The cases in `tests/cases/` are written by `python3 tests/gen_cases.py` from the reference model in `model/`.
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the ASAP7 platform of
@@ -147,5 +205,5 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | `tb/` | the self-checking top-level testbench and its open items |
 | `constraints/`, `flow/`, `tools/` | SDC by level and mode; the layout scripts by stage and block; the tool hooks |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and open items; design files |
-| `scripts/` | own checks: floorplan and scan rules, targets, scan shift, reset X check; flat timing, register-file report, hand-off |
+| `scripts/` | own checks: floorplan and scan rules, targets, scan shift, reset X check; flat timing, register-file report, hand-off; spare counts and pictures |
 | `runs/` | the table of runs, their records and the layout pictures |
