@@ -62,8 +62,9 @@ Figures name the run. R28, R29 and F7 are the release run, with `--release`, of 
 | boundary, flat against each level | within 2 ps endpoint by endpoint, SS setup and FF hold, both modes | every register endpoint between a tile and the top within 1.04 ps | F6, F7 | up to 2.63 ps (F4) | met |
 | SIGNOFF PASS with `--release`, and the hand-off, from one clone | both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on the record alone (cell area +2.4% from the spares), so `make handoff` stopped; record renewed, run of the renewed commit still to be made | R28, R29 | PASS, hand-off by a later commit | not met |
 
-Held from 1.1 by R28 and R29 on the 1.2 layouts: outline and die areas, pin order, layers, power grid, SLVT share (0%),
-channels, the sixteen scan chains at the ports, coverage, mutants (tile 27 of 30, 15 of 20, top 29 of 30, 14 of 20) and the register-file report.
+Held from 1.1 on the 1.2 layouts, by R28 and R29 and the release run's own checks: outline and die areas, pins on their
+edges, layers, power grid, SLVT share (0%), channels, the sixteen scan chains at the ports, coverage and mutants (tile 27 of
+30, 15 of 20; top 29 of 30, 14 of 20). The register-file report comes with `make handoff`, which did not run past R29.
 
 Open in release 1.2:
 
