@@ -153,7 +153,8 @@ foreach line $lines {
     set pin [get_pins $name]
     set net [get_nets -quiet -of_objects $pin]
     set loads 0
-    if {$net ne ""} {
+    # An output without a net (a spare's open output) gives no net, or NULL where the timer keeps the hierarchy.
+    if {$net ni {"" NULL}} {
       set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
                        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
     }
@@ -173,13 +174,12 @@ phase paths
 foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded -digits 2 > $out/$check.rpt
 
-  with_output_to_variable text { report_worst_slack -$side -digits 4 }
-  if {![regexp "^worst slack $side (\\S+)\n*$" $text -> worst] || ![string is double $worst]} {
-    unparsed report_worst_slack 1 [string trim $text]
-  }
-  with_output_to_variable text { report_tns -$side -digits 4 }
-  if {![regexp "^tns $side (\\S+)\n*$" $text -> total] || ![string is double $total]} {
-    unparsed report_tns 1 [string trim $text]
+  # The timer's own figures, as numbers: a report caught into a variable hides its errors, and OpenSTA alone gave an
+  # empty text there after timing the whole design.
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  foreach value [list $worst $total] {
+    if {![string is double -strict $value]} { error "the timer gave '$value' as a $side slack" }
   }
   puts "flat slack $check [ps $worst] [ps $total]"
 }
@@ -299,6 +299,15 @@ phase boundary
 # pins: out of a tile, from its output pin to the same top endpoint; into a tile, the worst path through its input pin;
 # between tiles, through both; from a top port into a tile, from that port through the pin. boundary_CHECK.tsv lists each endpoint with both slacks and flat minus level, in ps.
 proc tile_pin {name} { regexp {^u_tile_\d+/[^/]+$} $name }
+# Each search starts from the startpoints in the fan-in of the pin that it goes through, which holds every path through
+# that pin: OpenSTA alone, given only -through and -to, searched the whole design again for each endpoint (about 5 s).
+set ::fanin {}
+proc fanin_of {name} {
+  if {![dict exists $::fanin $name]} {
+    dict set ::fanin $name [get_fanin -to [get_pins $name] -startpoints_only]
+  }
+  return [dict get $::fanin $name]
+}
 foreach {check side} {setup max hold min} {
   set stream [open $::env(FLAT_TOP_FIGURES)]
   set table [open $out/boundary_$check.tsv w]
@@ -320,14 +329,17 @@ foreach {check side} {setup max hold min} {
       set through [list -from [get_ports $start] -through [get_pins $end]]
     } elseif {$out_of && $into} {
       set class tile_to_tile
-      set through [list -through [get_pins $start] -through [get_pins $end]]
+      set through [list -from [fanin_of $start] -through [get_pins $start] -through [get_pins $end]]
     } elseif {$out_of} {
       set class tile_to_top
-      set through [list -through [get_pins $start] -to [get_pins -quiet $end]]
-      if {[string first / $end] < 0} { set through [list -through [get_pins $start] -to [get_ports $end]] }
+      set through [list -from [fanin_of $start] -through [get_pins $start] -to [get_pins -quiet $end]]
+      if {[string first / $end] < 0} { set through [list -from [fanin_of $start] -through [get_pins $start] -to [get_ports $end]] }
     } else {
       set class top_to_tile
-      set through [list -through [get_pins $end]]
+      set through [list -from [fanin_of $end] -through [get_pins $end]]
+    }
+    if {[lindex $through 0] eq "-from" && ![llength [lindex $through 1]]} {
+      error "no startpoint in the fan-in of the boundary pin for $start -> $end (line $number of $::env(FLAT_TOP_FIGURES))"
     }
     set paths [find_timing_paths -path_delay $side {*}$through -group_path_count 1]
     if {![llength $paths]} { error "no flat $side path for $start -> $end (line $number of $::env(FLAT_TOP_FIGURES))" }
