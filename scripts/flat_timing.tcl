@@ -299,15 +299,44 @@ phase boundary
 # pins: out of a tile, from its output pin to the same top endpoint; into a tile, the worst path through its input pin;
 # between tiles, through both; from a top port into a tile, from that port through the pin. boundary_CHECK.tsv lists each endpoint with both slacks and flat minus level, in ps.
 proc tile_pin {name} { regexp {^u_tile_\d+/[^/]+$} $name }
-# Each search starts from the startpoints in the fan-in of the pin that it goes through, which holds every path through
-# that pin: OpenSTA alone, given only -through and -to, searched the whole design again for each endpoint (about 5 s).
-set ::fanin {}
-proc fanin_of {name} {
-  if {![dict exists $::fanin $name]} {
-    dict set ::fanin $name [get_fanin -to [get_pins $name] -startpoints_only]
+# A search given -through is a whole new search of the design in OpenSTA alone (about 1.6 s an endpoint there, with or
+# without -from), so the two large classes are read from figures that the timed design already holds, and -through
+# serves only where they cannot tell.
+# Into a tile: every path through an input pin goes on to the loads of the pin's net inside the tile, which nothing else
+# drives, so the worst path through the pin is the worst slack on those loads.
+proc slack_into {pin side} {
+  set worst ""
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == input"] {
+    if {[get_property $load is_hierarchical]} continue
+    set slack [get_property $load slack_$side]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
   }
-  return [dict get $::fanin $name]
+  return $worst
 }
+# Out of a tile: the worst path to the top's endpoint, where it leaves the tile straight from the driver of the pin's net.
+proc slack_out_of {pin end side} {
+  set tile [lindex [split $pin /] 0]
+  set drivers [lmap driver [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == output"] {
+    get_full_name $driver
+  }]
+  if {[llength $drivers] != 1} { return "" }
+  set to [expr {[string first / $end] < 0 ? [get_ports $end] : [get_pins $end]}]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -to $to -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  if {$worst eq ""} { return "" }
+  # The router's timer sometimes refuses the points of a path that it returned; the search through the pin then decides.
+  if {[catch {lmap point [get_property $worst points] { get_full_name [get_property $point pin] }} names]} {
+    incr ::refused
+    return ""
+  }
+  set at [lsearch -exact $names [lindex $drivers 0]]
+  if {$at < 0 || $at + 1 >= [llength $names] || [string match $tile/* [lindex $names $at+1]]} { return "" }
+  return [get_property $worst slack]
+}
+set quick {}
+set ::refused 0
 foreach {check side} {setup max hold min} {
   set stream [open $::env(FLAT_TOP_FIGURES)]
   set table [open $out/boundary_$check.tsv w]
@@ -329,21 +358,29 @@ foreach {check side} {setup max hold min} {
       set through [list -from [get_ports $start] -through [get_pins $end]]
     } elseif {$out_of && $into} {
       set class tile_to_tile
-      set through [list -from [fanin_of $start] -through [get_pins $start] -through [get_pins $end]]
+      set through [list -through [get_pins $start] -through [get_pins $end]]
     } elseif {$out_of} {
       set class tile_to_top
-      set through [list -from [fanin_of $start] -through [get_pins $start] -to [get_pins -quiet $end]]
-      if {[string first / $end] < 0} { set through [list -from [fanin_of $start] -through [get_pins $start] -to [get_ports $end]] }
+      set through [list -through [get_pins $start] -to [get_pins -quiet $end]]
+      if {[string first / $end] < 0} { set through [list -through [get_pins $start] -to [get_ports $end]] }
     } else {
       set class top_to_tile
-      set through [list -from [fanin_of $end] -through [get_pins $end]]
+      set through [list -through [get_pins $end]]
     }
-    if {[lindex $through 0] eq "-from" && ![llength [lindex $through 1]]} {
-      error "no startpoint in the fan-in of the boundary pin for $start -> $end (line $number of $::env(FLAT_TOP_FIGURES))"
+    set flat ""
+    if {$class eq "top_to_tile"} {
+      set flat [slack_into $end $side]
+    } elseif {$class eq "tile_to_top"} {
+      set flat [slack_out_of $start $end $side]
     }
-    set paths [find_timing_paths -path_delay $side {*}$through -group_path_count 1]
-    if {![llength $paths]} { error "no flat $side path for $start -> $end (line $number of $::env(FLAT_TOP_FIGURES))" }
-    set flat [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+    if {$flat ne ""} {
+      dict incr quick $class
+    } else {
+      set paths [find_timing_paths -path_delay $side {*}$through -group_path_count 1]
+      if {![llength $paths]} { error "no flat $side path for $start -> $end (line $number of $::env(FLAT_TOP_FIGURES))" }
+      set flat [get_property [lindex $paths 0] slack]
+    }
+    set flat [expr {$flat * 1.0}]
     set level [expr {$slack * 1000.0}]
     set difference [expr {$flat - $level}]
     puts $table "$class\t$start\t$end\t[ps $level]\t[ps $flat]\t[ps $difference]"
@@ -367,3 +404,4 @@ foreach {check side} {setup max hold min} {
     puts "flat boundary $check $class $count [ps $low] [ps $high] $beyond"
   }
 }
+puts "boundary endpoints read from the timed design, by class and over both checks: $quick; the rest searched through their pins, $::refused of them where the timer refused a path's points"
