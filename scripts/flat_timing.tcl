@@ -304,10 +304,16 @@ proc tile_pin {name} { regexp {^u_tile_\d+/[^/]+$} $name }
 # serves only where they cannot tell.
 # Into a tile: every path through an input pin goes on to the loads of the pin's net inside the tile, which nothing else
 # drives, so the worst path through the pin is the worst slack on those loads.
+proc loads_inside {pin} {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == input"] {
+    if {![get_property $load is_hierarchical]} { lappend loads $load }
+  }
+  return $loads
+}
 proc slack_into {pin side} {
   set worst ""
-  foreach load [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == input"] {
-    if {[get_property $load is_hierarchical]} continue
+  foreach load [loads_inside $pin] {
     set slack [get_property $load slack_$side]
     if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
   }
@@ -358,7 +364,11 @@ foreach {check side} {setup max hold min} {
       set through [list -from [get_ports $start] -through [get_pins $end]]
     } elseif {$out_of && $into} {
       set class tile_to_tile
-      set through [list -through [get_pins $start] -through [get_pins $end]]
+      # The second pin is given by its loads inside the tile: where a wire joins the two pins directly, OpenSTA alone
+      # finds no path through both pins.
+      set loads [loads_inside $end]
+      if {![llength $loads]} { set loads [get_pins $end] }
+      set through [list -through [get_pins $start] -through $loads]
     } elseif {$out_of} {
       set class tile_to_top
       set through [list -through [get_pins $start] -to [get_pins -quiet $end]]
