@@ -791,6 +791,50 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - release.rst, flat_timing.rst
+   * - R30
+     - 27692b9
+     - tile, release 1.2 run, fresh clone
+     - whole sign-off with --release, SIGNOFF PASS, 28 passed; 13.51 mW; mutants 27 of 30, 15 of 20; record 20 of 20
+     - +24.9 ps (sign-off)
+     - 0
+     - +7.05 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,157 um2
+     - release.rst
+   * - R31
+     - 27692b9
+     - top, release 1.2 run, fresh clone
+     - whole sign-off with --release, SIGNOFF PASS, 30 passed; 280.6 mW; mutants 29 of 30, 14 of 20; record 20 of 20
+     - +30.4 ps (sign-off)
+     - 0
+     - +8.05 ps (FF)
+     - 0
+     - 0 beyond stock rules
+     - 9,181 um2
+     - release.rst
+   * - F8
+     - 27692b9
+     - flat, release 1.2 run
+     - flat timing PASS; boundary as F6 and F7
+     - +22.07 ps (flat)
+     - 0
+     - +7.09 ps (FF)
+     - -
+     - -
+     - -
+     - release.rst, flat_timing.rst
+   * - H2
+     - 27692b9
+     - both levels, hand-off of the release 1.2 run
+     - ``make handoff`` in the release clone after R30 and R31: PASS, 22 files, manifest names 27692b9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release.rst
 
 The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
 ``make images`` from the placed and routed databases of release 1.2, the layouts of R26 and R27, which the release run
@@ -802,3 +846,6 @@ Release 1.0 is commit 67b6fe9 (runs R14, R15 and F3, ``release.rst``). ``release
 
 Release 1.1 is commit e9caa2a (runs R24, R25 and F5, ``release.rst``). ``release_1_1_manifest.csv`` is the manifest that
 ``make handoff`` wrote on that run's build with the scripts of d9412a5 (H1), copied unchanged.
+
+Release 1.2 is commit 27692b9 (runs R30, R31, F8 and H2, ``release.rst``). ``release_1_2_manifest.csv`` is the manifest
+that ``make handoff`` wrote in that run, copied unchanged.

@@ -259,6 +259,119 @@ Flat timing F7 passed, with the boundary of F6 line for line: every register end
 levels, the floorplan and scan rules (4 chains of 2,916 in the tile, 16 of 561 or 562 at the top), the scan shift of both
 levels and the reset X check.
 
+Release 1.2
+===========
+
+Release 1.2 is commit 27692b9: 264e674 with the record's cell areas renewed (d6dbb00), records and documents added, and
+flat timing naming in its log the command that timed each session (3abe400). The RTL, constraints, flow and every script
+that the build and the sign-off read are those of 264e674. The release run started from one fresh clone of 27692b9 in a
+folder beside the locked limits, with an empty build folder and an empty HOME, and ran ``make signoff SIGNOFF_FLAGS="-j 12 --release"`` and then ``make handoff`` in the same clone (01:29 to 04:14 UTC on
+25 December). It rebuilt both levels to GDS in 9 minutes, with routed DEF files equal (sha256) to those of R26, R27 and
+the first run, then ran the tile's whole sign-off (R30, 41 minutes), the top's (R31, 108 minutes, of which drc took
+6,458 s), flat timing (F8) and the own checks; ``make handoff`` (H2) took 4 minutes after them.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+    R30  SIGNOFF PASS hfm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    R30  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); control: 75 % (at least 70), 15 of 20 caught
+    R30  record 20 of 20 items passed
+    R31  SIGNOFF PASS hfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    R31  all: 96.667 % (at least 85), 29 of 30 caught; control: 70 % (at least 70), 14 of 20 caught
+    R31  record 20 of 20 items passed
+    lock (both runs): 0 of 60 locked files are missing or changed; 0 pending rows are not on the locked list
+    make signoff: exit 0; make handoff: handoff: PASS, 22 files in build/handoff
+
+Both records matched the renewed ``runs/signoff.csv`` (20 of 20 figures within 2%).
+
+Main figures
+------------
+
+The layouts are those of R28 and R29, and every figure of the first run's table above came out again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, R30
+     - top, R31
+   * - power, sustained workload
+     - 13.51 mW
+     - 280.6 mW with its tiles
+   * - setup at SS
+     - +24.9 ps
+     - +30.4 ps
+   * - hold at FF
+     - +7.05 ps
+     - +8.05 ps
+   * - static drop, VDD and VSS
+     - 0.26%, 0.24%
+     - 1.32%, 1.64%
+   * - cell area (record renewed)
+     - 9,156.7 um2
+     - 9,181.2 um2
+   * - wire length
+     - 306,720 um
+     - 1,299,700 um
+   * - mutants, all and control
+     - 27 of 30, 15 of 20
+     - 29 of 30, 14 of 20
+
+The bench figures are 1.1's: bench_cycles 10,226, 6.321 mip tests per cycle sustained and 6.197 over the whole run, every
+hit equal to the model.
+
+Flat timing and own checks
+--------------------------
+
+.. code-block:: text
+
+    func SS setup WNS 22.07 ps, hold WNS 17.40 ps; func FF setup WNS 210.57 ps, hold WNS 7.09 ps
+    shift SS setup WNS 1885.49 ps; shift FF hold WNS 7.09 ps
+    func SS setup tile_to_top    1223 endpoints, flat minus level   -0.18 to    1.04 ps, 0 beyond 2 ps
+    func SS setup top_to_tile    2808 endpoints, flat minus level   -0.48 to    0.33 ps, 0 beyond 2 ps
+    func FF hold tile_to_top      986 endpoints, flat minus level   -0.39 to    0.18 ps, 0 beyond 2 ps
+    func FF hold top_to_tile     2808 endpoints, flat minus level   -0.10 to    0.32 ps, 0 beyond 2 ps
+    flat_timing: 0 register endpoints between a tile and the top differ from the top's sign-off by more than 2 ps
+    flat_timing: 82 s in all, PASS
+    targets hfm_tile: all met
+    targets hfm_top: all met
+    check_floorplan hfm_tile: all passed     (4 chains of 2,916 flops)
+    check_floorplan hfm_top: all passed      (16 chains of 561 and 562 flops)
+    PASS scan shift hfm_tile: every chain shows its pattern after exactly its length
+    PASS scan shift hfm_top: every chain shows its pattern after exactly its length
+    PASS xcheck reset: no control output unknown after reset
+
+F8's lines equal F6's and F7's in every mode and corner (``flat_timing.rst``, "Boundary of release 1.2").
+
+Hand-off
+--------
+
+``make handoff`` ran in the same clone right after the sign-off, rebuilding nothing:
+
+.. code-block:: text
+
+    sdc check hfm_tile.func.sdc: setup 24.832 ps (netlist with the committed SDC 24.832), hold 17.399 ps (17.399)
+    sdc check hfm_tile.shift.sdc: setup 2681.902 ps (netlist with the committed SDC 2681.902), hold 17.399 ps (17.399)
+    sdc check hfm_top.func.sdc: setup 29.765 ps (netlist with the committed SDC 29.765), hold 28.656 ps (28.656)
+    sdc check hfm_top.shift.sdc: setup 1893.855 ps (netlist with the committed SDC 1893.855), hold 28.656 ps (28.656)
+    handoff: PASS, 22 files in build/handoff
+
+The folder holds 541 MB. Its manifest, ``release_1_2_manifest.csv`` beside this record, is copied from
+``build/handoff/manifest.csv`` as written: every file names commit 27692b9 and the sign-off runs' reports (tile
+dd40ba71..., top d1132a22...). The register-file report of the same step gives the file 24.7% of the tile's cell area (2,261.6
+of 9,148.3 um2, well taps and fillers aside) and its ports +238.5, +401.5, +382.7, +162.0 and +318.0 ps at SS, equal in all
+twelve tiles of the top.
+
+Not checked in this run
+-----------------------
+
+* drc ran on the windows that the sign-off command draws, a fifth of each level.
+* The SRAMs are black boxes in drc and LVS, with typical timing only.
+* Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
+* The metal-only ECO stage is not part of the release run; its trial E1 is recorded in ``spares_eco.rst``.
+
 Release 1.1
 ===========
 

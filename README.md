@@ -7,20 +7,21 @@ for the first hit. Twelve hardened marcher tiles (`hfm_tile`) sit under a top le
 
 ![Top level routed at 1056 x 264 um: twelve tiles facing the spine, the SRAM banks and crossbar in the centre](runs/hfm_top_route.png)
 
-**Release 1.2, not yet released.** An ECO-ready base with 1.1's function, outline, pins, power grid and targets. Both levels
-carry spare cells for a metal-only fix (specification, Spare cells): 30 clusters in each tile and 38 at the top, 1,080 and
-1,368 spares (about 2% of each level's cells), laid and fixed before placement, inputs tied, outputs open, spare flops on the
-tree and the scan chains (runs/spares_eco.rst, runs/hfm_tile_spares.png, runs/hfm_top_spares.png). `make eco-metal` rewires
-spares on a routed level and routes only the touched nets again; its trial at the top (E1) took 29 s and passed sign-off's
-frozen check with the base layers, ports, pins and outline unchanged. The tile has a clock input buffer beside its clock
-pin, so its timing view carries the clock wire in its arcs, and flat timing reads as sign-off's timer: every register
-endpoint between a tile and the top now agrees within 2 ps (runs/flat_timing.rst, "Boundary of release 1.2"). The release
-run of commit 264e674, from one fresh clone beside the locked limits with an empty HOME and build folder, gave SIGNOFF PASS
-for the tile (R28) and SIGNOFF FAIL for the top (R29) on the record alone: the spares moved the top's cell area 2.4% above
-the record of 1.1 (9,181.2 against 8,969.1 um<sup>2</sup>, 2% allowed), and every other check of R29 passed. Flat timing F7 and
-the own checks passed; `make handoff` then stopped, as it must, on the top's failed run. The record's cell areas of both
-levels are renewed from the same layouts (runs/release.rst). The release run of the renewed commit, sign-off and hand-off
-from one clone, is still to be made, so 1.1 stays the released version.
+**Release 1.2 at commit 27692b9.** An ECO-ready base with 1.1's function, outline, pins, power grid and targets. Both
+levels carry spare cells for a metal-only fix (specification, Spare cells): 30 clusters in each tile and 38 at the top,
+1,080 and 1,368 spares (about 2% of each level's cells), laid and fixed before placement, inputs tied, outputs open, spare
+flops on the tree and the scan chains (runs/spares_eco.rst, runs/hfm_tile_spares.png, runs/hfm_top_spares.png). `make
+eco-metal` rewires spares on a routed level and routes only the touched nets again; its trial at the top (E1) took 29 s and
+passed sign-off's frozen check with the base layers, ports, pins and outline unchanged. The tile has a clock input buffer
+beside its clock pin, so its timing view carries the clock wire in its arcs, and every register endpoint between a tile and
+the top now agrees with flat timing within 2 ps (runs/flat_timing.rst, "Boundary of release 1.2"). From one fresh clone of
+27692b9 beside the locked limits, with an empty HOME and build folder, `make signoff` with `--release` rebuilt both levels
+to GDS and gave SIGNOFF PASS at both levels (the tile's run R30 and the top's run R31, which holds the tile's verdict on the
+same GDS); flat timing (F8) and the own checks passed in the same run, and `make handoff` then built the hand-off folder in
+the same clone (H2), its manifest naming 27692b9 (runs/release.rst, runs/release_1_2_manifest.csv). `git checkout 27692b9
+&& make signoff && make handoff` rebuilds it. The first release run of 1.2, of commit 264e674 (R28, R29), failed only on
+the top's record: the spares had moved its cell area 2.4% above 1.1's, and the record's cell areas of both levels were then
+renewed from the same layouts.
 
 **Release 1.1 at commit e9caa2a.** The RTL, reopened for power alone, puts the registers of the solver, stepper, hit, fetch
 and dispatch units behind valid-based clock gates (runs/rtl_freeze.rst), and the flow now estimates wires from the extraction
@@ -44,32 +45,32 @@ folder from it (runs/release.rst). `git checkout 67b6fe9 && make signoff` rebuil
 
 ## Release 1.2 targets
 
-Figures name the run. R28, R29 and F7 are the release run, with `--release`, of commit 264e674 from a fresh clone
-(runs/release.rst). R26, R27 and F6 are the same layouts before it, E1 the ECO trial (runs/spares_eco.rst).
+Figures name the run. R30, R31, F8 and H2 are the release run, with `--release`, of commit 27692b9 from a fresh clone, and
+its hand-off (runs/release.rst). R28, R29 and F7 are the first release run, of 264e674, and R26, R27 and F6 the same layouts
+before it; E1 is the ECO trial (runs/spares_eco.rst). Every run rebuilt the same routed layouts (sha256 of the DEF files).
 
 | target | specification | 1.2 | run | 1.1 (R24, R25) | status |
 | --- | --- | --- | --- | --- | --- |
-| function | 1.1's: every bench run as before | bench_cycles 10,226, 6.321 mip tests per cycle sustained, every hit equal to the model; tb/ and the locked cases unchanged, `signoff lock` passes | R28, R29 | the same | met |
-| tile power, sustained workload, TT | at most 14.8 mW | 13.51 mW | R28 | 13.38 mW | met |
-| top power with its tiles | at most 300 mW | 280.6 mW | R29 | 278.3 mW | met |
-| setup at SS | at least +15 ps | tile +24.9 ps, top +30.4 ps; flat +22.07 ps | R28, R29, F7 | +21.9 ps, +34.2 ps | met |
-| hold at FF | at least +5 ps | tile +7.05 ps, top +8.05 ps; flat +7.09 ps | R28, R29, F7 | +6.0 ps, +9.4 ps | met |
-| static drop | tile 1%, top 2% | tile 0.26%, top 1.64% | R28, R29 | 0.22%, 1.64% | met |
+| function | 1.1's: every bench run as before | bench_cycles 10,226, 6.321 mip tests per cycle sustained, every hit equal to the model; tb/ and the locked cases unchanged, `signoff lock` passes | R30, R31 | the same | met |
+| tile power, sustained workload, TT | at most 14.8 mW | 13.51 mW | R30 | 13.38 mW | met |
+| top power with its tiles | at most 300 mW | 280.6 mW | R31 | 278.3 mW | met |
+| setup at SS | at least +15 ps | tile +24.9 ps, top +30.4 ps; flat +22.07 ps | R30, R31, F8 | +21.9 ps, +34.2 ps | met |
+| hold at FF | at least +5 ps | tile +7.05 ps, top +8.05 ps; flat +7.09 ps | R30, R31, F8 | +6.0 ps, +9.4 ps | met |
+| static drop | tile 1%, top 2% | tile 0.26%, top 1.64% | R30, R31 | 0.22%, 1.64% | met |
 | tile utilization | 58% within one point, spares counted | 58.2% of the core by synthesized and spare cells, 69.2% routed | `make targets-final` in the release run | 57.2% | met |
 | spares | about 2% of each level's cells, clusters over the whole core and along the spine | tile 1,080 in 30 clusters (2.11% of cells with their ties, 1.45% of cell area); top 1,368 in 38 clusters (2.19%, 1.83%) | `make spares` | none | met |
-| spares in the proved netlist | equiv and rtl pass with them, nothing listed for them | pass at both levels, no entry | R28, R29 | - | met |
+| spares in the proved netlist | equiv and rtl pass with them, nothing listed for them | pass at both levels, no entry | R30, R31 | - | met |
 | metal-only ECO stage | tried on the routed base, frozen check | 29 s, 8 nets routed again, frozen PASS with 0 changes to base layers, ports, pins and outline | E1 | - | met |
-| boundary, flat against each level | within 2 ps endpoint by endpoint, SS setup and FF hold, both modes | every register endpoint between a tile and the top within 1.04 ps | F6, F7 | up to 2.63 ps (F4) | met |
-| SIGNOFF PASS with `--release`, and the hand-off, from one clone | both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on the record alone (cell area +2.4% from the spares), so `make handoff` stopped; record renewed, run of the renewed commit still to be made | R28, R29 | PASS, hand-off by a later commit | not met |
+| boundary, flat against each level | within 2 ps endpoint by endpoint, SS setup and FF hold, both modes | every register endpoint between a tile and the top within 1.04 ps | F6, F7, F8 | up to 2.63 ps (F4) | met |
+| SIGNOFF PASS with `--release`, and the hand-off, from one clone | both levels | SIGNOFF PASS at both levels and `make handoff` PASS, one clone of 27692b9; the manifest names it (the first run, of 264e674, failed the top's record, since renewed) | R30, R31, H2 | PASS, hand-off by a later commit | met |
+| register-file report | per routed tile | file 24.7% of tile cell area; ports +238.5, +401.5, +382.7, +162.0, +318.0 ps at SS, equal in all twelve tiles | H2 | 25.2%; worst port +141.1 ps | met |
 
-Held from 1.1 on the 1.2 layouts, by R28 and R29 and the release run's own checks: outline and die areas, pins on their
+Held from 1.1 on the 1.2 layouts, by R30 and R31 and the release run's own checks: outline and die areas, pins on their
 edges, layers, power grid, SLVT share (0%), channels, the sixteen scan chains at the ports, coverage and mutants (tile 27 of
-30, 15 of 20; top 29 of 30, 14 of 20). The register-file report comes with `make handoff`, which did not run past R29.
+30, 15 of 20; top 29 of 30, 14 of 20).
 
 Open in release 1.2:
 
-- The release run with the renewed record: sign-off with `--release` and `make handoff` from one fresh clone. R29 failed only
-  on the record's cell area, which the spares moved, and the layouts do not change with the record.
 - Flat timing in sign-off's own timer was tried twice and gave no figure (runs/flat_timing.rst, "Boundary of release 1.2"):
   OpenSTA alone was still reading the constraints after 20 minutes, and OpenROAD timed the design in 22 minutes but stopped
   at its 50-minute limit in the annotation check, whose driver names did not resolve in its hierarchical mode. Flat timing
