@@ -86,3 +86,7 @@ Not checked
 
 The release run (R14, R15, ``release.rst``) rebuilt both levels from a fresh clone of 67b6fe9, and its ``make handoff`` gave
 the same five slacks and area share in ``build/handoff/register_file.rpt``.
+
+The release 1.2 run (R30, R31, H2, ``release.rst``) of 27692b9, on the layouts with spare cells, gave the file 24.7% of the
+tile's cell area (2,261.6 of 9,148.3 um\ :sup:`2`) and setup at SS of +238.5 (step read), +401.5 (solver read), +382.7 (hit
+read), +162.0 (entry write) and +318.0 ps (solver write), the same in all twelve tiles of the top.
