@@ -298,51 +298,10 @@ phase boundary
 # Every endpoint of the top's own sign-off table whose worst path crosses a tile's pins is timed flat through the same
 # pins: out of a tile, from its output pin to the same top endpoint; into a tile, the worst path through its input pin;
 # between tiles, through both; from a top port into a tile, from that port through the pin. boundary_CHECK.tsv lists each endpoint with both slacks and flat minus level, in ps.
+# Each endpoint is a search of its own: two minutes a session in the router's timer, about 1.6 s an endpoint in OpenSTA
+# alone. There, reading the classes from pin slacks instead disagreed with the searches by up to 37 ps, and the search
+# through two pins of one tile that one wire joins found no path (runs/flat_timing.rst, "Release 1.2 in OpenSTA alone").
 proc tile_pin {name} { regexp {^u_tile_\d+/[^/]+$} $name }
-# A search given -through is a whole new search of the design in OpenSTA alone (about 1.6 s an endpoint there, with or
-# without -from), so the two large classes are read from figures that the timed design already holds, and -through
-# serves only where they cannot tell.
-# Into a tile: every path through an input pin goes on to the loads of the pin's net inside the tile, which nothing else
-# drives, so the worst path through the pin is the worst slack on those loads.
-proc loads_inside {pin} {
-  set loads {}
-  foreach load [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == input"] {
-    if {![get_property $load is_hierarchical]} { lappend loads $load }
-  }
-  return $loads
-}
-proc slack_into {pin side} {
-  set worst ""
-  foreach load [loads_inside $pin] {
-    set slack [get_property $load slack_$side]
-    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
-  }
-  return $worst
-}
-# Out of a tile: the worst path to the top's endpoint, where it leaves the tile straight from the driver of the pin's net.
-proc slack_out_of {pin end side} {
-  set tile [lindex [split $pin /] 0]
-  set drivers [lmap driver [get_pins -quiet -of_objects [get_nets -quiet $pin] -filter "direction == output"] {
-    get_full_name $driver
-  }]
-  if {[llength $drivers] != 1} { return "" }
-  set to [expr {[string first / $end] < 0 ? [get_ports $end] : [get_pins $end]}]
-  set worst ""
-  foreach path [find_timing_paths -path_delay $side -to $to -group_path_count 1] {
-    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
-  }
-  if {$worst eq ""} { return "" }
-  # The router's timer sometimes refuses the points of a path that it returned; the search through the pin then decides.
-  if {[catch {lmap point [get_property $worst points] { get_full_name [get_property $point pin] }} names]} {
-    incr ::refused
-    return ""
-  }
-  set at [lsearch -exact $names [lindex $drivers 0]]
-  if {$at < 0 || $at + 1 >= [llength $names] || [string match $tile/* [lindex $names $at+1]]} { return "" }
-  return [get_property $worst slack]
-}
-set quick {}
-set ::refused 0
 foreach {check side} {setup max hold min} {
   set stream [open $::env(FLAT_TOP_FIGURES)]
   set table [open $out/boundary_$check.tsv w]
@@ -364,11 +323,7 @@ foreach {check side} {setup max hold min} {
       set through [list -from [get_ports $start] -through [get_pins $end]]
     } elseif {$out_of && $into} {
       set class tile_to_tile
-      # The second pin is given by its loads inside the tile: where a wire joins the two pins directly, OpenSTA alone
-      # finds no path through both pins.
-      set loads [loads_inside $end]
-      if {![llength $loads]} { set loads [get_pins $end] }
-      set through [list -through [get_pins $start] -through $loads]
+      set through [list -through [get_pins $start] -through [get_pins $end]]
     } elseif {$out_of} {
       set class tile_to_top
       set through [list -through [get_pins $start] -to [get_pins -quiet $end]]
@@ -377,20 +332,9 @@ foreach {check side} {setup max hold min} {
       set class top_to_tile
       set through [list -through [get_pins $end]]
     }
-    set flat ""
-    if {$class eq "top_to_tile"} {
-      set flat [slack_into $end $side]
-    } elseif {$class eq "tile_to_top"} {
-      set flat [slack_out_of $start $end $side]
-    }
-    if {$flat ne ""} {
-      dict incr quick $class
-    } else {
-      set paths [find_timing_paths -path_delay $side {*}$through -group_path_count 1]
-      if {![llength $paths]} { error "no flat $side path for $start -> $end (line $number of $::env(FLAT_TOP_FIGURES))" }
-      set flat [get_property [lindex $paths 0] slack]
-    }
-    set flat [expr {$flat * 1.0}]
+    set paths [find_timing_paths -path_delay $side {*}$through -group_path_count 1]
+    if {![llength $paths]} { error "no flat $side path for $start -> $end (line $number of $::env(FLAT_TOP_FIGURES))" }
+    set flat [expr {[get_property [lindex $paths 0] slack] * 1.0}]
     set level [expr {$slack * 1000.0}]
     set difference [expr {$flat - $level}]
     puts $table "$class\t$start\t$end\t[ps $level]\t[ps $flat]\t[ps $difference]"
@@ -414,4 +358,3 @@ foreach {check side} {setup max hold min} {
     puts "flat boundary $check $class $count [ps $low] [ps $high] $beyond"
   }
 }
-puts "boundary endpoints read from the timed design, by class and over both checks: $quick; the rest searched through their pins, $::refused of them where the timer refused a path's points"
