@@ -835,6 +835,18 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - release.rst
+   * - F9
+     - 2791320 to 31e9c32
+     - flat, R28 and R29, func SS and FF, OpenSTA alone
+     - worst path of each class; endpoint comparison stopped after 3,349 and 3,340 setup endpoints (no path through two
+       pins of one tile that one wire joins)
+     - +21.99 ps (flat)
+     - 0
+     - +7.05 ps (FF)
+     - -
+     - -
+     - -
+     - flat_timing.rst
 
 The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
 ``make images`` from the placed and routed databases of release 1.2, the layouts of R26 and R27, which the release run

@@ -505,6 +505,59 @@ R25's inputs. ``make flat-timing-signoff-timer`` keeps the OpenROAD session for 
 
 Run F7, the flat timing of the release run (``release.rst``), gave the same figures as F6 line for line.
 
+Run F8, the flat timing of the release 1.2 run of 27692b9 (``release.rst``), gave the same figures as F6 and F7 line for
+line.
+
+Release 1.2 in OpenSTA alone, run F9
+------------------------------------
+
+A third attempt timed the 1.2 layouts flat in OpenSTA alone (``sta``), the timer inside sign-off, on the sign-off files of
+R28 and R29 (the same layouts as R30 and R31), functional mode, SS and FF in two sessions side by side, three threads each.
+Two faults of the script had stopped the earlier try. The slack figures were caught from a report into a variable, which
+hides an error, and came back empty after the whole design was timed: they are now read as numbers. Outputs without a net,
+such as the spares' open outputs, gave "NULL" nets in the annotation check: they now count as unloaded, as they are.
+
+With both fixed, each session read the netlists and parasitics in half a minute, then spent about 15 minutes each on the two
+mean clock arrival searches (the constraints' port budgets, and the reference line of the report). It timed the whole
+design in 36 minutes, at 16.5 GB each:
+
+.. code-block:: text
+
+    func SS: setup WNS 21.99 ps, hold WNS 17.34 ps; reference u_tile_3/u_ray_state/g_entry[0].org_x[12]$_SDFF_PP0_/CLK 560.82 ps
+    func SS setup inside         278877 ends  flat  24.89  level  24.89  difference  0.00
+    func SS setup tile_to_top      1223 ends  flat  76.90  level  76.30  difference  0.60
+    func SS setup top_to_tile      2007 ends  flat  65.03  level  65.00  difference  0.03
+    func SS setup tile_to_tile       32 ends  flat 179.25  level 178.33  difference  0.92
+    func SS setup top_only        18459 ends  flat  21.99  level  30.37  difference -8.38   (port path ray_valid)
+    func FF: setup WNS 211.10 ps, hold WNS 7.05 ps
+    func FF hold  inside         279793 ends  flat   7.05  level   7.05  difference  0.00
+    func FF hold  tile_to_top       986 ends  flat  23.78  level  24.25  difference -0.47
+    func FF hold  top_to_tile      1107 ends  flat  39.20  level  39.19  difference  0.01
+    func FF hold  top_only        18696 ends  flat   8.05  level   8.05  difference  0.00
+
+These are the worst paths of each class, not endpoint by endpoint. Inside the tiles and in the top alone at FF, OpenSTA
+alone gives the levels' own sign-off figures to the hundredth of a picosecond; the router's timer with the hook gives the
+same classes within 0.06 ps. The top's worst setup path is the port path from ``ray_valid``, whose budget counts from the
+mean clock arrival (560.82 ps flat against 554 at the top's sign-off), as in F6.
+
+The endpoint-by-endpoint comparison did not complete in OpenSTA alone. Each search through a pin is a new search of the
+design there, about 1.6 s, against milliseconds in the router's timer, so the 7,900 boundary endpoints of a session would
+take about 3.5 hours. Two quicker readings were tried and dropped, and neither is in the script:
+
+* Starting each search from the startpoints in the pin's fan-in (``-from``) did not help: on the tile alone a search took
+  366 ms with it and 239 ms without.
+* Reading the endpoints into a tile from the pin slacks of the loads inside it, and those out of a tile from the worst path to
+  the top's endpoint (fast in both timers), matched the searches within 0.01 ps in the router's timer in every mode and
+  corner, but in OpenSTA alone 274 of the first 2,469 endpoints into a tile at SS read more than 2 ps, and up to 37.18 ps,
+  more slack than the level. Why OpenSTA's pin slack differs from its path search there was not traced.
+* The search through two pins of one tile that one wire joins (a chain leaving a tile at ``scan_out[2]`` and coming back at
+  ``scan_in[3]``) found no path in OpenSTA alone, with the second pin given as a pin or as its loads, and stopped both
+  sessions after 3,349 and 3,340 of the setup endpoints.
+
+Flat timing therefore stays in the router's timer with its hook, whose boundary tables are byte-identical after these
+changes. The comparison of the router's timer with OpenSTA rests on the class figures above and on the standalone probe
+of R25's inputs. ``make flat-timing-signoff-timer`` still runs the OpenROAD session and was not run again.
+
 Failures and open points
 ------------------------
 

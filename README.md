@@ -71,12 +71,15 @@ edges, layers, power grid, SLVT share (0%), channels, the sixteen scan chains at
 
 Open in release 1.2:
 
-- Flat timing in sign-off's own timer was tried twice and gave no figure (runs/flat_timing.rst, "Boundary of release 1.2"):
-  OpenSTA alone was still reading the constraints after 20 minutes, and OpenROAD timed the design in 22 minutes but stopped
-  at its 50-minute limit in the annotation check, whose driver names did not resolve in its hierarchical mode. Flat timing
-  therefore runs in the router's timer, with a hook that times a gate's inputs one by one as sign-off does; a standalone
-  OpenSTA probe reproduced the top's sign-off within 0.01 ps on 7,889 of 7,905 boundary endpoints of 1.1.
-  `make flat-timing-signoff-timer` keeps the OpenROAD session and fails today.
+- Flat timing endpoint by endpoint in sign-off's own timer is not made (runs/flat_timing.rst, "Release 1.2 in OpenSTA
+  alone, run F9"). Three attempts: OpenSTA alone stopped in its constraints after 20 minutes; OpenROAD timed the design but
+  stopped at its limit in the annotation check; and, with two faults of the script fixed, OpenSTA alone (F9) timed the
+  whole flat design in 36 minutes a session and gave the worst path of each class (setup at SS +21.99 ps, hold at FF
+  +7.05 ps; inside the tiles and in the top alone equal to the levels' sign-off), but its search through a pin takes
+  about 1.6 s, 3.5 hours for a session's 7,900 boundary endpoints, and it found no path through two pins of one tile that
+  one wire joins. The endpoint comparison therefore runs in the router's timer with a hook that times a gate's inputs one
+  by one as sign-off does; a standalone OpenSTA probe reproduced the top's sign-off within 0.01 ps on 7,889 of 7,905
+  boundary endpoints of 1.1. `make flat-timing-signoff-timer` keeps the OpenROAD session and fails today.
 - Outside the register boundary: the 24 scan paths that leave a tile and return into it read 4.6 to 18.4 ps better flat, the
   common clock credit that a timing view cannot carry (the top's sign-off is the safe side), and the 16 paths from the top's
   `scan_in` ports into the tiles move with the mean clock arrival, which flat includes the tiles' registers (up to 8.5 ps).
