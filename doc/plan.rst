@@ -49,7 +49,7 @@ Number formats
    * - coordinates, direction, t, t limit, hit point
      - signed Q6.10 (16 bits, LSB 2\ :sup:`-10`)
    * - heights and block maxima
-     - UNORM16, read as unsigned 0.16 (code 65535 is 1 - 2\ :sup:`-16`)
+     - UNORM16 (code h stands for h / 65535, so 65535 is 1.0)
    * - shell scale
      - unsigned Q4.12, height units per patch z unit; 0x1000 is 1.0
    * - reciprocal direction x, y
@@ -221,8 +221,9 @@ Descent from level L to L - 1
 Test at levels 4 to 1
    The ray's step counter is checked first: at zero the ray returns *step limit*. Otherwise it is decremented. With
    t_exit = min(tx, ty, t_end) and t_sel = t_cur for dz_h >= 0, t_exit otherwise, the lowest z of the ray over the block is
-   zfull = oz_h 2\ :sup:`10` + dz_h t_sel, exact in 2\ :sup:`-20` units. With M the block's maximum, zfull > 16 M skips the block
-   (advance at L). Otherwise the ray descends.
+   zfull = oz_h 2\ :sup:`10` + dz_h t_sel, exact in 2\ :sup:`-20` units. With M the block's maximum, zfull 65535 > M 2\ :sup:`20`
+   skips the block (advance at L). Otherwise the ray descends. In integers the test is zfull > 16 M + (M >> 12) for M below
+   65535, and zfull > 2\ :sup:`20` for M = 65535.
 
 Solve at level 0
    The step counter is checked and decremented in the same way. The cell is solved from t0 = t_cur to t1 = t_exit. A root ends
@@ -251,7 +252,8 @@ All values are integers in 2\ :sup:`-10` units unless said otherwise.
 
 #. Cell entry point: px = ox + RHE(dx t0, 10), likewise py and pz (with oz_h, dz_h). u0 = sat16(px - 1024 cx),
    v0 = sat16(py - 1024 cy), z0 = sat16(pz). The cell's span is s1 = t1 - t0.
-#. Heights: H = RHE(h, 6) for each corner. A = H10 - H00, B = H01 - H00, C = H00 - H10 - H01 + H11.
+#. Heights: H = h 1024 / 65535 for each corner, rounded to nearest. No code falls on a half, and H = floor(h / 64) + bit 5 of h.
+   A = H10 - H00, B = H01 - H00, C = H00 - H10 - H01 + H11.
 #. Coefficients of f(s) = a s\ :sup:`2` + b s + c, the ray's height above the patch, summed exactly in 2\ :sup:`-30` units and
    narrowed once:
 
@@ -600,7 +602,7 @@ tests, 2.2 solves and 0.35 mip reads per test in the model. Since the intake tak
 tests per cycle on it, so the goal asks that the intake run nearly full. The figure is the sustained rate: the tests of the rays whose
 hits arrive between the tenth and the ninetieth percentile of all hits, over the cycles between those two hits. This leaves out the start,
 when the entries fill and the coarse words load, and the drain. The bench also prints the rate over the whole run, which on 10,000
-rays lies within 2% of the sustained rate.
+rays lies within 2.5% of the sustained rate.
 
 Size
 ----

@@ -4,6 +4,7 @@
 
 TILE_CELLS = 32
 ONE = 1024                      # Q6.10 one
+UNORM_ONE = 65535               # UNORM16 code of a height of 1.0
 W_INF = (1 << 27) - 1           # wide time, zero-direction axis
 REC_ZERO_EXP = 31
 
@@ -34,6 +35,13 @@ def rhe(value, shift):
     if remainder > half or (remainder == half and (quotient & 1)):
         quotient += 1
     return quotient
+
+
+def unorm_height(code):
+    """A UNORM16 height in 2^-10 units, to nearest. No code falls on a half."""
+    quotient, remainder = divmod(code * ONE, UNORM_ONE)
+    assert 2 * remainder != UNORM_ONE
+    return quotient + (2 * remainder > UNORM_ONE)
 
 
 def saturate(value, bits):
@@ -211,7 +219,7 @@ def solve_cell(ray, cell_x, cell_y, t0, t1, word):
     z0 = sat16(position(oz, dz, t0))
     span = t1 - t0
 
-    h00, h10, h01, h11 = [rhe((word >> (16 * k)) & 0xFFFF, 6) for k in range(4)]
+    h00, h10, h01, h11 = [unorm_height((word >> (16 * k)) & 0xFFFF) for k in range(4)]
     a_slope = h10 - h00
     b_slope = h01 - h00
     c_twist = h00 - h10 - h01 + h11
@@ -386,7 +394,7 @@ def march(memory, ray, slot_valid, scale, step_limit, trace=False):
                     result.mip_reads += 1
             t_select = t_cur if dz_h >= 0 else t_exit
             z_full = oz_h * ONE + dz_h * t_select
-            if z_full > block_max * 16:
+            if z_full * UNORM_ONE > block_max << 20:
                 if not advance():
                     return result
             else:

@@ -199,7 +199,11 @@ module hfm_grid_stepper (
   );
 
   wire [15:0]        block_max = (op_level >= 3'd3) ? coarse_max : op_buffer_max;
-  wire signed [26:0] threshold = $signed({7'd0, block_max, 4'd0}) - $signed({op_org_z[15], op_org_z, 10'd0});
+
+  // The UNORM16 maximum M stands for M / 65535, which is M * 2^20 / 65535 in 2^-20 units. Below 65535 the comparison
+  // with an integer z is the same against 16 M + (M >> 12), that is M followed by its own top four bits, and 65535 is 2^20.
+  wire [20:0]        block_top = (block_max == 16'hFFFF) ? 21'h100000 : {1'b0, block_max, block_max[15:12]};
+  wire signed [26:0] threshold = $signed({6'd0, block_top}) - $signed({op_org_z[15], op_org_z, 10'd0});
 
   // cell steps at this level and one level down
   wire [24:0] step_x_level = op_step_x;

@@ -75,13 +75,12 @@ module hfm_quad_solver (
     end
   endfunction
 
-  // Corner in height units, RHE(h, 6)
+  // Corner in height units, nearest(h * 1024 / 65535)
+  // A UNORM16 code h stands for h / 65535. Scaled to 2^-10 it never falls on a half, and rounds to h / 64 plus h[5].
   function automatic [10:0] height;
     input [15:0] word;
-    reg          round_up;
     begin
-      round_up = word[5] & (word[6] | (word[4:0] != 5'd0));
-      height = {1'b0, word[15:6]} + {10'd0, round_up};
+      height = {1'b0, word[15:6]} + {10'd0, word[5]};
     end
   endfunction
 

@@ -743,9 +743,26 @@ def root_digit_rays(case, rng, slot, tag, window=48, odd=16, even=16):
     return tag
 
 
+def unorm_rays(case, tag):
+    """Two rays that tell a UNORM16 height from an unsigned 0.16 one: a height of 32800 / 65535 that rounds up to 513 in
+    2^-10 units, and a level ray at z = 1.0 over maxima of 65535, which no block lies wholly under."""
+    for code, ray_packet, expected in (
+            (32800, hm.ray_packet(0, tag, 32767, [0x7C00, 0x7C00, hm.encode_reciprocal(-1024)], [0, 0, -1024 & 0xFFFF],
+                                  [5420, 7768, 614]), (0, 101, (5420, 7768, 513))),
+            (65535, hm.ray_packet(0, tag + 1, 32767, [0x3C00, 0x7C00, 0x7C00], [1024, 0, 0], [3172, 20487, 1024]),
+             (0, 0, (3172, 20487, 1024)))):
+        case.drain()
+        case.configure(0x1000, 0xE, 1023)
+        case.fill_slot([[code] * 33 for _ in range(33)], 0, after_hits=len(case.hits))
+        case.configure(0x1000, 0xF, 1023)
+        result = case.send(ray_packet)
+        assert (result.status, result.t, result.point) == expected, (result.status, result.t, result.point)
+    return tag + 2
+
+
 def case_step_root(seed=111):
-    """Step limits on either side of each counter bit, and square roots through the fourth digit's carry. The bench takes
-    twelve runs at most, so both share one."""
+    """Step limits on either side of each counter bit, square roots through the fourth digit's carry, and the UNORM16
+    reading of heights. The bench takes twelve runs at most, so all share one."""
     case = Case("step_root")
     rng = random.Random(seed)
     case.fill_slot(terrain_valley(), 0)
@@ -754,7 +771,8 @@ def case_step_root(seed=111):
     case.fill_slot(terrain_noise(seed), 3)
     case.configure(0x1000, 0xF, 1023)
     tag = step_limit_rays(case, rng, 0)
-    root_digit_rays(case, random.Random(seed + 1), 3, tag)
+    tag = root_digit_rays(case, random.Random(seed + 1), 3, tag)
+    unorm_rays(case, tag)
     return case
 
 CASES = [case_directed, case_random, case_workload, case_coherent, case_burst, case_fill_traffic,
