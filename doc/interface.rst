@@ -2,8 +2,9 @@ Murex-HFM interface
 ===================
 
 Murex-HFM has three valid/ready interfaces, a clock, a synchronous reset and the scan ports. A transfer completes at a rising edge of
-``clk`` where valid and ready are both high. Field layouts, number formats and the arithmetic are in the Murex-HFM specification
-(sections Packets, Number formats, Slab pass, March and Cell solve); this document gives what is seen at the ports.
+``clk`` where valid and ready are both high. An offer on the ray or fill port may change or be withdrawn until it is taken. Field
+layouts, number formats and the arithmetic are in the Murex-HFM specification (sections Packets, Number formats, Slab pass, March
+and Cell solve); this document gives what is seen at the ports.
 
 Ports
 -----
@@ -157,9 +158,9 @@ Hit port
 
 * One hit leaves for each accepted ray, except the rays dropped by a reset. Hits leave in completion order.
 * ``hit_valid`` and ``hit_data`` hold while ``hit_ready`` is low. Backpressure of any length loses nothing: hits queue in the collector,
-  then in the tiles, whose entries stay taken, and once every entry is taken ``ray_ready`` falls.
+  then one in each tile's hit unit, then in the tiles' entries, which stay taken, and once every entry is taken ``ray_ready`` falls.
 * Finished rays are taken in turn, within each tile and across the tiles, so new rays never starve a finished one. After a stall
-  that leaves every entry holding a finished ray, those rays leave ahead of all but a few rays accepted later.
+  that leaves every entry holding a finished ray, those rays leave ahead of all but at most twelve rays accepted later.
 * For status 1 (miss), 2 (step limit) and 3 (slot invalid), t and the point are zero.
 
 Fill port

@@ -360,14 +360,89 @@ Tile
    * - ``hfm_tile_fetch``
      - one memory request per cycle with separate corner and mip credits, and return data to the ray's entry
    * - ``hfm_tile_hit``
-     - computes the hit point on its own multipliers, forms the hit packet and holds the entry until the top has taken it
+     - computes the hit point on its own multipliers, forms the hit packet and holds it until a hit credit lets it go. It takes one
+       finished ray at a time, and that ray's entry is free once taken
 
 The entry fields (origin, direction, reciprocal, shell scale, t limit, slot) are written by the dispatch port, and oz and dz once more
 by the slab result. The march state is written by the stepper and the solver. No bit has more than two writers, so no cycle needs
 write arbitration. The tag stands in a single-ported side table, written at entry and read at retirement. A ray is with one unit at
 a time, except that the stepper marches it on while its cell solve is in flight (Cell solve, above).
 
-All functional tile ports are registered inside the tile. The tile has no index of its own.
+All functional tile ports are registered inside the tile. The tile has no index of its own. Besides ``clk``, ``rst_n``, ``scan_en``
+and four scan chains (``scan_in``, ``scan_out``), it has these ports.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``disp_valid``
+     - in
+     - 1
+     - a packet on the dispatch bus is for this tile
+   * - ``disp_packet``
+     - in
+     - 160
+     - the packet without its z reciprocal
+   * - ``disp_credit``
+     - out
+     - 1
+     - one entry is free
+   * - ``req_valid``
+     - out
+     - 1
+     - a memory request
+   * - ``req_bank``
+     - out
+     - 5
+     - its bank (16 to 19 for mip words)
+   * - ``req_row``
+     - out
+     - 8
+     - its row
+   * - ``req_ray``
+     - out
+     - 4
+     - the entry that the word returns to, or 15 for the coarse table
+   * - ``req_credit_corner``, ``req_credit_mip``
+     - in
+     - 1 each
+     - one slot of the corner or mip queue is free again
+   * - ``ret_valid``
+     - in
+     - 1
+     - a returned word
+   * - ``ret_ray``
+     - in
+     - 4
+     - its entry
+   * - ``ret_data``
+     - in
+     - 64
+     - the word
+   * - ``hit_valid``
+     - out
+     - 1
+     - a hit packet
+   * - ``hit_data``
+     - out
+     - 80
+     - the hit packet
+   * - ``hit_credit``
+     - in
+     - 1
+     - one slot of the tile's hit buffer in the collector is free again
+
+The tile and the top keep these rules:
+
+* After reset the tile announces ``RAY_ENTRIES`` entries, one ``disp_credit`` pulse a cycle, and one more pulse for each ray its
+  hit unit takes. A ray may be dispatched from the cycle after the pulse of a free entry, and a configuration packet at any time
+  after the first pulse.
+* The tile sends a request only with a credit of that queue in hand, and a hit only with a hit credit in hand. Each credit pulse
+  returns one slot.
+* Returns come in request order within each queue, at most one a cycle, at edge 6 of the cell fetch table or later.
 
 Top
 ---
@@ -384,7 +459,8 @@ Crossbar
    In the centre. Each tile has a corner queue and a mip queue at the centre edge. Each bank has a round-robin arbiter over the queue
    heads that ask for it, behind the fill writer. Every other head that asks for the winner's row is granted with it (a combined read).
    A tile gets at most one grant per cycle, corner first. Tiles of the south row read level 2 words from copy B, those of the north row
-   from copy A. Each tile's return select is split into a west-bank half and an east-bank half, ORed at the centre edge.
+   from copy A. A tile always asks for a level 2 word at its copy A address, and the request stage of a south-row tile maps it to
+   copy B. Each tile's return select is split into a west-bank half and an east-bank half, ORed at the centre edge.
 
 Hit collector
    The west spine merges its six tiles round-robin into one stream. It crosses the centre and merges with the six east tiles ahead of
