@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Scan shift mode: the scan enable is held high, so the flip-flops load their scan inputs.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its own paths to every scan flip-flop and clock gate are timed here as data,
+# and the functional paths are timed at the shift period beside the scan paths.
 
 source [file join [file dirname [info script]] hfm_common.sdc]
 

@@ -71,8 +71,10 @@ Timing at the boundary
   each input is a ``BUFx4`` and the load at each output 10 fF. In the shift mode every port has 2 ns.
 * The timing models are written with ``scan_en`` free, so one model a corner holds the arcs of both modes: those of the functional
   ports, and the setup and hold of ``scan_in`` and ``scan_en`` and the clock-to-output of ``scan_out``. The same model serves the
-  functional and the shift mode. The SM's constraints hold ``scan_en`` low in the functional mode and high in the shift mode, as
-  ``hfm_top.func.sdc`` and ``hfm_top.shift.sdc`` do.
+  functional and the shift mode. The SM's constraints hold ``scan_en`` low in the functional mode and leave it free in the shift
+  mode, as ``hfm_top.func.sdc`` and ``hfm_top.shift.sdc`` do, so that its paths to every scan flip-flop and clock gate are timed
+  there. The SM must bring ``scan_en`` to the block's port within the shift mode's 2 ns, and hold it for 0 ns, like any other
+  input.
 * Each model is written in a session of its own with one corner loaded, from an SDC without a driving cell, so that the fast model
   does not take the slow corner's clock-to-output. Its wires come from the sign-off extraction of the routed layout. Flat timing of
   the top with its tiles agreed with the top's sign-off on the tile's models within 1.7 ps on the paths between a tile and the top

@@ -228,4 +228,6 @@ Scan
 
 With ``scan_en`` high the block shifts its sixteen chains from ``scan_in`` to ``scan_out`` at up to 200 MHz. Each top chain runs through three
 tile chains and a share of the top's registers. Clock gates pass the clock while ``scan_en`` is high. ``scan_en`` must be low in functional
-mode.
+mode. It reaches the scan input select of every flip-flop and the test enable of every clock gate, and it has the shift mode's budget
+like any other input: it may change only between 0 and 2.0 ns after a rising edge of ``clk``, counted from the mean clock arrival
+at the block's registers.

@@ -544,7 +544,7 @@ There is one clock, ``clk``, and no asynchronous domain.
      - ``scan_en`` = 0; setup uncertainty 27 ps, hold 8 ps; 5% OCV
    * - ``shift``
      - 5 ns
-     - ``scan_en`` = 1; all ports 2.0 ns
+     - ``scan_en`` free, timed as data to every scan flip-flop and clock gate; all ports 2.0 ns
 
 Port budgets count from the mean clock arrival at the level's registers. At the top they are 360 ps for ray ports, 410 ps for hit
 ports and 455 ps for fill ports and the rest, in both directions. The tile's ports face spine registers placed beside them, so the

@@ -35,5 +35,5 @@ read_constraints constraints/hfm_tile.func.sdc
 repair_limits $scan_enable
 repair_timing -setup
 # Hold is padded past zero at both corners (setup.tcl), for what flat timing at the top reads worse than the tile alone.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $scan_enable $hold_margin
 detailed_placement

@@ -78,7 +78,7 @@ set ::clock_tree_built 1
 read_constraints constraints/hfm_top.func.sdc
 repair_limits $scan_enable
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $scan_enable $hold_margin
 detailed_placement
 # Hold buffers land on some crossbar paths that were just met, so setup is repaired once more.
 repair_timing -setup

@@ -55,6 +55,21 @@ proc repair_limits {enable} {
   set_case_analysis 0 [get_ports $enable]
 }
 
+# Hold repair and its worst slack with the scan enable free as well: the shift mode times it as data to every SE and
+# test enable pin, with a hold budget of 0 ps from the mean clock arrival.
+proc repair_hold {enable margin} {
+  unset_case_analysis [get_ports $enable]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports $enable]
+}
+
+proc worst_hold {enable} {
+  unset_case_analysis [get_ports $enable]
+  set slack [sta::worst_slack_cmd min]
+  set_case_analysis 0 [get_ports $enable]
+  return $slack
+}
+
 proc print_slack {label} {
   puts [format "%s: WNS %.1f ps, TNS %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }

@@ -17,6 +17,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_constraints constraints/$design.func.sdc
 print_slack "eco start"
 print_hold "eco start"
+puts [format "eco start: hold with the scan enable free %.1f ps" [expr {[worst_hold $scan_enable] * 1e12}]]
 
 source flow/$design/eco.tcl
 
@@ -35,3 +36,4 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build/final_paths.rpt
 print_slack "eco"
 print_hold "eco"
+puts [format "eco: hold with the scan enable free %.1f ps" [expr {[worst_hold $scan_enable] * 1e12}]]

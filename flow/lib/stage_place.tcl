@@ -20,8 +20,11 @@ print_slack "global placement"
 puts "scan: chains of [stitch_scan_chains $scan_chains scan_in scan_out 5.4] flip-flops"
 
 # PORT BUFFERS
-# Every port that switches meets a buffer of its own, so that the level's views see one cell at each pin.
+# Every port that switches meets a buffer of its own, so that the level's views see one cell at each pin. The scan
+# enable switches in the shift mode, but buffer_ports skips an input under case analysis, so it is freed here.
+unset_case_analysis [get_ports $scan_enable]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports $scan_enable]
 
 # REPAIR
 estimate_parasitics -placement

@@ -29,7 +29,7 @@ print_hold "global route"
 global_route -start_incremental
 repair_limits $scan_enable
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $scan_enable $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
 estimate_parasitics -global_routing
