@@ -253,6 +253,37 @@ proc outside_ends {pin direction {depth 0}} {
   return [lsort -unique $ends]
 }
 
+# A gate that repair's restructuring placed inside the file, in place of synthesized gates on both sides of its edge,
+# names no port. Its crossing belongs to the unit on the far side, and must reach exactly one.
+proc unit_crossing {pin side} {
+  set cell [lindex [pin_parts $pin] 0]
+  set units {}
+  foreach end [outside_ends $pin [expr {$side eq "output" ? "down" : "up"}]] {
+    if {![regexp {(?:^|/)(u_\w+)\.[^/]*/\w+$} $end -> unit]} {
+      set units {}
+      break
+    }
+    lappend units $unit
+  }
+  # Through other logic, the registers whose paths reach the pin, or that the pin's paths reach, name the unit.
+  if {![llength $units]} {
+    if {$side eq "output"} {
+      set registers [get_fanout -from $pin -endpoints_only -flat -only_cells]
+    } else {
+      set registers [get_fanin -to $pin -startpoints_only -flat -only_cells]
+    }
+    foreach register $registers {
+      if {![regexp {(?:^|/)(u_\w+)\.[^/]*$} [get_full_name $register] -> unit]} {
+        return [list unknown "$cell ([lindex [pin_parts $pin] 1]) is reached from [get_full_name $register], in no unit"]
+      }
+      lappend units $unit
+    }
+  }
+  set units [lsort -unique $units]
+  if {[llength $units] != 1} { return [list unknown "$cell ([lindex [pin_parts $pin] 1]) reaches units [join $units ,]"] }
+  return [list unit $side:[lindex $units 0]]
+}
+
 # Kind of one crossing, seen from its file-side pin: the driver of a read output, a load of a write input.
 proc crossing {pin side {depth 0}} {
   global port_bits synth_pins
@@ -261,6 +292,7 @@ proc crossing {pin side {depth 0}} {
   if {![dict exists $synth_pins $local]} {
     # A buffer or inverter that repair placed inside the file stands for the pins beyond it.
     set next [across $pin]
+    if {$depth == 0 && $next eq ""} { return [unit_crossing $pin $side] }
     if {$depth > 4 || $next eq ""} { return [list unknown "$cell is in no synthesized netlist"] }
     set kinds {}
     lassign [net_ends [get_nets -of_objects $next]] drivers loads
@@ -280,6 +312,7 @@ proc crossing {pin side {depth 0}} {
       }
     }
     if {![llength $kinds]} { return [list unknown "$cell reaches no pin of the file"] }
+    if {$depth == 0 && "unknown" in [dict keys $kinds]} { return [unit_crossing $pin $side] }
     return $kinds
   }
   if {![dict exists $synth_pins $local $name]} {
@@ -308,6 +341,7 @@ proc file_edge {prefix cells} {
   global port_bits synth_nets
   set ::file_prefix ${prefix}u_ray_state/
   set ::edge_pins {}
+  set ::unit_pins {}
   if {![llength $cells]} { error "register file: no cell of ${prefix}u_ray_state" }
   set edge {}
   set counts {}
@@ -333,10 +367,11 @@ proc file_edge {prefix cells} {
         dict incr counts $kind
         switch $kind {
           port { dict lappend edge $name $pin; dict set seen $name 1 }
+          unit { dict lappend ::unit_pins $name $pin }
           copy { lappend copies $name }
           unknown { lappend unknown $name }
         }
-        if {$kind in {port copy}} { dict set ::edge_pins [get_full_name $pin] [list $kind $name] }
+        if {$kind in {port copy unit}} { dict set ::edge_pins [get_full_name $pin] [list $kind $name] }
       }
     }
   }
@@ -345,11 +380,20 @@ proc file_edge {prefix cells} {
       [join [lrange $unknown 0 9] {; }]"
   }
 
-  # Every port bit that the synthesized file uses must be found.
+  # Every port bit that the synthesized file uses must be found, or else be carried by crossings of its side that
+  # restructuring left to a unit.
   set missing {}
+  set carried {}
   dict for {bit direction} $port_bits {
     if {[dict exists $seen $bit] || ![dict exists $synth_nets $bit]} continue
-    lappend missing $bit
+    if {[llength [dict filter $::unit_pins key $direction:*]]} {
+      lappend carried $bit
+    } else {
+      lappend missing $bit
+    }
+  }
+  if {[llength $carried]} {
+    puts "register file carried by unit crossings ${prefix}u_ray_state [lsort -dictionary $carried]"
   }
   if {[llength $missing]} {
     error "register file: port bits of ${prefix}u_ray_state with no pin in the layout ([llength $missing]):\
@@ -359,6 +403,7 @@ proc file_edge {prefix cells} {
   set kinds [join [lmap {kind count} $counts { string cat $kind " " $count }] {, }]
   puts "register file edge ${prefix}u_ray_state $kinds, $unused port bits unused"
   puts "register file copies ${prefix}u_ray_state [lsort -unique -dictionary $copies]"
+  dict for {unit pins} $::unit_pins { puts "register file unit crossings ${prefix}u_ray_state $unit [llength $pins]" }
   return $edge
 }
 
@@ -370,7 +415,7 @@ proc crossed {path} {
     set name [get_full_name [get_property $point pin]]
     if {![dict exists $::edge_pins $name]} continue
     lassign [dict get $::edge_pins $name] kind bit
-    if {$kind eq "port" && [dict get $::port_bits $bit] eq "input"} {
+    if {($kind eq "port" && [dict get $::port_bits $bit] eq "input") || ($kind eq "unit" && [string match input:* $bit])} {
       if {$entered eq "-"} { set entered $bit }
     } else {
       set left $bit
@@ -383,7 +428,9 @@ proc leg {bit} {
   switch -regexp -- $bit {
     {^-$} { return storage }
     {^read_\w+_(select|entry)\[} { return select }
+    {^input:u_sched$} { return select }
     {^(dispatch|stepper|solver)_} { return bypass }
+    {^input:u_(dispatch|stepper|solver)$} { return bypass }
     {^rst_n$} { return reset }
     default { error "register file: a read path enters the file through $bit" }
   }
@@ -400,6 +447,15 @@ proc edge_pins {edge patterns side} {
       incr count
     }
     if {!$count} { error "register file: no $side bit of [string trimright $::file_prefix /] matches $pattern" }
+  }
+  return $pins
+}
+
+# Crossings that restructuring left without a port, by the units on their far side.
+proc unit_pins {side units} {
+  set pins {}
+  foreach unit $units {
+    if {[dict exists $::unit_pins $side:$unit]} { lappend pins {*}[dict get $::unit_pins $side:$unit] }
   }
   return $pins
 }
@@ -426,14 +482,15 @@ foreach cell [get_cells -hierarchical *] {
 set stream [open $out w]
 foreach prefix $instances {
   set edge [file_edge $prefix [expr {[dict exists $file_cells $prefix] ? [dict get $file_cells $prefix] : {}}]]
-  set read_pins [edge_pins $edge read_* output]
-  set write_pins [edge_pins $edge {dispatch_* stepper_* solver_*} input]
+  set read_pins [concat [edge_pins $edge read_* output] [unit_pins output {u_stepper u_solver u_hit}]]
+  set write_pins [concat [edge_pins $edge {dispatch_* stepper_* solver_*} input] \
+    [unit_pins input {u_dispatch u_stepper u_solver}]]
 
   set file_registers [dict get $registers ${prefix}u_ray_state]
   set file_gates [expr {[dict exists $gates $prefix] ? [dict get $gates $prefix] : {}}]
   foreach {port role patterns} $ports {
     set side [expr {$role eq "reader" ? "output" : "input"}]
-    set pins [edge_pins $edge $patterns $side]
+    set pins [concat [edge_pins $edge $patterns $side] [unit_pins $side [dict get $port_units $port]]]
 
     set unit_registers {}
     foreach unit [dict get $port_units $port] {
