@@ -847,6 +847,149 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - flat_timing.rst
+   * - B7
+     - ac03997
+     - top, bench of the UNORM16 reading
+     - ``--only bench``: PASS, 15 of 15; 10,260 cycles, 6.317 tests per cycle sustained, 6.177 whole run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - unorm_heights.rst
+   * - B8
+     - 84b6039
+     - top, bench of 1.2's RTL on the new cases
+     - ``--only bench``: FAIL, 7 of 15 (eight runs on a hit mismatch)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - unorm_heights.rst
+   * - B9
+     - 84b6039
+     - top, the two UNORM16 rays alone
+     - ``--only bench``: both rays mismatch (t 102 z 512; a miss)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - unorm_heights.rst
+   * - M12
+     - ac03997
+     - tile, mutants
+     - ``--only mutants``: 27 of 30, 15 of 20 control
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - unorm_heights.rst
+   * - M13
+     - ac03997
+     - top, mutants
+     - ``--only mutants``: 29 of 30, 14 of 20 control
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - unorm_heights.rst
+   * - R32
+     - ac03997
+     - tile, flow of 1.2, enable free in shift
+     - ``--only`` timing: FAIL, shift hold and port buffer of ``scan_en``
+     - +25.3 ps
+     - 0
+     - -54.6 ps (shift, SS)
+     - -
+     - -
+     - -
+     - scan_enable.rst
+   * - R33
+     - ac03997
+     - top, flow of 1.2, enable free in shift
+     - ``--only`` timing: FAIL, shift hold on 30 crossbar flops
+     - +38.6 ps
+     - 0
+     - -43.3 ps (shift, SS)
+     - -
+     - -
+     - -
+     - scan_enable.rst
+   * - R34
+     - bec3a13
+     - tile
+     - ``--only`` timing: PASS
+     - +25.8 ps
+     - 0
+     - +6.8 ps (FF)
+     - -
+     - -
+     - -
+     - scan_enable.rst
+   * - R35
+     - bec3a13
+     - top
+     - ``--only`` timing: PASS
+     - +33.8 ps
+     - 0
+     - +7.7 ps (FF)
+     - -
+     - -
+     - -
+     - scan_enable.rst
+   * - R36
+     - bec3a13
+     - tile, record
+     - ``--record --only bench,placement,exceptions,slack,power,size,constrained,routing``: 17 figures written; power stopped (the simulator was killed for memory beside other runs)
+     - +25.8 ps
+     - 0
+     - +6.76 ps (FF)
+     - -
+     - -
+     - 9,088.6 um2
+     - signoff.csv
+   * - R37
+     - bec3a13
+     - top, record
+     - the same without power: 17 figures written, every check passed
+     - +33.8 ps
+     - 0
+     - +7.67 ps (FF)
+     - -
+     - -
+     - 9,060.3 um2
+     - signoff.csv
+   * - R38
+     - bec3a13
+     - tile, record of power
+     - ``--record --only power``: 13.431 mW, PASS, 1,714 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff.csv
+   * - F10
+     - bec3a13
+     - flat, R36 and R37, both modes, SS and FF
+     - every register endpoint between a tile and the top within 0.99 ps; ``scan_en`` timed flat in the shift mode
+     - +25.62 ps (flat)
+     - 0
+     - +6.77 ps (FF)
+     - -
+     - -
+     - -
+     - flat_timing.rst
 
 The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
 ``make images`` from the placed and routed databases of release 1.2, the layouts of R26 and R27, which the release run

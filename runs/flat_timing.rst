@@ -568,3 +568,49 @@ Failures and open points
   same figures as the sign-off SPEFs. The router's own extraction of the same layouts read 6.5 ps worse inside the tile
   and up to 20 ps worse between tiles, so it is not used.
 * TT, pulse width and the clock checks were not timed flat.
+
+Release 1.3, run F10
+--------------------
+
+Run F10 timed the 1.3 layouts flat before the release run: the tile and the top of the record runs R36 and R37 (commit
+bec3a13, the layouts of R34 and R35), with both runs' SPEFs, in the router's timer with the hook, four sessions side by
+side in 82 s. The shift mode now leaves ``scan_en`` free at the top, as at each level, so its paths to every scan flop and
+clock gate in the tiles are timed flat too: the 12 paths from the top's ``scan_en`` port into the tiles join the 16 from
+``scan_in`` in the port-to-tile class of the shift mode. Ranges are flat minus the top's sign-off, in ps, with the count
+beyond 2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - tile to top
+     - top to tile
+     - tile to tile
+     - port to tile
+   * - func, SS, setup
+     - 1,224: -0.29 to +0.99, 0
+     - 2,808: -0.47 to +0.40, 0
+     - 32: +0.37 to +14.85, 24
+     - none timed
+   * - func, FF, hold
+     - 987: -0.36 to +0.20, 0
+     - 2,808: -0.16 to +0.22, 0
+     - 32: -0.07 to +8.30, 24
+     - 16: +1.63 to +1.85, 0
+   * - shift, SS, setup
+     - 1,224: -0.29 to +0.99, 0
+     - 2,808: -0.47 to +0.40, 0
+     - 32: +0.36 to +14.85, 24
+     - 28: -1.93 to -1.38, 0
+   * - shift, FF, hold
+     - 987: -0.36 to +0.20, 0
+     - 2,808: -0.16 to +0.22, 0
+     - 32: -0.07 to +8.30, 24
+     - 28: +1.63 to +1.87, 0
+
+Every register endpoint between a tile and the top agrees with the top's sign-off within 0.99 ps. Flat, setup at SS is
++25.62 ps and hold at FF +6.77 ps in the functional mode, and the shift mode keeps +504.03 ps of setup at SS, on the path
+from ``scan_en`` to a clock gate's test enable in ``u_tile_2``. The tile-to-tile paths are the scan paths that leave a
+tile and return into it, as in F6. In the shift mode's setup check at FF, 18 of the 28 port paths read 2.01 to 2.13 ps
+worse flat, with over 1.7 ns of slack: their budgets count from the mean clock arrival, which flat includes the tiles'
+registers.

@@ -1,14 +1,63 @@
 Register file of the tile (requirement 13)
 ==========================================
 
-The ray-state file (``u_ray_state``) has three read ports with bypass and two write ports. Each port is timed between
-the file's registers and the registers of the units on its other side, which the tile's RTL gives: the stepper, the
-solver and the hit unit read it, the dispatch port and the stepper write the entry fields, and the solver writes its
-results. ``make register-file`` (``scripts/register_file``) writes ``build/handoff/register_file.rpt``, and ``make handoff``
-puts the same report into the hand-off folder.
+The ray-state file (``u_ray_state``) has three read ports and two write ports, and a read takes the bypass from both
+write ports in the same cycle. The units on the far side of each port come from the tile's RTL: the stepper, the solver
+and the hit unit read it, the dispatch port and the stepper write the entry fields, and the solver writes its results.
+Each port is timed through the file's own pins that carry it. A read port is the worst path through its read outputs into
+the reader's registers, whether it starts at the file's flops, at the scheduler's one-hot read select or at a writer's
+register through the bypass. A write port is the worst path through its write inputs into the file's flops and clock
+gates, or on through the bypass and a read output. ``make register-file`` (``scripts/register_file``) writes
+``build/handoff/register_file.rpt``, and ``make handoff`` puts the same report into the hand-off folder.
 
-What was read
--------------
+The routed netlist keeps no port names of the file, so every net across its edge is named from its file-side pin in the
+synthesized netlist: a port bit, the clock tree, a scan chain, a detour through hold buffers, or a repair copy of a port.
+Restructuring in repair can replace synthesized gates on both sides of the edge by one gate inside the file (``remap*``);
+such a crossing counts with the one unit that its far side reaches. A crossing that reaches no unit or several, a port bit
+that no crossing carries, or a port with no timed path stops the report.
+
+Each whole port, from release 1.3
+---------------------------------
+
+Up to release 1.2 a read port was timed from the file's flops to the reader's registers and a write port from the
+writer's registers to the file. The select and bypass legs start outside ``u_ray_state``, so those figures held the
+storage leg alone. The report now gives each whole port, with the old storage-only figure beside it. On the layouts of
+release 1.2 (the tile and top of R30 and R31, tile alone and flat, both giving the same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - whole port
+     - leg of the worst path
+     - storage leg alone (as reported in 1.2)
+   * - read, stepper
+     - +51.2
+     - bypass, from ``dispatch_step_x[10]``
+     - +238.5
+   * - read, solver
+     - +126.6
+     - select, ``read_solve_select[11]``
+     - +401.5
+   * - read, hit unit
+     - +138.2
+     - select, ``read_hit_select[11]``
+     - +382.7
+   * - write, dispatch and stepper
+     - +51.2
+     - bypass, the stepper read's path
+     - +162.0
+   * - write, solver
+     - +93.7
+     - bypass, from ``solver_entry[3]``
+     - +318.0
+
+On the 1.2 layouts every edge net mapped to a port. On the 1.3 layouts the report first stopped on 28 crossings through
+restructured gates (22 from the scheduler's hit-read selects, 4 from the stepper, 2 from the dispatch unit), which led to
+the unit rule above.
+
+Release 1.0, what was read
+--------------------------
 
 The tile alone is the routed layout of sign-off run R10 (``build/hfm_tile/final.def``, sha256 8f3a3295...), timed at SS in the
 functional mode with R10's SS SPEF (``parasitics/SS.spef``, the same values as ``build/hfm_tile/final.spef``). The twelve
@@ -16,8 +65,8 @@ instances are timed in the flat session of ``make flat-timing``: the top's route
 netlist, and each level's SS SPEF from its sign-off run. The top is the layout rebuilt on the new tile views, signed off
 in run R12 (SIGNOFF PASS, ``report.json`` sha256 4b73305d...).
 
-Results
--------
+Release 1.0, results
+--------------------
 
 The file takes 2,273.9 of the tile's 9,171.8 um\ :sup:`2` of cell area (24.8%), well taps and fillers aside. Slack is setup
 at SS in ps.
@@ -69,8 +118,8 @@ The worst paths on the tile alone, from ``register_file.rpt``:
     entry_write   u_dispatch.packet_valid$_SDFF_PP0_/QN -> u_ray_state/g_entry[4].u_gate_end.u_icg/ENA
     solve_write   u_solver.late_solve_q[8]$_SDFFE_PP0P_/QN -> u_ray_state/g_entry[11].t_end[2]$_SDFF_PP0_/D
 
-Earlier figures
----------------
+Release 1.0, earlier figures
+----------------------------
 
 The targets check (``make targets-final``) gave +299.9, +444.8, +444.7, +270.6 and +439.6 ps for the same five ports on the
 same layout. Those figures carry no wires. The check extracts the routed tile with the router, whose extraction reaches the
