@@ -96,11 +96,11 @@ The block has sixteen scan chains from ``scan_in[k]`` to ``scan_out[k]``. They s
 5 ns period of the shift mode's constraints. Clock gates pass the clock while ``scan_en`` is high. ``scan_en`` must be low in the
 functional mode.
 
-Each chain threads three tile chains of 2,916 flip-flops and 561 or 562 flip-flops of the top, so the longest holds
-3 x 2,916 + 562 = 9,310. The sixteen chains shift together, and one load takes as many shift cycles as the longest chain has
-flip-flops, 9,310 x 5 ns = 46.6 us at 200 MHz. The lengths are those of release 1.2, whose spare flip-flops (60 in a tile, 76
-at the top) are scan flops on the chains (the stitching logs of the tile and the top, and ``make scan-shift-final``). Releases
-1.0 and 1.1 had 2,901 and 557 or 558.
+Each chain threads three tile chains of 2,891 flip-flops and 561 or 562 flip-flops of the top, so the longest holds
+3 x 2,891 + 562 = 9,235. The sixteen chains shift together, and one load takes as many shift cycles as the longest chain has
+flip-flops, 9,235 x 5 ns = 46.2 us at 200 MHz. The lengths are those of release 1.3, whose spare flip-flops (60 in a tile, 76
+at the top) are scan flops on the chains (the stitching logs of the tile and the top, and ``make scan-shift-final``). Release
+1.2 had 2,916 in a tile, and releases 1.0 and 1.1 had 2,901 and 557 or 558.
 
 Spare cells
 -----------

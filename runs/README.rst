@@ -990,11 +990,56 @@ uncertainty. Placement figures use ideal clocks and placement parasitics. A dash
      - -
      - -
      - flat_timing.rst
+   * - R39
+     - 4a71d55
+     - tile, release run
+     - SIGNOFF PASS with ``--release``, 28 passed; mutants 27 of 30, 15 of 20; record 20 of 20
+     - +25.8 ps
+     - 0
+     - +6.76 ps (FF)
+     - -
+     - 0
+     - 9,088.6 um2
+     - release.rst
+   * - R40
+     - 4a71d55
+     - top, release run
+     - SIGNOFF PASS with ``--release``, 30 passed; mutants 29 of 30, 14 of 20; record 20 of 20; drc 4,654 s
+     - +33.8 ps
+     - 0
+     - +7.67 ps (FF)
+     - -
+     - 0
+     - 9,060.3 um2
+     - release.rst
+   * - F11
+     - 4a71d55
+     - flat, R39 and R40
+     - PASS, the boundary of F10 line for line
+     - +25.62 ps (flat)
+     - 0
+     - +6.77 ps (FF)
+     - -
+     - -
+     - -
+     - flat_timing.rst
+   * - H3
+     - 4a71d55
+     - hand-off of the release run
+     - ``make handoff`` PASS, 22 files; register file +52.4 to +126.8 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - register_file.rst
 
 The pictures ``hfm_tile_place.png``, ``hfm_tile_route.png``, ``hfm_top_place.png`` and ``hfm_top_route.png`` are written by
-``make images`` from the placed and routed databases of release 1.2, the layouts of R26 and R27, which the release run
+``make images`` from the placed and routed databases of release 1.3, the layouts of R34 and R35, which the release run
 rebuilt unchanged. ``hfm_tile_spares.png`` and ``hfm_top_spares.png`` (``make spares``) mark the spare cells of the same
-layouts in red.
+layouts in red, and ``spares_hfm_tile.tsv`` and ``spares_hfm_top.tsv`` count them. ``hfm_top_ir_VDD.png`` and
+``hfm_top_ir_VSS.png`` (``scripts/ir_picture``) show the top's static drop in R40.
 
 Release 1.0 is commit 67b6fe9 (runs R14, R15 and F3, ``release.rst``). ``release_manifest.csv`` is the manifest that
 ``make handoff`` wrote in that run, copied unchanged.
@@ -1003,4 +1048,7 @@ Release 1.1 is commit e9caa2a (runs R24, R25 and F5, ``release.rst``). ``release
 ``make handoff`` wrote on that run's build with the scripts of d9412a5 (H1), copied unchanged.
 
 Release 1.2 is commit 27692b9 (runs R30, R31, F8 and H2, ``release.rst``). ``release_1_2_manifest.csv`` is the manifest
+that ``make handoff`` wrote in that run, copied unchanged.
+
+Release 1.3 is commit 4a71d55 (runs R39, R40, F11 and H3, ``release.rst``). ``release_1_3_manifest.csv`` is the manifest
 that ``make handoff`` wrote in that run, copied unchanged.

@@ -56,6 +56,22 @@ On the 1.2 layouts every edge net mapped to a port. On the 1.3 layouts the repor
 restructured gates (22 from the scheduler's hit-read selects, 4 from the stepper, 2 from the dispatch unit), which led to
 the unit rule above.
 
+The release 1.3 run (R39, R40, H3, ``release.rst``) of 4a71d55 gave the file 24.9% of the tile's cell area (2,257.2 of
+9,080.4 um\ :sup:`2`), and the whole ports, equal in all twelve tiles of the top, at SS:
+
+.. code-block:: text
+
+    step_read     +52.4  reset     reset_state$_DFF_P_/QN -> u_stepper.op_buffer_max[2]$_SDFF_PP0_/D
+    solve_read    +95.3  select    u_sched.issue_entry[2]$_SDFF_PP0_/QN -> u_solver.dir_z_q[5]$_SDFF_PP0_/D
+    hit_read     +126.8  select    u_sched.retire_select[11]$_SDFF_PP0_/QN -> u_hit.operand_direction[1][0]$_SDFF_PP0_/D
+    entry_write   +58.6  bypass    u_stepper.write_entry[2]$_SDFF_PP0_/QN -> u_stepper.op_buffer_max[2]$_SDFF_PP0_/D
+    solve_write   +76.6  bypass    u_solver.late_stage8_entry_q[0]$_SDFF_PP0_/QN -> u_stepper.op_buffer_max[2]$_SDFF_PP0_/D
+
+The stepper read's worst path starts at the tile's reset register and enters the file through its ``rst_n`` input. The
+storage legs alone read +195.5, +392.1, +387.2, +157.2 and +270.8 ps. Both
+scopes run in the router's timer without the flat timing hook, so where several inputs of a gate switch together they read
+a little worse than sign-off's timer would.
+
 Release 1.0, what was read
 --------------------------
 

@@ -372,6 +372,126 @@ Not checked in this run
 * Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
 * The metal-only ECO stage is not part of the release run; its trial E1 is recorded in ``spares_eco.rst``.
 
+Release 1.3
+===========
+
+Release 1.3 is commit 4a71d55. It reads heights and block maxima as UNORM16 in the specification, the model and the RTL
+(``unorm_heights.rst``), times ``scan_en`` as data in the shift mode with the flow's port buffer and hold repair for it
+(``scan_enable.rst``), and reports each register-file port through the file's own pins (``register_file.rst``). The RTL
+change lies in the solver and the stepper of every tile, so both levels were laid out again by the same flow, on 1.2's
+outline, pins, grid and spare plan. The record's figures were renewed from the same layouts by R36 to R38 before the run.
+The release run started from one fresh clone of 4a71d55 in a folder beside the locked limits, with an empty build folder
+and an empty HOME, and ran ``make signoff SIGNOFF_FLAGS="-j 12 --release"`` and then ``make handoff`` in the same clone
+(15:31 to 17:38 UTC on 25 December). It rebuilt both levels to GDS in about 6 minutes, with routed DEF files equal
+(sha256) to those of R34 and R35, then ran the tile's whole sign-off (R39, 38 minutes), the top's (R40, 78 minutes, of
+which drc took 4,654 s), flat timing (F11) and the own checks; ``make handoff`` (H3) took 3 minutes after them.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+    R39  SIGNOFF PASS hfm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    R39  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); control: 75 % (at least 70), 15 of 20 caught
+    R39  record 20 of 20 items passed
+    R40  SIGNOFF PASS hfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    R40  all: 96.667 % (at least 85), 29 of 30 caught; control: 70 % (at least 70), 14 of 20 caught
+    R40  record 20 of 20 items passed
+    lock (both runs): 0 of 60 locked files are missing or changed; 0 pending rows are not on the locked list
+    make signoff: exit 0; make handoff: handoff: PASS, 22 files in build/handoff
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, R39
+     - top, R40
+     - 1.2 (R30, R31)
+   * - power, sustained workload
+     - 13.43 mW
+     - 279.2 mW with its tiles
+     - 13.51 mW, 280.6 mW
+   * - setup at SS, functional mode
+     - +25.8 ps
+     - +33.8 ps
+     - +24.9 ps, +30.4 ps
+   * - hold at FF
+     - +6.76 ps
+     - +7.67 ps
+     - +7.05 ps, +8.05 ps
+   * - setup of ``scan_en`` at SS, shift mode
+     - +1,553 ps
+     - +506 ps
+     - not timed
+   * - static drop, VDD and VSS
+     - 0.26%, 0.25%
+     - 1.32%, 1.64%
+     - 0.26% and 0.24%, 1.32% and 1.64%
+   * - cell area
+     - 9,088.6 um2
+     - 9,060.3 um2
+     - 9,156.7 um2, 9,181.2 um2
+   * - wire length
+     - 306,745 um
+     - 1,276,354 um
+     - 306,720 um, 1,299,700 um
+   * - mutants, all and control
+     - 27 of 30, 15 of 20
+     - 29 of 30, 14 of 20
+     - the same
+
+The bench gives bench_cycles 10,260, 6.317 mip tests per cycle sustained and 6.177 over the whole run, every hit equal to
+the model with the UNORM16 reading. The top's power record (278.3 mW) was left from its last whole run, since an ``--only``
+run counts the top without its tiles; R40's 279.2 mW lies within its 2%.
+
+Flat timing and own checks
+--------------------------
+
+.. code-block:: text
+
+    func SS setup WNS 25.62 ps, hold WNS 19.27 ps; func FF setup WNS 208.59 ps, hold WNS 6.77 ps
+    shift SS setup WNS 504.03 ps; shift FF hold WNS 6.77 ps
+    flat_timing: 0 register endpoints between a tile and the top differ from the top's sign-off by more than 2 ps
+    flat_timing: 75 s in all, PASS
+    tile utilization 57.6% synthesized with spares, 68.7% routed; SLVT 0.0% at both levels; widest channel 11.97 um
+    check_floorplan hfm_tile: all passed     (4 chains of 2,891 flops)
+    check_floorplan hfm_top: all passed      (16 chains of 561 and 562 flops)
+    PASS scan shift hfm_tile: every chain shows its pattern after exactly its length
+    PASS scan shift hfm_top: every chain shows its pattern after exactly its length
+    PASS xcheck reset: no control output unknown after reset
+
+F11's boundary lines equal F10's in every mode and corner (``flat_timing.rst``, "Release 1.3, run F10").
+
+Hand-off
+--------
+
+``make handoff`` ran in the same clone right after the sign-off, rebuilding nothing:
+
+.. code-block:: text
+
+    sdc check hfm_tile.func.sdc: setup 25.312 ps (netlist with the committed SDC 25.312), hold 19.271 ps (19.271)
+    sdc check hfm_tile.shift.sdc: setup 1554.027 ps (netlist with the committed SDC 1554.027), hold 19.271 ps (19.271)
+    sdc check hfm_top.func.sdc: setup 33.297 ps (netlist with the committed SDC 33.297), hold 22.503 ps (22.503)
+    sdc check hfm_top.shift.sdc: setup 505.677 ps (netlist with the committed SDC 505.677), hold 22.503 ps (22.503)
+    handoff: PASS, 22 files in build/handoff
+
+The folder holds 532 MB. Its manifest, ``release_1_3_manifest.csv`` beside this record, names 4a71d55 and the sha256 of
+both sign-off reports (tile a6ef9d61..., top 77658b50...). The written shift-mode SDCs leave ``scan_en`` free, as the
+committed ones do. The register-file report gives the file 24.9% of the tile's cell area and, through the file's own pins,
++52.4 (stepper read), +95.3 (solver read), +126.8 (hit read), +58.6 (dispatch and stepper write) and +76.6 ps (solver
+write) at SS, equal in all twelve tiles of the top.
+
+Not checked in this run
+-----------------------
+
+* drc ran on the windows that the sign-off command draws, a fifth of each level.
+* The SRAMs are black boxes in drc and LVS, with typical timing only.
+* Flat timing covers SS and FF in both modes, not TT, and not the clock or pulse-width checks.
+* No metal-only ECO was made or signed off for 1.3.
+
 Release 1.1
 ===========
 

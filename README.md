@@ -7,6 +7,24 @@ for the first hit. Twelve hardened marcher tiles (`hfm_tile`) sit under a top le
 
 ![Top level routed at 1056 x 264 um: twelve tiles facing the spine, the SRAM banks and crossbar in the centre](runs/hfm_top_route.png)
 
+**Release 1.3 at commit 4a71d55.** Release 1.2's block with three faults mended. Heights and block maxima are read as
+UNORM16 (code / 65535) in the specification, the model and the RTL: the solver's corner height is h / 64 plus h[5], the
+nearest of h x 1024 / 65535, and the mip test compares against M x 2<sup>20</sup> / 65535 (runs/unorm_heights.rst). The
+seven locked case folders that the reading moves are copied from the locked limits, and `step_root` ends with two rays that
+fail on 1.2's RTL and pass now. `scan_en` is timed as data in the shift mode at both levels and flat, with the interface's
+2 ns budget to every scan flop and clock gate, and the flow now buffers its port and repairs its hold
+(runs/scan_enable.rst). The register-file report times each port through the file's own pins, so the select and bypass
+legs count (runs/register_file.rst). Both levels were laid out again by the same flow: the RTL change is in the solver and
+the stepper of every tile, so a new run was simpler than rewiring spares, and it keeps the outline, pins, grid and spare
+plan of 1.2. From one fresh clone of 4a71d55 beside the locked limits, with an empty HOME and build folder, `make signoff`
+with `--release` rebuilt both levels to GDS (routed DEF files equal, by sha256, to those of R34 and R35) and gave SIGNOFF
+PASS at both levels (the tile's run R39 and the top's run R40, which holds the tile's verdict on the same GDS); flat timing
+(F11) and the own checks passed in the same run, and `make handoff` then built the hand-off folder in the same clone (H3),
+its manifest naming 4a71d55 (runs/release.rst, runs/release_1_3_manifest.csv). `git checkout 4a71d55 && make signoff &&
+make handoff` rebuilds it. No ECO was made for 1.3. The ECO trial's change of 1.2 (runs/eco_trial_change.tcl) is kept as a
+record outside the build and CI: it ran with `make eco-metal` at commit ad5590a (run E1), on the 1.2 layouts that 27692b9
+rebuilds.
+
 **Release 1.2 at commit 27692b9.** An ECO-ready base with 1.1's function, outline, pins, power grid and targets. Both
 levels carry spare cells for a metal-only fix (specification, Spare cells): 30 clusters in each tile and 38 at the top,
 1,080 and 1,368 spares (about 2% of each level's cells), laid and fixed before placement, inputs tied, outputs open, spare
@@ -43,6 +61,49 @@ levels to GDS and gave SIGNOFF PASS at both levels with `--release`: the tile's 
 tile's verdict on the same GDS. Flat timing (F3) and the own checks passed in the same run, and `make handoff` built the hand-off
 folder from it (runs/release.rst). `git checkout 67b6fe9 && make signoff` rebuilds it.
 
+## Release 1.3 targets
+
+Figures name the run. R39, R40, F11 and H3 are the release run, with `--release`, of commit 4a71d55 from a fresh clone, and
+its hand-off (runs/release.rst). R34 to R38 and F10 are the same layouts before it, B7 to B9 the bench runs of the height
+reading and M12, M13 its mutant checks (runs/unorm_heights.rst, runs/scan_enable.rst).
+
+| target | specification | 1.3 | run | 1.2 (R30, R31) | status |
+| --- | --- | --- | --- | --- | --- |
+| heights and block maxima | UNORM16, code / 65535, narrowed to nearest | read so in the specification, the model and the RTL; the seven moved locked folders copied, `signoff lock` passes; the two rays of `step_root` fail on 1.2's RTL and pass | B7, B8, B9, R39, R40 | read as unsigned 0.16 | met |
+| function | every bench run equal to the model | 12 runs pass: bench_cycles 10,260, 6.317 mip tests per cycle sustained, 6.177 over the whole run | R39, R40 | 10,226, 6.321, 6.197 | met |
+| tile power, sustained workload, TT | at most 14.8 mW | 13.43 mW | R39 | 13.51 mW | met |
+| top power with its tiles | at most 300 mW | 279.2 mW | R40 | 280.6 mW | met |
+| setup at SS | at least +15 ps | tile +25.8 ps, top +33.8 ps; flat +25.62 ps | R39, R40, F11 | +24.9 ps, +30.4 ps | met |
+| hold at FF | at least +5 ps | tile +6.76 ps, top +7.67 ps; flat +6.77 ps | R39, R40, F11 | +7.05 ps, +8.05 ps | met |
+| `scan_en` in the shift mode | timed as data to every SE and test-enable pin, 2.0 ns budget, setup at SS and hold at FF, both levels and flat | timed in the shift mode with no case analysis; shift hold at FF tile +6.76 ps, top +7.67 ps (no enable path the worst); setup of the enable at SS tile +1,553 ps, top +506 ps, flat +504.03 ps | R39, R40, F11 | held by case analysis in both modes, untimed | met |
+| register-file report | worst setup slack of every port, read with bypass from both write ports | each port timed through the file's own pins (storage, select and bypass): +52.4, +95.3, +126.8, +58.6, +76.6 ps at SS, equal in all twelve tiles; file 24.9% of tile cell area | H3 | storage leg only (+238.5 to +401.5 ps); whole ports +51.2 to +138.2 ps on the same layout | met |
+| static drop | tile 1%, top 2% | tile 0.26%, top 1.64% | R39, R40 | 0.26%, 1.64% | met |
+| tile utilization | 58% within one point, spares counted | 57.6% of the core by synthesized and spare cells, 68.7% routed | `make targets-final` in the release run | 58.2% | met |
+| boundary, flat against each level | within 2 ps endpoint by endpoint, SS setup and FF hold, both modes | every register endpoint between a tile and the top within 0.99 ps | F10, F11 | 1.04 ps | met |
+| SIGNOFF PASS with `--release`, and the hand-off, from one clone | both levels | SIGNOFF PASS at both levels (28 and 30 passed) and `make handoff` PASS (22 files), one clone of 4a71d55; the manifest names it | R39, R40, H3 | the same, of 27692b9 | met |
+
+Held from 1.2 on the 1.3 layouts, by R39 and R40 and the release run's own checks: outline and die areas, pins on their
+edges, layers, power grid, spare plan (1,080 spares in the tile and 1,368 at the top, 2.12% and 2.29% of cells), SLVT
+share (0%), channels, the sixteen scan chains at the ports (now 2,891 flops in each tile chain), coverage and mutants (tile
+27 of 30, 15 of 20; top 29 of 30, 14 of 20).
+
+Open in release 1.3:
+
+- The enable's net is buffered for slew and load, which strings its buffers: eleven in a row reach the tile's farthest
+  clock gate 1.23 ns after its port at SS, and eighteen reach a tile's pin 1.0 ns after the top's port. Shift at 200 MHz
+  keeps 0.51 ns at the top. A balanced tree for `scan_en` was not tried (runs/scan_enable.rst).
+- The register-file report runs in the router's timer without the flat timing hook, so where several inputs of a gate
+  switch together it reads a little worse than sign-off's timer. Its unit rule for restructured crossings (28 on this
+  layout) attributes a crossing by the registers on its far side, not by a port name (runs/register_file.rst).
+- The whole-run rate of the sustained workload lies 2.2% below the sustained rate (6.177 against 6.317); the
+  specification's bound on it now reads 2.5%.
+- Flat timing endpoint by endpoint in sign-off's own timer is still not made, and `make flat-timing-signoff-timer` still
+  fails, as in 1.2. In the shift mode's setup check at FF, 18 of the 28 paths from the top's scan ports into the tiles read
+  2.01 to 2.13 ps worse flat, with over 1.7 ns of slack: their budgets count from the mean clock arrival, which flat
+  includes the tiles' registers (runs/flat_timing.rst, "Release 1.3, run F10").
+- As in 1.2: the ECO stage repairs no timing and does not chain a tile ECO into new views and a top run; the mutant
+  survivors are argued, not all proved; the whole tile is not proved equal to 1.0; no operand isolation.
+
 ## Release 1.2 targets
 
 Figures name the run. R30, R31, F8 and H2 are the release run, with `--release`, of commit 27692b9 from a fresh clone, and
@@ -63,7 +124,7 @@ before it; E1 is the ECO trial (runs/spares_eco.rst). Every run rebuilt the same
 | metal-only ECO stage | tried on the routed base, frozen check | 29 s, 8 nets routed again, frozen PASS with 0 changes to base layers, ports, pins and outline | E1 | - | met |
 | boundary, flat against each level | within 2 ps endpoint by endpoint, SS setup and FF hold, both modes | every register endpoint between a tile and the top within 1.04 ps | F6, F7, F8 | up to 2.63 ps (F4) | met |
 | SIGNOFF PASS with `--release`, and the hand-off, from one clone | both levels | SIGNOFF PASS at both levels and `make handoff` PASS, one clone of 27692b9; the manifest names it (the first run, of 264e674, failed the top's record, since renewed) | R30, R31, H2 | PASS, hand-off by a later commit | met |
-| register-file report | per routed tile | file 24.7% of tile cell area; ports +238.5, +401.5, +382.7, +162.0, +318.0 ps at SS, equal in all twelve tiles | H2 | 25.2%; worst port +141.1 ps | met |
+| register-file report | per routed tile | file 24.7% of tile cell area; ports +238.5, +401.5, +382.7, +162.0, +318.0 ps at SS, equal in all twelve tiles | H2 | 25.2%; worst port +141.1 ps | storage leg only: timed through the file's pins on the same layout, the whole ports read +51.2 to +138.2 ps (runs/register_file.rst) |
 
 Held from 1.1 on the 1.2 layouts, by R30 and R31 and the release run's own checks: outline and die areas, pins on their
 edges, layers, power grid, SLVT share (0%), channels, the sixteen scan chains at the ports, coverage and mutants (tile 27 of
