@@ -251,7 +251,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` at both levels, the tile through synthesis and
 placement with its constraint, macro and supply checks, the equivalence proof of the placed tile against the RTL, the top's
 placement on the routed tile's views, the floorplan and scan rules on both placed levels, and the early sign-off of both levels.
-It took 933 s on a clean clone of 3c398df (12 of 12 passed), 2,508 s on a clean clone of 3abe400 beside the first 1.2 release run, 922 s on a clean clone of ebe838b, and 1,845 s on a clean clone of e9caa2a beside its release run. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off
+It took 824 s on a clean clone of bf7c2da (12 of 12 passed), 826 s on a clean clone of 7a3fce2, 933 s on a clean clone of 3c398df, 2,508 s on a clean clone of 3abe400 beside the first 1.2 release run, 922 s on a clean clone of ebe838b, and 1,845 s on a clean clone of e9caa2a beside its release run. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off
 command at each level (the tile first, since the top reads its verdict), the flat timing across the hierarchy and the own checks
 on the routed databases; `make handoff` then builds the hand-off folder. Other targets: `make synth-tile place-tile views-tile
 synth-top place-top images spares targets register-file scan-shift xcheck mutant-proof eco-metal`.
